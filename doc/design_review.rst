@@ -126,3 +126,61 @@ run (``+test=NAME``), unit test or flow run that covers each finding.
        the count by half. The planned size is held by counting cells at the
        first synthesis.
      - The cell count per unit in the plan's section "Size".
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more cases.
+Each was run on the design as it stood, and the design was changed where the
+case failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - SR-1
+     - Holdoff 256, a trigger at 10,000 accepted (E = 10,256). If the
+       holdoff-active bit cleared when the count reached E, a trigger stamped
+       10,250 and decided a few samples later would be accepted inside the
+       holdoff.
+     - high
+     - Already handled. The bit clears only when the count reaches E + 1,024,
+       so the late trigger fails rule 2. No design change.
+     - Bench run ``holdoff``: a trigger stamped E - 6, decided after the count
+       has passed E, is rejected and one stamped E is accepted.
+   * - SR-2
+     - Full-scale samples overflow 16 bits: the resampler overshoots to 1.25
+       of full scale at f = 128, and a rotator turns 32,767(1+j) into 46,340.
+       The design clipped both, so strong signals gave distorted spectra.
+     - high
+     - Fixed. The resampler halves its result, so no later stage can leave 16
+       bits, and the clips in the resampler and the four rotators are gone.
+       The reference model asserts the bounds on every value.
+     - Bench run ``average``: a clipped tone with one period per record under
+       a flat window, and the overshoot pattern at f = 128, bin for bin.
+   * - SR-3
+     - Clearing ``enable`` in mid-acquisition left the acquisition open, so
+       new settings were ignored until it completed, and only a core reset
+       could end it if triggers stopped.
+     - medium
+     - Fixed. Clearing ``enable`` aborts an open acquisition without readout;
+       the next trigger starts a new one with the current settings. The
+       holdoff of the last accepted trigger still applies.
+     - Bench run ``window_write``: 100 records, three accepted, ``enable``
+       cleared, new settings, the new acquisition against the model, and
+       ``enable`` cleared with a readout pending.
+   * - SR-4
+     - Ring updates during a core reset or while a window write waits are
+       ignored, and the ring user has no way to see it.
+     - medium
+     - Fixed. Updates are also ignored while the core is in reset, seen
+       through a reset synchronizer on ``clk_ring``, and every update returns
+       a status bit that is the first bit read out in the next pass.
+     - Bench runs ``core_reset`` (an update during the reset returns 0 and
+       changes nothing) and ``window_write`` (an update during a held window
+       write returns 0); every other update must return 1.

@@ -52,13 +52,16 @@ configuration in the core survives it.
 Configuration ring
 ------------------
 
-The ring controller shifts 85 bits, enable first, and pulses ``ring_update``.
-Leave 8 ``clk_ring`` periods after an update before the next one. An update
+The ring controller shifts 86 bits, a pad bit first and then the fields with
+enable first, and pulses ``ring_update``. The first bit that comes out in the
+next pass is the status of that update: 0 means it was ignored and must be
+repeated. Updates are ignored while the previous one is in its handshake and
+while the core is in reset. Leave 8 ``clk_ring`` periods after an update before
+the next one. An update
 that writes a window coefficient is acknowledged only once no record is queued
 or being read, so during an acquisition at the maximum trigger rate it waits
-until the acquisition's last record has been read. An update issued while the
-previous one is still in its handshake is ignored, so a controller that loads
-the window should load it while the block is idle (``enable`` cleared, or
+until the acquisition's last record has been read. A controller that loads
+the window should therefore load it while the block is idle (``enable`` cleared, or
 between acquisitions). Load all 512 coefficients after power-up: the SRAM
 contents are undefined until written.
 

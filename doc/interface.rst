@@ -127,7 +127,8 @@ Ports
      - out
      - 1
      - ``clk_ring``
-     - Serial data out, the register's last bit.
+     - Serial data out, the register's last bit (the status of the last
+       update, then the field bits).
    * - ``scan_en``
      - in
      - 1
@@ -190,11 +191,12 @@ count 1, no window write pending.
 Configuration ring
 ------------------
 
-The ring is an 85-bit shift register ``sr[84:0]`` on ``clk_ring``. At an edge
-with ``ring_shift`` high, ``sr`` becomes ``{sr[83:0], ring_sdi}``. ``ring_sdo``
-is ``sr[84]``. So the first bit shifted in after a full pass of 85 shifts ends
-in bit 84, and a controller shifts the fields below in from top to bottom, most
-significant bit first.
+The ring is an 86-bit shift register ``sr[85:0]`` on ``clk_ring``. At an edge
+with ``ring_shift`` high, ``sr`` becomes ``{sr[84:0], ring_sdi}``. ``ring_sdo``
+is ``sr[85]``. Bits 84 to 0 hold the fields below, and bit 85 is the status of
+the last update. A controller shifts 86 bits for each update: one pad bit,
+then the fields from top to bottom, most significant bit first, so that the
+pad bit ends in bit 85 and ``enable`` in bit 84.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +205,12 @@ significant bit first.
    * - Bits
      - Field
      - Use
+   * - 85
+     - status
+     - Loaded at every edge with ``ring_update`` high: 1 if the update was
+       taken, 0 if it was ignored. It shifts like the other bits, so it is the
+       first bit read out in the pass after an update. A shift at the update's
+       edge moves bits 84 to 0 as usual.
    * - 84
      - ``enable``
      - Triggers are accepted only while set. Takes effect in the core as soon
@@ -229,8 +237,8 @@ significant bit first.
      - ``window_data``
      - Coefficient, unsigned, in units of 2^-16.
 
-At an edge with ``ring_update`` high and the ring side idle, the held copy is
-loaded with ``sr`` as it was before that edge (a shift at the same edge still
+At an edge with ``ring_update`` high, the ring side idle and the core out of
+reset, the held copy is loaded with ``sr[84:0]`` as it was before that edge (a shift at the same edge still
 takes place). The ring side then raises its request. The core takes the held
 copy at the rising edge of the request as its synchronizer gives it, raises its
 acknowledge, and lowers it after the request falls (four-phase handshake, each
@@ -251,10 +259,15 @@ acquisition at the maximum trigger rate the window is busy from the first
 record to the last, so a window write issued then applies from the next
 acquisition on.
 
-``ring_update`` while the ring side is busy (request high, or acknowledge seen
-high) is ignored and loads nothing. An update with no window write is
+``ring_update`` is ignored, loads nothing and returns status 0 while the ring
+side is busy (request high, or acknowledge seen high) and while the core is in
+reset. The ring side takes the core's reset from ``rst_core_n`` through a reset
+synchronizer of its own on ``clk_ring``, so it counts the core as in reset
+until two ``clk_ring`` edges after ``rst_core_n`` rises, which is never earlier
+than the core itself leaves reset. An ignored update must be repeated; the
+status bit tells the controller so. An update with no window write is
 acknowledged within 3 ``clk_core`` periods of its request arriving, so the
-whole handshake takes under 8 ``clk_ring`` periods, well under the 85 shifts of
+whole handshake takes under 8 ``clk_ring`` periods, well under the 86 shifts of
 the next update.
 
 Samples
@@ -324,9 +337,17 @@ next one. ``trig_armed`` is high after reset as soon as ``enable`` is set. It
 falls together with ``trig_accepted`` for the acquisition's R-th record, and
 rises again after the readout has delivered bin 511 (if ``enable`` is still
 set). Clearing ``enable`` stops new triggers at once and lowers
-``trig_armed``; records already accepted are still processed, and an
-acquisition that had accepted at least one record stays open and goes on when
-``enable`` is set again.
+``trig_armed``.
+
+Clearing ``enable`` while an acquisition is open (at least one and fewer than R
+records accepted) aborts it. Its records already accepted are still read and
+added into the averager's memory, but the acquisition gives no ``trig_done`` and
+no readout, and the next acquisition's first record overwrites the sums. E and
+the holdoff stay as the last accepted trigger left them. Once ``enable`` is set
+again, the next accepted trigger starts a new acquisition with the
+configuration held at its decision. Clearing ``enable`` after the R-th record
+has been accepted aborts nothing: the readout completes, and ``trig_armed``
+rises after it only if ``enable`` is set again.
 
 The first record of an acquisition writes its spectrum into the averager; each
 later record adds to it. ``trig_done`` pulses for one cycle after the R-th
@@ -364,6 +385,9 @@ Where requests meet
      - Rejected (rule 3), including r = 1,001.
    * - Trigger during readout, or after the R-th record
      - Rejected, ``trig_armed`` is low.
+   * - ``enable`` cleared during an acquisition
+     - The acquisition is aborted unless its R-th record was already accepted
+       (see Acquisition).
    * - Ring update during an acquisition
      - ``enable`` acts at once; ``holdoff``, ``depth`` and ``records`` apply
        to the next acquisition; a window write waits until no record is queued
@@ -375,8 +399,8 @@ Where requests meet
        has been transferred.
    * - Capture write against record read
      - Never one address in one cycle (see Records).
-   * - ``ring_update`` while the handshake is busy
-     - Ignored.
+   * - ``ring_update`` while the handshake is busy or the core is in reset
+     - Ignored, status 0.
    * - Core reset during a handshake
      - If the request is still high when the core leaves reset, the core takes
        it as a new request and loads the held copy.

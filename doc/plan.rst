@@ -59,7 +59,8 @@ Data flow
        in natural order over valid/ready.
      - AI, AQ: 512 x 32
    * - ``config_ring``
-     - 85-bit shift register on ``clk_ring`` with a held copy, handed to
+     - 86-bit shift register on ``clk_ring`` (85 field bits and a status bit)
+       with a held copy, handed to
        ``clk_core`` by a four-phase request and acknowledge.
      - none
 
@@ -68,8 +69,9 @@ Data path arithmetic
 
 Every operation below is exact on integers, and the reference model computes
 the same values bit for bit. ``floor`` rounds toward minus infinity (an
-arithmetic right shift), and ``sat16`` clips to -32,768 to 32,767. Samples and
-all FFT data are 16-bit two's complement, complex values taken part by part.
+arithmetic right shift). Samples and all FFT data are 16-bit two's complement,
+complex values taken part by part. No value leaves 16 bits anywhere, so there
+is no saturation.
 
 Resampler
 ~~~~~~~~~
@@ -87,11 +89,21 @@ alike:
    h2 = d2 + floor(f d3 / 256)
    h1 = d1 + floor(f h2 / 256)
    p  = floor(f h1 / 256)
-   y  = sat16(x₀ + floor((10,923 p + 32,768) / 65,536))
+   y  = floor((x₀ + floor((10,923 p + 32,768) / 65,536)) / 2)
 
 d1, d2 and d3 are six times the Lagrange polynomial's coefficients, so p is six
 times the step from x₀, and 10,923 / 65,536 stands for 1/6. The sub-filter
 outputs need 20 bits, h2 21 bits and h1 and p 22 bits.
+
+The result is halved to leave headroom. The cubic's weights sum in magnitude
+to at most 1.25 (at f = 128), so a full-scale input can overshoot to 40,960
+before the halving, and |y| stays at or below 20,481. Every later stage keeps
+the complex magnitude at or below that of its input: the window's coefficients
+are below 1, each butterfly halves, and the rotations and the factor -j keep
+it. The largest complex magnitude in the FFT is therefore about 0.88 of full
+scale, so no real or imaginary part can leave 16 bits, also where a rotation
+by 45 degrees turns a value with equal parts into one part of 1.41 times their
+size. The reference model asserts these bounds on every value it computes.
 
 Window
 ~~~~~~
@@ -138,12 +150,12 @@ factor is quantized to 14 fraction bits,
    w_re = floor(16,384 cos(2π e / L) + 0.5)
    w_im = floor(-16,384 sin(2π e / L) + 0.5)
 
-so that 1.0 is 16,384 exactly, and the product is rounded and clipped:
+so that 1.0 is 16,384 exactly, and the product is rounded:
 
 .. code-block:: text
 
-   re = sat16(floor((x_re w_re - x_im w_im + 8,192) / 16,384))
-   im = sat16(floor((x_re w_im + x_im w_re + 8,192) / 16,384))
+   re = floor((x_re w_re - x_im w_im + 8,192) / 16,384)
+   im = floor((x_re w_im + x_im w_re + 8,192) / 16,384)
 
 The exponent reaches 381 for L = 512, 93 for 128, 21 for 32 and 3 for 8. The
 quantized table has the symmetries of the sine and cosine exactly, because
@@ -179,7 +191,7 @@ Counts are clock cycles of ``clk_core`` with no stalls, from the RTL.
      - 3 cycles, one of them in the queue's staging register; ``rec_start``
        to the first tap, 5 more
    * - Farrow resampler, tap to output
-     - 6 cycles (sub-filters, three Horner steps, scaling, saturation)
+     - 6 cycles (sub-filters, three Horner steps, scaling, halving)
    * - Window, resampler output to windowed sample
      - 2 cycles; the W word is read 3 cycles after the tap
    * - FFT, first sample in to bin position 0 out
@@ -270,7 +282,9 @@ request and the acknowledge, each through a two-flop synchronizer, and the held
 copy, which the core copies on the synchronized request's rising edge and
 which is stable from well before that edge until the acknowledge has been seen.
 These paths carry a ``set_max_delay`` of 12 ns with ``set_false_path -hold``
-in both modes. There are no clock groups.
+in both modes. There are no clock groups. The ring side also takes
+``rst_core_n`` through a reset synchronizer on ``clk_ring``, so that it ignores
+updates while the core is in reset.
 
 Resets
 ------
@@ -484,8 +498,9 @@ The self-checking bench (``tb/zfft_tb.sv``) is written from this
 specification and the interface specification. It loads the configuration and
 the window through the ring, replays the schedule, and checks every trigger
 decision two edges after the trigger, ``trig_armed``, ``trig_done``, every bin
-of every readout, the outputs held while ``spec_ready`` is low, and the
-outputs during reset. Its runs:
+of every readout, the outputs held while ``spec_ready`` is low, the outputs
+during reset, and the status bit that every ring update returns in the next
+pass. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -497,10 +512,13 @@ outputs during reset. Its runs:
      - One record against the model
    * - ``average``
      - Coherent averaging over eight records with irregular sample gaps and
-       varied fractions; a second acquisition clips all four rotators
+       varied fractions; two single-record acquisitions at full scale (a
+       clipped tone with one period per record under a flat window, and the
+       resampler's largest overshoot at f = 128)
    * - ``holdoff``
      - Triggers on consecutive clocks against holdoffs of 1,000, 5, 0 and
-       1,500
+       1,500; a trigger stamped 6 samples inside a holdoff of 256 and decided
+       after the count has passed E, rejected
    * - ``late_triggers``
      - Pre-trigger depth 0 and 999, late back-to-back timestamps, the ring
        window's edges (r = 1,001 and -513 rejected, 1,000 and -512 taken),
@@ -512,13 +530,16 @@ outputs during reset. Its runs:
      - 80 records at the maximum rate and depth 999 (DR-2)
    * - ``core_reset``
      - A core reset in mid-traffic, sample 0 and a trigger on the first edge
-       after it, the stimulus counter restarted (DR-6)
+       after it, the stimulus counter restarted (DR-6); a ring update during
+       the core reset, ignored with status 0
    * - ``ring_reset``
      - Ring resets after odd and even numbers of updates and with an update in
        flight, ``clk_ring`` at 50 ns, the full window load (DR-7)
    * - ``window_write``
      - A window write during a maximum-rate acquisition, an update ignored
-       while busy, ``enable`` cleared and set again (DR-8)
+       while busy with status 0 (DR-8); an acquisition of 100 records aborted
+       by clearing ``enable`` and a new one with new settings; ``enable``
+       cleared with a readout pending
    * - ``workload``
      - Acquisitions of 32 and 64 records at exactly the maximum trigger rate;
        prints ``FIGURE clocks_per_spectrum`` and ``FIGURE fft_points``

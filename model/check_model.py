@@ -53,12 +53,33 @@ check(error <= FFT_TOLERANCE, f"tone between bins 37 and 38: largest error {erro
 
 rng = np.random.default_rng(5)
 worst = 0.0
-model.COUNTERS.rotator = 0
 for _ in range(40):
     noise = rng.integers(-23000, 23000, model.N) + 1j * rng.integers(-23000, 23000, model.N)
     worst = max(worst, np.max(np.abs(fixed_fft(noise) - np.fft.fft(noise) / model.N)))
-check(worst <= FFT_TOLERANCE and model.COUNTERS.rotator == 0,
-      f"40 random records below the rotators' clipping level: largest error {worst:.2f} LSB")
+check(worst <= FFT_TOLERANCE, f"40 random records: largest error {worst:.2f} LSB")
+
+# FFT inputs at the resampler's bound in both parts stay within 16 bits
+RESAMPLER_BOUND = 20481
+model.PEAKS.clear()
+for _ in range(200):
+    signs = rng.integers(0, 2, (2, model.N)) * 2 - 1
+    model.fft_bins(RESAMPLER_BOUND * signs[0], RESAMPLER_BOUND * signs[1])
+angle = 2 * np.pi * np.arange(model.N) / model.N
+for bin_number in (1, 64, 255):
+    clipped = np.round(1.41 * RESAMPLER_BOUND * np.exp(1j * bin_number * angle))
+    model.fft_bins(clipped.real.clip(-RESAMPLER_BOUND, RESAMPLER_BOUND).astype(np.int64),
+                   clipped.imag.clip(-RESAMPLER_BOUND, RESAMPLER_BOUND).astype(np.int64))
+peaks = ", ".join(f"L = {length}: {peak}" for length, peak in sorted(model.PEAKS.rotator.items()))
+check(model.PEAKS.largest() <= 32767,
+      f"corner and clipped-tone records at +-{RESAMPLER_BOUND} keep 16 bits; rotator peaks {peaks}")
+
+# The bound check must refuse a rotator input at full scale in both parts
+try:
+    model.rotate(np.full(model.N, -32768), np.full(model.N, -32768), 8)
+    refused = False
+except AssertionError:
+    refused = True
+check(refused, "a rotator input of (-32768, -32768) is refused as leaving 16 bits")
 
 # Bit order and twiddles
 
@@ -83,11 +104,27 @@ for frac in (0, 1, 64, 128, 200, 255):
     t = frac / 256.0
     m = np.arange(model.N)
     xm1, x0, x1, x2 = x[m], x[m + 1], x[m + 2], x[m + 3]
-    exact = (-t * (t - 1) * (t - 2) / 6 * xm1 + (t + 1) * (t - 1) * (t - 2) / 2 * x0
-             - (t + 1) * t * (t - 2) / 2 * x1 + (t + 1) * t * (t - 1) / 6 * x2)
+    exact = (-t * (t - 1) * (t - 2) / 12 * xm1 + (t + 1) * (t - 1) * (t - 2) / 4 * x0
+             - (t + 1) * t * (t - 2) / 4 * x1 + (t + 1) * t * (t - 1) / 12 * x2)
     error = np.max(np.abs(fixed - exact))
-    check(error <= 1.5 and (frac != 0 or np.array_equal(fixed, x0)),
-          f"resampler at f = {frac}: largest error {error:.2f} LSB against Lagrange")
+    check(error <= 1.25 and (frac != 0 or np.array_equal(fixed, x0 >> 1)),
+          f"resampler at f = {frac}: largest error {error:.2f} LSB against half the Lagrange value")
+
+# Resampler bound over every full-scale sign pattern and fraction
+def full_scale_taps(pattern):
+    taps = np.zeros(model.N + 3, dtype=np.int64)
+    taps[:4] = [32767 if pattern >> bit & 1 else -32768 for bit in range(4)]
+    return taps
+
+
+largest = 0
+for pattern in range(16):
+    for frac in range(256):
+        largest = max(largest, abs(int(model.resample(full_scale_taps(pattern), 1, frac)[0])))
+overshoot = model.resample(full_scale_taps(0b0110), 1, 128)[:1]
+check(largest <= RESAMPLER_BOUND and overshoot[0] == 20479,
+      f"resampler at full scale: largest output {largest}, (-32768, 32767, 32767, -32768)"
+      f" at f = 128 gives {overshoot[0]}")
 
 # Window rounding
 

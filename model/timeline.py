@@ -35,6 +35,12 @@ WINDOW_READ_LAG = 64     # window reads trail the queue by the resampler's depth
 RING_QUIET_EDGES = 12    # ring edges after a ring reset before the next update
 
 WAIT_GAP = 1 << 30       # cycle gap that stands for a wait of unknown length
+CORE_RESET_MARGIN_PS = 2000   # ring edges this close to a rst_core_n edge are left open
+
+# Configuration ring: 85 field bits under one status bit
+FIELD_BITS = 85
+RING_BITS = 86
+FIELD_MASK = (1 << FIELD_BITS) - 1
 
 
 def xorshift16(state):
@@ -108,6 +114,7 @@ class Update:
         self.fields = decode_word(word)
         self.request_cycle = request_cycle
         self.state = "sent"        # sent, ignored, lost, taking, taken
+        self.status = 1            # what the ring shows for it in bit 85
         self.take_lo = None
         self.take_hi = None
         self.write_lo = None
@@ -144,6 +151,7 @@ class Case:
         self.segment_start = 0
         self.segment_index = 0
         self.core_reset = True
+        self.core_resets = [[None, None]]   # rst_core_n low from, to (segment ps)
         self.core_live = 0
         self.live_since = 0
         self.pending_trigger = None
@@ -335,6 +343,18 @@ class Case:
         self.note(f"trigger T={trigger['count']} K={trigger['taken']} f={trigger['frac']}: "
                   + ("accepted" if accept else "rejected (" + ", ".join(reasons) + ")"))
 
+    def abort_if_disabled(self):
+        """Clearing enable ends an open acquisition; its records are never offered."""
+        if self.acquisition is None:
+            return
+        config, maybe = self.config_candidates(self.cycle)
+        if config["enable"]:
+            return
+        acquisition = self.acquisition
+        self.acquisition = None
+        self.note(f"acquisition {acquisition.ordinal} aborted by enable 0 after"
+                  f" {len(acquisition.records)} of {acquisition.records_wanted} records")
+
     def check_window_write_clear(self, trigger):
         for update in self.active_updates:
             if update.fields["write"] and update.state == "taking" \
@@ -351,6 +371,9 @@ class Case:
         self.core_live = 0 if self.core_reset else min(self.core_live + 1, 3)
         if self.core_live < 3:
             self.live_since = cycle + 1
+
+        if self.core_live >= 1:
+            self.abort_if_disabled()
 
         # decide the trigger taken at the previous edge
         if self.pending_trigger is not None:
@@ -465,13 +488,14 @@ class Case:
                 self.ring_live = min(self.ring_live + 1, 3)
                 if self.ring_live >= 3:
                     if update:
-                        self.ring_events.append(("update", edge_ps, self.ring_sr))
+                        self.ring_events.append(("update", edge_ps, (self.ring_sr, current)))
                     if shift:
-                        self.ring_sr = ((self.ring_sr << 1) | data) & ((1 << 85) - 1)
+                        self.ring_sr = ((self.ring_sr << 1) | data) & FIELD_MASK
             negedge += 1
             return edge_ps
 
         for entry in entries:
+            current = entry
             if entry.get("release"):
                 release_at = self.ring_negedge(negedge)
                 self.ring_events.append(("release", release_at, None))
@@ -484,7 +508,7 @@ class Case:
                 for address in range(model.N):
                     low = (1 << 25) | (address << 16) | int(coefficients[address])
                     if entry.get("full"):
-                        bits, width = (entry["word"] >> 26 << 26) | low, 85
+                        bits, width = (entry["word"] >> 26 << 26) | low, RING_BITS
                     else:
                         bits, width = low, 26
                     for bit in range(width - 1, -1, -1):
@@ -534,22 +558,29 @@ class Case:
         """Resolve ring events whose time has come, in order."""
         now_ps = self.seg_ps(self.cycle)
         while self.scheduled and self.scheduled[-1][1] <= now_ps:
-            kind, ps, word = self.scheduled.pop()
+            kind, ps, payload = self.scheduled.pop()
             if kind == "update":
+                word, entry = payload
                 if any(lo <= ps <= hi for lo, hi in self.quiet):
                     raise CaseError(f"{self.name}: ring update too soon after a ring reset")
-                busy = self.ring_busy_state(ps)
+                in_reset = self.core_in_reset(ps)
+                if in_reset is None:
+                    raise CaseError(f"{self.name}: ring update at {ps} ps too close to a rst_core_n edge")
+                busy = False if in_reset else self.ring_busy_state(ps)
                 if busy is None:
                     raise CaseError(f"{self.name}: ring update at {ps} ps while the handshake may be busy")
                 update = Update(ps, word, self.first_posedge_after(ps))
                 self.update_count += 1
                 update.number = self.update_count
-                if busy:
+                if in_reset or busy:
                     update.state = "ignored"
-                    self.note(f"ring update {self.update_count} ignored (busy)")
+                    update.status = 0
+                    self.note(f"ring update {self.update_count} ignored"
+                              f" ({'core in reset' if in_reset else 'busy'}), status 0")
                 else:
                     self.active_updates.append(update)
                 self.updates.append(update)
+                self.record_status(entry, update.status)
             elif kind == "reset":
                 for update in self.active_updates:
                     if update.state == "sent":
@@ -561,6 +592,33 @@ class Case:
                     elif update.state == "taking" and update.done_hi is not None and \
                             ps < self.posedge_ps(update.take_hi):
                         raise CaseError(f"{self.name}: ring reset meets an update being taken")
+
+    def core_in_reset(self, ps):
+        """Whether the ring side sees the core in reset at a ring edge: True, False or None (open).
+
+        The ring side takes rst_core_n through a reset synchronizer on clk_ring, so it
+        counts the core as in reset for two ring edges after the release. A third edge
+        is left open as well."""
+        margin = CORE_RESET_MARGIN_PS
+        for fall, rise in self.core_resets:
+            if fall is not None and ps < fall - margin:
+                continue
+            if fall is not None and ps <= fall + margin:
+                return None
+            if rise is None or ps <= rise:
+                return True
+            if ps <= rise + 3 * self.ring_ps + margin:
+                return None
+        return False
+
+    def record_status(self, entry, status):
+        """Keep the status bit that the ring driver entry must read back."""
+        if entry.get("status", status) != status:
+            raise CaseError(f"{self.name}: updates of one ring entry differ in status")
+        entry["status"] = status
+        if entry.get("window") is None and "pad" not in entry and not entry.get("update_first"):
+            # Shift the opposite of the status first, so that an update that left bit 85 alone shows
+            entry["pad"] = 1 - status
 
     # builder calls
 
@@ -628,11 +686,13 @@ class Case:
         self.readout_pending = False
         self.aligner = model.Aligner()
         self.config_changes.append(("reset", self.cycle, self.cycle, {}))
+        self.core_resets.append([self.seg_ps(self.cycle), None])
         self.note("core reset asserted")
 
     def core_reset_off(self):
         self.emit(OP_CORE_RESET_OFF)
         self.core_reset = False
+        self.core_resets[-1][1] = self.seg_ps(self.cycle)
         self.taken = 0
         self.take_cycle = {}
         self.note("core reset released")
@@ -666,6 +726,7 @@ class Case:
         self.last_op_cycle = self.cycle
         self.ring_free_ps = 0
         self.quiet = []
+        self.core_resets = []
         self.config_changes = [("update", 0, 0, self.current_config_at_wait())]
         self.note("wait for the readout; new segment")
 

@@ -14,8 +14,13 @@ COUNT_BITS = 48
 COUNT_MASK = (1 << COUNT_BITS) - 1
 
 
-def sat16(values):
-    return np.clip(values, -32768, 32767)
+def narrow16(values, where):
+    """Raise if a value leaves 16 bits, since nothing in the data path saturates."""
+    values = np.asarray(values)
+    outside = values[(values > 32767) | (values < -32768)]
+    if outside.size:
+        raise AssertionError(f"{where}: {int(outside[0])} leaves 16 bits")
+    return values
 
 
 def signed_count(value):
@@ -23,21 +28,26 @@ def signed_count(value):
     return value - (1 << COUNT_BITS) if value >> (COUNT_BITS - 1) else value
 
 
-class Counters:
-    """Saturation events seen by the arithmetic, for the case report."""
+class Peaks:
+    """Largest magnitude seen at the resampler output and at each rotator."""
 
     def __init__(self):
         self.resampler = 0
-        self.rotator = 0
-        self.rotator_by_length = {}
+        self.rotator = {}
 
     def clear(self):
         self.resampler = 0
-        self.rotator = 0
-        self.rotator_by_length = {}
+        self.rotator = {}
+
+    def note_rotator(self, length, re, im):
+        peak = int(max(np.max(np.abs(re)), np.max(np.abs(im))))
+        self.rotator[length] = max(self.rotator.get(length, 0), peak)
+
+    def largest(self):
+        return max([self.resampler] + list(self.rotator.values()))
 
 
-COUNTERS = Counters()
+PEAKS = Peaks()
 
 
 # Farrow resampler
@@ -56,20 +66,19 @@ def resample(x, start, frac):
     h2 = d2 + ((frac * d3) >> 8)
     h1 = d1 + ((frac * h2) >> 8)
     p = (frac * h1) >> 8
-    raw = x0 + ((10923 * p + 32768) >> 16)
+    y = (x0 + ((10923 * p + 32768) >> 16)) >> 1
 
     assert np.all(np.abs(d3) < (1 << 19)) and np.all(np.abs(d1) < (1 << 19))
     assert np.all(np.abs(h2) < (1 << 20)) and np.all(np.abs(h1) < (1 << 21))
-    COUNTERS.resampler += int(np.count_nonzero((raw > 32767) | (raw < -32768)))
-    return sat16(raw)
+    PEAKS.resampler = max(PEAKS.resampler, int(np.max(np.abs(y))))
+    return narrow16(y, "resampler")
 
 
 # Window
 
 def apply_window(y, window):
     out = (y * np.asarray(window, dtype=np.int64) + 32768) >> 16
-    assert np.all(out >= -32768) and np.all(out <= 32767)
-    return out
+    return narrow16(out, "window")
 
 
 # FFT
@@ -114,22 +123,19 @@ def butterfly(re, im, length, span, minus_j_half):
 
     out_re = np.stack([(u_re + v_re) >> 1, (u_re - v_re) >> 1], axis=2)
     out_im = np.stack([(u_im + v_im) >> 1, (u_im - v_im) >> 1], axis=2)
-    return out_re.reshape(-1), out_im.reshape(-1)
+    where = f"butterfly L = {length}"
+    return narrow16(out_re.reshape(-1), where), narrow16(out_im.reshape(-1), where)
 
 
 def rotate(re, im, length):
     w_re, w_im = TWIDDLES[length]
     w_re = np.tile(w_re, N // length)
     w_im = np.tile(w_im, N // length)
-    raw_re = (re * w_re - im * w_im + 8192) >> 14
-    raw_im = (re * w_im + im * w_re + 8192) >> 14
-    events = COUNTERS.rotator_by_length.setdefault(length, [0, 0, 0, 0])
-    for index, part in enumerate((raw_re, raw_im)):
-        events[2 * index] += int(np.count_nonzero(part > 32767))
-        events[2 * index + 1] += int(np.count_nonzero(part < -32768))
-    COUNTERS.rotator += int(np.count_nonzero((raw_re > 32767) | (raw_re < -32768)))
-    COUNTERS.rotator += int(np.count_nonzero((raw_im > 32767) | (raw_im < -32768)))
-    return sat16(raw_re), sat16(raw_im)
+    out_re = (re * w_re - im * w_im + 8192) >> 14
+    out_im = (re * w_im + im * w_re + 8192) >> 14
+    PEAKS.note_rotator(length, out_re, out_im)
+    where = f"rotator L = {length}"
+    return narrow16(out_re, where), narrow16(out_im, where)
 
 
 def fft_stream(re, im):
@@ -140,9 +146,7 @@ def fft_stream(re, im):
         re, im = butterfly(re, im, length, length // 2, False)
         re, im = butterfly(re, im, length, length // 4, True)
         re, im = rotate(re, im, length)
-    re, im = butterfly(re, im, 2, 1, False)
-    assert np.all(np.abs(re) <= 32768) and np.all(np.abs(im) <= 32768)
-    return re, im
+    return butterfly(re, im, 2, 1, False)
 
 
 BITREV = np.array([int(format(m, "09b")[::-1], 2) for m in range(N)])

@@ -63,6 +63,7 @@ module coherent_averager (
   logic [2:0]  taken_valid;
   logic [2:0]  taken_load;
   logic        last_offered;
+  logic [8:0]  spec_index_next;
   logic [63:0] queue [1:2];
   logic [2:1]  queue_valid;
 
@@ -232,13 +233,18 @@ module coherent_averager (
   end
 
   // Count transferred bins
+  // spec_ready only selects between registers. The incremented index is kept
+  // alongside, and its own next value is the index plus two, so that
+  // synthesis cannot turn the select into a carry input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spec_index   <= '0;
-      readout_done <= 1'b0;
+      spec_index      <= '0;
+      spec_index_next <= 9'd1;
+      readout_done    <= 1'b0;
     end else begin
       if (pop) begin
-        spec_index <= spec_index + 9'd1;
+        spec_index      <= spec_index_next;
+        spec_index_next <= spec_index + 9'd2;
       end
       readout_done <= spec_ready & last_offered;
     end

@@ -3,6 +3,7 @@
 module config_ring (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
+  input  logic        ring_core_rst_n,
   input  logic        ring_sdi,
   input  logic        ring_shift,
   input  logic        ring_update,
@@ -23,11 +24,11 @@ module config_ring (
   input  logic        win_wr_done
 );
 
-  localparam int RING_BITS = 85;
+  localparam int FIELD_BITS = 85;
 
-  // shift register
-  logic                 shift_clock;
-  logic [RING_BITS-1:0] shift_data;
+  // shift register of the fields
+  logic                  shift_clock;
+  logic [FIELD_BITS-1:0] shift_data;
 
   clock_gate u_shift_gate (
     .clk         (clk_ring),
@@ -40,23 +41,23 @@ module config_ring (
     if (!rst_ring_n) begin
       shift_data <= '0;
     end else begin
-      shift_data <= {shift_data[RING_BITS-2:0], ring_sdi};
+      shift_data <= {shift_data[FIELD_BITS-2:0], ring_sdi};
     end
   end
 
-  assign ring_sdo = shift_data[RING_BITS-1];
-
   // load the held copy and raise the request
-  logic                 request;
-  logic                 acknowledge;
-  logic                 acknowledge_seen;
-  logic                 update_taken;
-  logic                 held_clock;
-  logic [RING_BITS-1:0] held;
+  logic                  request;
+  logic                  acknowledge;
+  logic                  acknowledge_seen;
+  logic                  update_taken;
+  logic                  held_clock;
+  logic [FIELD_BITS-1:0] held;
 
   // Qualify the update with the reset itself, because the held copy has no
-  // reset and must keep its value through a ring reset.
-  assign update_taken = rst_ring_n && ring_update && !request && !acknowledge_seen;
+  // reset and must keep its value through a ring reset. An update is also
+  // refused while the core is in reset, as seen through its synchronizer on
+  // clk_ring.
+  assign update_taken = rst_ring_n && ring_core_rst_n && ring_update && !request && !acknowledge_seen;
 
   clock_gate u_held_gate (
     .clk         (clk_ring),
@@ -78,6 +79,23 @@ module config_ring (
       request <= 1'b0;
     end
   end
+
+  // report each update's outcome ahead of the fields
+  // The status bit is the ring's last bit, so the next pass shifts it out
+  // first. At an update edge the outcome wins over the shift.
+  logic update_status;
+
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      update_status <= 1'b0;
+    end else if (ring_update) begin
+      update_status <= update_taken;
+    end else if (ring_shift) begin
+      update_status <= shift_data[FIELD_BITS-1];
+    end
+  end
+
+  assign ring_sdo = update_status;
 
   // bring the acknowledge back to the ring
   // A ring reset must leave this synchronizer alone, so that the ring side

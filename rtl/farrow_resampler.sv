@@ -28,7 +28,7 @@ module farrow_resampler (
   localparam int LATENCY = 6;
 
   // Rounding constant of the one-sixth scaling, in units of 2^-17
-  localparam logic signed [37:0] HALF_LSB = 38'sd65536;
+  localparam logic signed [33:0] HALF_LSB = 34'sd65536;
 
   logic [LATENCY:1] valid;
   logic             pipeline_clk;
@@ -96,8 +96,8 @@ module farrow_resampler (
     logic signed [21:0] p_late;
     logic signed [28:0] times85;
     /* verilator lint_off UNUSEDSIGNAL */
-    // The low 17 bits only carry into the result.
-    logic signed [37:0] scaled;
+    // The low 18 bits only carry into the result.
+    logic signed [33:0] scaled;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0]        y;
 
@@ -131,22 +131,19 @@ module farrow_resampler (
 
     // Scale by 10,923 / 65,536 with rounding, and add the center tap
     // 10,923 p equals (85 * 257 p + p) / 2, which needs only shifted adds.
-    assign scaled = (38'(times85) <<< 8) + 38'(times85) + 38'(p_late) + HALF_LSB + (38'(center[5]) <<< 17);
+    assign scaled = (34'(times85) <<< 8) + 34'(times85) + 34'(p_late) + HALF_LSB + (34'(center[5]) <<< 17);
 
     always_ff @(posedge pipeline_clk) begin
       times85 <= (29'(p) <<< 6) + (29'(p) <<< 4) + (29'(p) <<< 2) + 29'(p);
       p_late  <= p;
     end
 
-    // Saturate to 16 bits
+    // Halve and narrow to 16 bits
+    // The halved sum always fits, because the cubic weights add up to at most
+    // 1.25 in magnitude, so no clip is needed. The sum is kept to 34 bits for
+    // the same reason.
     always_ff @(posedge pipeline_clk) begin
-      if (scaled[37:32] == {6{scaled[32]}}) begin
-        y <= scaled[32:17];
-      end else if (scaled[37]) begin
-        y <= 16'h8000;
-      end else begin
-        y <= 16'h7fff;
-      end
+      y <= scaled[33:18];
     end
 
     // Delay the center tap to the last stage

@@ -60,13 +60,19 @@ module trigger_aligner #(
   end
 
   // sample counter
+  // iq_valid arrives late, so it only selects between registers. The
+  // incremented count is kept alongside, and its own next value is the count
+  // plus two, so that synthesis cannot turn the select into a carry input.
   logic [CW-1:0] sample_count;
+  logic [CW-1:0] sample_count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_count <= '0;
+      sample_count      <= '0;
+      sample_count_next <= CW'(1);
     end else if (iq_valid) begin
-      sample_count <= sample_count + 1'b1;
+      sample_count      <= sample_count_next;
+      sample_count_next <= sample_count + CW'(2);
     end
   end
 
@@ -173,12 +179,14 @@ module trigger_aligner #(
   end
 
   // track the acquisition
+  // Clearing enable closes an open acquisition. Its records already accepted
+  // still pass into the averager, and the next first record overwrites them.
   logic readout_pending;
   logic next_pending;
   logic next_open;
 
   assign next_pending = (readout_pending && !readout_done) || (accept && last_record);
-  assign next_open    = accept ? !last_record : acquisition_open;
+  assign next_open    = accept ? !last_record : acquisition_open && cfg_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,6 +198,8 @@ module trigger_aligner #(
       acquisition_open <= next_open;
       if (accept) begin
         accepted_count <= last_record ? '0 : accepted_count + 1'b1;
+      end else if (!cfg_enable) begin
+        accepted_count <= '0;
       end
       readout_pending <= next_pending;
       trig_armed      <= cfg_enable && !next_pending;

@@ -38,6 +38,7 @@ module zfft (
 
   logic        rst_n;
   logic        ring_rst_n;
+  logic        ring_core_rst_n;
 
   logic        cfg_enable;
   logic [31:0] cfg_holdoff;
@@ -103,25 +104,36 @@ module zfft (
     .rst_n_out (ring_rst_n)
   );
 
+  // Let the ring side see the core's reset
+  // It is released two clk_ring edges after rst_core_n rises, later than the
+  // core itself, and the ring side ignores updates until then.
+  reset_sync u_ring_core_reset (
+    .clk       (clk_ring),
+    .rst_n_in  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_core_rst_n)
+  );
+
   // Configuration
   config_ring u_config (
-    .clk_ring     (clk_ring),
-    .rst_ring_n   (ring_rst_n),
-    .ring_sdi     (ring_sdi),
-    .ring_shift   (ring_shift),
-    .ring_update  (ring_update),
-    .ring_sdo     (ring_sdo),
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .cfg_enable   (cfg_enable),
-    .cfg_holdoff  (cfg_holdoff),
-    .cfg_depth    (cfg_depth),
-    .cfg_records  (cfg_records),
-    .win_wr_valid (win_wr_valid),
-    .win_wr_addr  (win_wr_addr),
-    .win_wr_data  (win_wr_data),
-    .win_wr_done  (win_wr_done)
+    .clk_ring        (clk_ring),
+    .rst_ring_n      (ring_rst_n),
+    .ring_core_rst_n (ring_core_rst_n),
+    .ring_sdi        (ring_sdi),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_sdo        (ring_sdo),
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .cfg_enable      (cfg_enable),
+    .cfg_holdoff     (cfg_holdoff),
+    .cfg_depth       (cfg_depth),
+    .cfg_records     (cfg_records),
+    .win_wr_valid    (win_wr_valid),
+    .win_wr_addr     (win_wr_addr),
+    .win_wr_data     (win_wr_data),
+    .win_wr_done     (win_wr_done)
   );
 
   // Triggers and records

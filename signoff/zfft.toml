@@ -1,11 +1,15 @@
-include = "signoff/zfft.limits.toml"
+include = ["signoff/zfft.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's results; -D results=... judges another run's
+[vars]
+results = "build/flow/results/sky130hd/zfft/base"
+
 [files]
-synth = "build/flow/results/sky130hd/zfft/base/1_synth.v"
-odb = "build/flow/results/sky130hd/zfft/base/6_final.odb"
-gds = "build/flow/results/sky130hd/zfft/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -56,13 +60,13 @@ reason = "held copy, stable from before the request rises until the acknowledge 
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous assert, release through reset_sync in each domain"
+reason = "asynchronous assert, release through reset_sync in each domain; rst_core_n also through u_ring_core_reset on clk_ring, which lets the ring side refuse updates while the core is in reset"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
-reason = "under scan_mode the raw resets drive the flip-flops directly, so the tester controls them"
+reason = "under scan_mode the raw resets drive the flip-flops directly, so the tester controls them; rst_core_n then also reaches the ring side's update qualifier through u_ring_core_reset's bypass"
 
 # Power
 [power]

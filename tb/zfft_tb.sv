@@ -12,6 +12,7 @@ module zfft_tb;
   localparam int MAX_ACQUISITIONS = 64;
   localparam int MAX_ERRORS = 8;
   localparam int BINS = 512;
+  localparam int RING_BITS = 86;
 
   localparam logic [3:0] OP_SAMPLES = 4'd1;
   localparam logic [3:0] OP_TRIGGER = 4'd2;
@@ -168,7 +169,7 @@ module zfft_tb;
   int ring_index = 0;
   int ring_last = 0;
   logic [159:0] entry = '0;
-  logic [84:0] ring_bits = '0;
+  logic [RING_BITS-1:0] ring_bits = '0;
   int bits_left = 0;
   int width = 0;
   int coefficient = 0;
@@ -179,9 +180,14 @@ module zfft_tb;
   logic drive_shift = 1'b0;
   logic drive_data = 1'b0;
   logic drive_update = 1'b0;
+  logic drive_status = 1'b0;
   logic reset_armed = 1'b0;
   real reset_delay_ns = 0.0;
-  logic [84:0] ring_model = '0;
+  logic [RING_BITS-1:0] ring_model = '0;
+  logic [RING_BITS-1:0] ring_status_bits = '0;
+  int ring_updates = 0;
+  int status_update = 0;
+  int status_checks = 0;
   int ring_live = 0;
   logic ring_checking = 1'b0;
   longint ring_edges = 0;
@@ -306,6 +312,8 @@ module zfft_tb;
     end
     $display("zfft_tb: %0d clocks, %0d spectra read (%0d bins, %0d stall cycles), %0d ring edges",
              cycle, spectrum, transfers, stalls, ring_edges);
+    $display("zfft_tb: %0d ring updates driven, ring_sdo checked on %0d edges with an update status in bit 85",
+             ring_updates, status_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -629,8 +637,18 @@ module zfft_tb;
       end else begin
         if (ring_live < 3)
           ring_live++;
-        if (ring_live >= 3 && drive_shift)
-          ring_model = {ring_model[83:0], drive_data};
+        if (ring_live >= 3 && drive_shift) begin
+          ring_model = {ring_model[RING_BITS-2:0], drive_data};
+          ring_status_bits = {ring_status_bits[RING_BITS-2:0], 1'b0};
+        end
+
+        // An update loads bit 85 with whether it was taken, over the shift
+        if (ring_live >= 3 && drive_update) begin
+          ring_updates++;
+          ring_model[RING_BITS-1] = drive_status;
+          ring_status_bits[RING_BITS-1] = 1'b1;
+          status_update = ring_updates;
+        end
       end
     end
   end
@@ -644,6 +662,7 @@ module zfft_tb;
         #(reset_delay_ns);
         rst_ring_n = 1'b0;
         ring_model = '0;
+        ring_status_bits = '0;
         ring_live = 0;
       end
     end
@@ -656,8 +675,14 @@ module zfft_tb;
 
   task automatic ring_step();
     logic acted;
-    if (ring_checking && ring_sdo !== ring_model[84])
-      error($sformatf("ring_sdo %b, expected %b", ring_sdo, ring_model[84]));
+    if (ring_checking && ring_status_bits[RING_BITS-1]) begin
+      status_checks++;
+      if (ring_sdo !== ring_model[RING_BITS-1])
+        error($sformatf("ring_sdo %b where the status of ring update %0d is due, expected %b",
+                        ring_sdo, status_update, ring_model[RING_BITS-1]));
+    end else if (ring_checking && ring_sdo !== ring_model[RING_BITS-1]) begin
+      error($sformatf("ring_sdo %b, expected %b", ring_sdo, ring_model[RING_BITS-1]));
+    end
 
     drive_shift = 1'b0;
     drive_data = 1'b0;
@@ -686,7 +711,7 @@ module zfft_tb;
             load_coefficient();
             ring_state = RING_SHIFT;
           end else begin
-            ring_bits = entry[84:0];
+            ring_bits = {entry[137], entry[84:0]};
             width = int'(entry[91:85]);
             bits_left = width;
             ring_state = (width > 0) ? RING_SHIFT : (entry[92] ? RING_UPDATE : RING_RESET_WAIT);
@@ -777,6 +802,7 @@ module zfft_tb;
       endcase
     end
 
+    drive_status = entry[136];
     ring_shift = drive_shift;
     ring_sdi = drive_data;
     ring_update = drive_update;
@@ -792,10 +818,10 @@ module zfft_tb;
     logic [25:0] low;
     low = {1'b1, 9'(coefficient), window_words[int'(entry[135:132]) * BINS + coefficient]};
     if (entry[95]) begin
-      ring_bits = {entry[84:26], low};
-      width = 85;
+      ring_bits = {entry[137], entry[84:26], low};
+      width = RING_BITS;
     end else begin
-      ring_bits = {59'b0, low};
+      ring_bits = {60'b0, low};
       width = 26;
     end
     bits_left = width;

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 PYTHON=${PYTHON:-python3}
 sram_models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
@@ -84,6 +84,31 @@ if grep -q '^BENCH FAIL' "$build/altered.log"; then
     echo "bench: an altered expected bin is caught: $(grep -m 1 '^ERROR' "$build/altered.log")"
 else
     echo "bench: FAIL, an altered expected bin was not caught"
+    failed=1
+fi
+
+# The ignored update's status read back as taken must fail the core_reset run
+cp -r tests/cases/core_reset "$build/altered/"
+"$PYTHON" - "$build/altered/core_reset/ring.memh" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+for number, line in enumerate(lines):
+    if line.startswith("//"):
+        continue
+    value = int(line, 16)
+    if value >> 92 & 1 and not value >> 136 & 1:
+        lines[number] = format(value | 1 << 136, "040x")
+        break
+else:
+    sys.exit("no ignored ring update in " + path)
+open(path, "w").write("\n".join(lines) + "\n")
+PY
+"$build/obj/Vzfft_tb" +test=core_reset "+cases=$build/altered" +period_ns=12 > "$build/altered_status.log" 2>&1 || true
+if grep -q '^BENCH FAIL' "$build/altered_status.log" && grep -q 'status of ring update' "$build/altered_status.log"; then
+    echo "bench: an altered update status is caught: $(grep -m 1 'status of ring update' "$build/altered_status.log")"
+else
+    echo "bench: FAIL, an altered update status was not caught"
     failed=1
 fi
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench/aligner
+build=${BENCH_BUILD:-build/bench}/aligner
 mkdir -p "$build"
 
 # Build with the counter width reduced by parameter
