@@ -275,7 +275,10 @@ are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. They stop the FFT's register delays and the
 resampler, window and averager pipelines while nothing is in flight. Under
 ``scan_mode`` the raw reset ports drive the flip-flops' resets, so the tester
-controls them.
+controls them. Each domain is then in reset exactly while its own reset port
+is low and leaves reset as soon as the port rises, and the ring side sees
+``rst_core_n`` directly, so a ring update at the first ``clk_ring`` edge after
+``rst_core_n`` rises is taken.
 
 The only signals between the domains are the configuration handshake: the
 request and the acknowledge, each through a two-flop synchronizer, and the held

@@ -464,8 +464,49 @@ def run_core_reset(samples):
     case.check_armed()
     case.trigger(offset=-1, frac=99)
     case.idle(900)
+    case.wait_readout()
+
+    # Refuse updates on the first and second ring edge after a release
+    for edge in (1, 2):
+        update_after_release(case, edge, holdoff=300, depth=100, records=1)
+        case.check_armed()
+
+    # Take an update on the first ring edge after a release under scan_mode
+    case.set_scan_mode(1)
+    case.set_samples(SAMPLES_FULL)
+    update_after_release(case, 1, holdoff=300, depth=100, records=1)
+    case.check_armed()
+    run_until_samples(case, 400)
+    case.trigger(offset=-1, frac=100)
+    case.idle(1000)
+    case.wait_readout()
+    case.set_scan_mode(0)
+
+    # Read the last status out
+    configure(case, holdoff=300, depth=100, records=1)
     case.end()
     return case
+
+
+def update_after_release(case, edge, pulse=8, **fields):
+    """Pulse rst_core_n low so that a ring update falls on the given ring edge after its rise."""
+    end = case.ring_go([{"bits": RING_BITS, "word": ring_word(1, **fields), "update": 1, "gap": 2}])
+    update_ps = case.next_update_ps()
+
+    # Release on the core negedge nearest the middle of the ring period before that edge
+    middle = update_ps - edge * case.ring_ps + case.ring_ps // 2
+    release = case.segment_start + round(middle / case.core_ps)
+    if case.ring_edges_after(case.seg_ps(release), update_ps) != edge:
+        raise CaseError(f"{case.name}: release at clock {release} misses ring edge {edge}")
+    if release - pulse < case.cycle:
+        raise CaseError(f"{case.name}: no room for the core reset before the update")
+    case.idle(release - pulse - case.cycle)
+    case.core_reset_on()
+    case.idle(pulse)
+    case.core_reset_off()
+    case.idle(2)
+    case.check_armed()
+    settle(case, end)
 
 
 def run_ring_reset(samples, full=True):

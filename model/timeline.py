@@ -16,6 +16,7 @@ OP_CORE_RESET_OFF = 6
 OP_WAIT_READOUT = 7
 OP_CHECK_ARMED = 8
 OP_FIGURE = 9
+OP_SCAN_MODE = 10
 OP_END = 15
 
 SAMPLES_OFF = 0
@@ -151,7 +152,8 @@ class Case:
         self.segment_start = 0
         self.segment_index = 0
         self.core_reset = True
-        self.core_resets = [[None, None]]   # rst_core_n low from, to (segment ps)
+        self.core_resets = [[None, None, 0]]   # rst_core_n low from, to (segment ps), scan_mode at the rise
+        self.scan_mode = 0
         self.core_live = 0
         self.live_since = 0
         self.pending_trigger = None
@@ -368,7 +370,7 @@ class Case:
 
     def step(self):
         cycle = self.cycle
-        self.core_live = 0 if self.core_reset else min(self.core_live + 1, 3)
+        self.core_live = self.next_core_live()
         if self.core_live < 3:
             self.live_since = cycle + 1
 
@@ -598,18 +600,32 @@ class Case:
 
         The ring side takes rst_core_n through a reset synchronizer on clk_ring, so it
         counts the core as in reset for two ring edges after the release. A third edge
-        is left open as well."""
+        is left open as well. Under scan_mode it sees rst_core_n directly."""
         margin = CORE_RESET_MARGIN_PS
-        for fall, rise in self.core_resets:
+        for fall, rise, scan in self.core_resets:
             if fall is not None and ps < fall - margin:
                 continue
             if fall is not None and ps <= fall + margin:
                 return None
-            if rise is None or ps <= rise:
+            if rise is None or ps <= rise - margin:
+                return True
+            if scan:
+                if ps <= rise + margin:
+                    return None
+                continue
+            if self.ring_edges_after(rise, ps) <= 2:
                 return True
             if ps <= rise + 3 * self.ring_ps + margin:
                 return None
         return False
+
+    def ring_edges_after(self, ps, edge_ps):
+        """Rising ring edges after time ps, up to and including the edge at edge_ps."""
+        return (edge_ps - self.ring_offset) // self.ring_ps - (ps - self.ring_offset) // self.ring_ps
+
+    def next_update_ps(self):
+        """Time of the earliest ring update that the driver has yet to issue."""
+        return min(ps for kind, ps, _ in self.scheduled if kind == "update")
 
     def record_status(self, entry, status):
         """Keep the status bit that the ring driver entry must read back."""
@@ -653,8 +669,16 @@ class Case:
         self.trigger_now = {"count": count, "frac": frac, "op": op, "cycle": self.cycle}
         return op
 
+    def next_core_live(self):
+        """Edges since the core's reset port rose, counted up to 3 (out of reset)."""
+        if self.core_reset:
+            return 0
+        if self.scan_mode:
+            return 3
+        return min(self.core_live + 1, 3)
+
     def sample_will_be_taken(self):
-        live = 0 if self.core_reset else min(self.core_live + 1, 3)
+        live = self.next_core_live()
         if live < 3:
             return False
         if self.sample_mode == SAMPLES_FULL:
@@ -686,16 +710,23 @@ class Case:
         self.readout_pending = False
         self.aligner = model.Aligner()
         self.config_changes.append(("reset", self.cycle, self.cycle, {}))
-        self.core_resets.append([self.seg_ps(self.cycle), None])
+        self.core_resets.append([self.seg_ps(self.cycle), None, self.scan_mode])
         self.note("core reset asserted")
 
     def core_reset_off(self):
         self.emit(OP_CORE_RESET_OFF)
         self.core_reset = False
-        self.core_resets[-1][1] = self.seg_ps(self.cycle)
+        self.core_resets[-1][1:] = [self.seg_ps(self.cycle), self.scan_mode]
         self.taken = 0
         self.take_cycle = {}
-        self.note("core reset released")
+        self.note("core reset released" + (" under scan_mode" if self.scan_mode else ""))
+
+    def set_scan_mode(self, value):
+        if self.core_reset or self.core_live < 3:
+            raise CaseError(f"{self.name}: scan_mode changed while the core is in reset")
+        self.emit(OP_SCAN_MODE, value & 1)
+        self.scan_mode = value & 1
+        self.note(f"scan_mode {self.scan_mode}")
 
     def wait_readout(self, timeout=8000):
         """Let the readout finish and wait for it, with samples and triggers paused."""

@@ -23,6 +23,7 @@ module zfft_tb;
   localparam logic [3:0] OP_WAIT_READOUT = 4'd7;
   localparam logic [3:0] OP_CHECK_ARMED = 4'd8;
   localparam logic [3:0] OP_FIGURE = 4'd9;
+  localparam logic [3:0] OP_SCAN_MODE = 4'd10;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int SAMPLES_FULL = 1;
@@ -387,8 +388,14 @@ module zfft_tb;
     end else
       run_program(armed_seen);
 
-    // Reset and samples for the coming edge
-    core_live = rst_core_n ? ((core_live < 3) ? core_live + 1 : 3) : 0;
+    // Reset and samples for the coming edge. Under scan_mode the port resets the core
+    // directly, so the first edge after its rise already takes a sample.
+    if (!rst_core_n)
+      core_live = 0;
+    else if (scan_mode)
+      core_live = 3;
+    else if (core_live < 3)
+      core_live++;
     drive_sample();
     accept_pipe[1] = accept_pipe[0];
     accept_pipe[0] = accept_now;
@@ -572,6 +579,7 @@ module zfft_tb;
         rst_core_n = 1'b1;
         sample_number = 0;
       end
+      OP_SCAN_MODE: scan_mode = args[0];
       OP_CHECK_ARMED: begin
         if (trig_armed !== args[0])
           error($sformatf("trig_armed %b, expected %b", trig_armed, args[0]));

@@ -112,6 +112,23 @@ else
     failed=1
 fi
 
+# The core_reset run with scan_mode left low must fail on the update after the release
+rm -rf "$build/altered/core_reset"
+cp -r tests/cases/core_reset "$build/altered/"
+if ! grep -q '^a.*1$' "$build/altered/core_reset/program.memh"; then
+    echo "bench: FAIL, no scan_mode step in the core_reset case"
+    failed=1
+else
+    sed -i '/^a/s/1$/0/' "$build/altered/core_reset/program.memh"
+    "$build/obj/Vzfft_tb" +test=core_reset "+cases=$build/altered" +period_ns=12 > "$build/altered_scan.log" 2>&1 || true
+    if grep -q '^BENCH FAIL' "$build/altered_scan.log" && grep -q 'status of ring update' "$build/altered_scan.log"; then
+        echo "bench: scan_mode left low is caught: $(grep -m 1 'status of ring update' "$build/altered_scan.log")"
+    else
+        echo "bench: FAIL, scan_mode left low was not caught"
+        failed=1
+    fi
+fi
+
 if [ "$failed" -ne 0 ]; then
     echo "bench: FAIL"
     exit 1
