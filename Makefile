@@ -197,8 +197,23 @@ views: $(STAMPS)/gds.done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/zfft.gds
 	cp constraints/zfft_func.sdc constraints/zfft_shift.sdc $(GRADE_FILES) $(VIEWS)/
 
+# Supply feed points for static IR drop
+# The committed list must match the routed block's straps.
+.PHONY: ir-sources ir-sources-bad
+ir-sources: $(STAMPS)/gds.done
+	DATABASE=$(RESULTS)/6_final.odb OUT=build/flow-scratch/ir_sources.toml $(OPENROAD) scripts/ir_sources.tcl
+	@if ! cmp -s build/flow-scratch/ir_sources.toml signoff/ir_sources.toml; then \
+	  echo "ir-sources: FAIL, signoff/ir_sources.toml differs from build/flow-scratch/ir_sources.toml"; exit 1; fi
+	@echo "ir-sources: PASS"
+ir-sources-bad: ir-sources
+	@echo "ir-sources-bad: a list with one feed point moved must fail"
+	@sed -e '0,/"met4", /s/"met4", \([0-9]*\)\./"met4", 1\1./' signoff/ir_sources.toml > build/flow-scratch/ir_sources_bad.toml
+	@if cmp -s build/flow-scratch/ir_sources.toml build/flow-scratch/ir_sources_bad.toml; then \
+	  echo "ir-sources-bad: FAIL, the moved point passed"; exit 1; fi
+	@echo "ir-sources-bad: PASS"
+
 # Whole sign-off from a clean checkout: the command and the project's own checks
-signoff: views clock-report clock-report-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad
+signoff: views clock-report clock-report-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 	signoff run signoff/zfft.toml
 
 clean-flow:

@@ -60,6 +60,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)
+# Buffer the ports with plain buffers. Left to itself the placer chose
+# clkdlybuf4s15_1, which took about 0.6 ns of every input's budget.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

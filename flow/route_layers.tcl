@@ -1,11 +1,12 @@
 # Global routing layers
 
-# Keep met1 and met2 at the platform's 0.2 and free more of met3 and met4
-# Heavier cuts on met1 and met2 (0.45 and 0.35, then 0.3 and 0.25) left
-# overflow in the trigger logic above the W macro. The adjustments are set
-# here and not at the floorplan, because the placer reads them too.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
+# Reserve more of met1 and met2 for pins and detailed routing
+# With 0.2 on both, global routing put half the wire on met1, met3 and met4
+# were 16% and 8% used, and detailed routing left 38,564 met1 shorts after
+# its first pass. The adjustments are set here and not at the floorplan,
+# because the placer reads them too.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
