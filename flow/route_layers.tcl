@@ -7,8 +7,12 @@
 # because the placer reads them too.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# met3 and met4 stay at their full capacity. With 0.1 on both, about 20
+# gcells overflowed at two hot spots, the dout1 pins at the south SRAMs' top
+# edge (the met4 obstruction reaches 0.18 um into the gcell above) and the
+# trigger logic in the north outer channel; with 0.0 none did.
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # Pad tie cells before repair legalizes
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
