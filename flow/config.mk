@@ -39,6 +39,10 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 6000
+# Map enables to a mux ahead of a plain flop. The scan twin of the enable flop
+# (sedfxtp) needs 0.92 ns of setup on DE at the slow corner against 0.28 ns on
+# D of sdfxtp, which left the trigger decision's hold registers 1.0 ns short.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1
 
 # Floorplan
 # The core is sized at run time from the synthesized netlist.
