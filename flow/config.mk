@@ -39,10 +39,11 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 6000
-# Map enables to a mux ahead of a plain flop. The scan twin of the enable flop
-# (sedfxtp) needs 0.92 ns of setup on DE at the slow corner against 0.28 ns on
-# D of sdfxtp, which left the trigger decision's hold registers 1.0 ns short.
-export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1
+# Map enables to a mux ahead of a plain flop. The scan twins of the enable
+# flops (sedfxtp, sedfxbp) need 0.92 ns of setup on DE at the slow corner
+# against 0.28 ns on D of sdfxtp, which left the trigger decision's hold
+# registers 1.0 ns short.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
 # The core is sized at run time from the synthesized netlist.
@@ -68,7 +69,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)
 # clkdlybuf4s15_1, which took about 0.6 ns of every input's budget.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps a register near its D-side logic. Without it,
+# readout_done stood 3.6 ns of wire buffers away from spec_ready's logic.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 

@@ -3,10 +3,12 @@
 # Reserve more of met1 and met2 for pins and detailed routing
 # With 0.2 on both, global routing put half the wire on met1, met3 and met4
 # were 16% and 8% used, and detailed routing left 38,564 met1 shorts after
-# its first pass. The adjustments are set here and not at the floorplan,
-# because the placer reads them too.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# its first pass. With 0.45 and 0.35, and with 0.35 and 0.3, the trigger logic
+# in the north outer channel overflowed on the fifth placement. The
+# adjustments are set here and not at the floorplan, because the placer reads
+# them too.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
 # met3 and met4 stay at their full capacity. With 0.1 on both, about 20
 # gcells overflowed at two hot spots, the dout1 pins at the south SRAMs' top
 # edge (the met4 obstruction reaches 0.18 um into the gcell above) and the
