@@ -82,3 +82,27 @@ derate, so every slack that involves a macro is an estimate.
      - not routed
      - not routed
      - legal placement
+   * - Global route trials (:doc:`global_route_trials`)
+     - Tree and global route on the fourth placement; stopped by GRT-0232 in the incremental route after repair
+     - not timed
+     - not timed
+     - not timed
+     - 4 after the initial route (0.45 / 0.35 / 0.1 / 0.1); 0 in a trial with 0.0 on met3 and met4
+     - not routed
+     - 90,759 cells after repair
+   * - Fifth placement (:doc:`fifth_placement`)
+     - Detailed placement, clocks ideal; then the tree (``make cts``)
+     - -0.999 in ``func`` (trigger aligner's held configuration, ``sedfxtp`` DE); +0.010 after the tree and its repair
+     - -24.94 in ``func``
+     - +0.054; +0.032 after the tree
+     - not routed
+     - not routed
+     - 83,709 cells after synthesis; core 2,787.60 x 1,857.76 um
+   * - Sixth placement (:doc:`sixth_placement`)
+     - Detailed placement, clocks ideal
+     - -0.887 in ``func`` (``spec_ready`` into ``readout_done``, 3.6 ns of wire buffers)
+     - -18.37 in ``func``
+     - +0.053
+     - not routed
+     - not routed
+     - 81,363 cells after synthesis; core 2,784.38 x 1,855.04 um
