@@ -106,3 +106,11 @@ derate, so every slack that involves a macro is an estimate.
      - not routed
      - not routed
      - 81,363 cells after synthesis; core 2,784.38 x 1,855.04 um
+   * - Seventh placement (:doc:`seventh_placement`)
+     - Detailed placement, clocks ideal
+     - +0.238 in ``func`` (trigger decision into ``earliest``); target met
+     - 0.000 in ``func``
+     - +0.054
+     - not routed
+     - not routed
+     - 84,263 cells after synthesis; core 2,787.60 x 1,857.76 um
