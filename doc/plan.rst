@@ -600,3 +600,16 @@ size check's ceiling of 1.5 times the specification's 80,000 cells. N = 256
 would drop the L = 8 rotator, one butterfly stage and half of the register
 delays, less than a tenth of the cells by the generic count, which is far less
 than the spread that the mapping script alone causes, so N stays at 512.
+
+At the frozen RTL, with both enable flops kept out of synthesis (an enable
+becomes a mux ahead of a plain flop), the flow maps 84,263 cells and
+0.482 mm² of standard cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 056b9d6. At this RTL and the committed flow
+settings, 46% starting utilization gives a core of 2,787.60 x 1,857.76 um
+and a die of 2,798.64 x 1,868.64 um. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes it
+gives that reason.

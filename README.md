@@ -12,6 +12,16 @@ long-life aging grade.
 
 ![Placed layout](runs/layout.png)
 
+The picture is the seventh placement (`make place` at commit 251b355).
+
+## RTL freeze
+
+The RTL is frozen at commit 056b9d6: nothing in `rtl/` has changed since. At
+this RTL and the committed flow settings, 46% starting utilization gives a
+core of 2,787.60 x 1,857.76 um and a die of 2,798.64 x 1,868.64 um (seventh
+placement). From here on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.
+
 ## Targets and results
 
 Each figure names the run and commit it comes from. Runs are recorded in
@@ -22,41 +32,38 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 12.0 ns (83.3 MHz) at ss, grade applied; after placement no worse than -0.6 ns | -1.076 ns worst setup slack in `func` after placement, clocks ideal, on `iq_valid` into the sample counter and `spec_ready` into the readout index (-1.016 ns); not met | fourth placement, 78f273c |
-| Hold | at `ff_n40C_1v95` | +0.102 ns after placement, clocks ideal | fourth placement, 78f273c |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | bench `workload`, d1ebad5 |
-| Bench | every run passes | 14 of 14 items | sign-off `function`, d1ebad5 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off `function`, d1ebad5 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `function`, d1ebad5 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 50,219 generic, 82,271 mapped; 0.489 mm² of cells | first synthesis, 554f3fc |
-| Outline | 3:2, 46% starting utilization | core 2,791.28 x 1,860.48 um, 46.02% | first floorplan, 554f3fc |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass (`signoff run --early`) | early run on the first placement, 9397b5c |
-| Clock tree | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 3.679 ns insertion, 0.654 ns skew, placement estimates on the own trunk; trunk segments not listed yet (no routed database) | clock tree on the first placement, 0937c7b |
-| Global route | no overflow, timing nearly met | 0 overflow, setup -0.028 ns, hold +0.036 ns (global-route parasitics) | global route on the first placement, 0937c7b |
-| IR drop | 2% per rail | not run yet | |
-| Transition | 0.6 ns data, 0.35 ns clock | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | +0.238 ns worst setup in `func`, clocks ideal; met | seventh placement, 251b355 |
+| Hold after placement | at `ff_n40C_1v95` | +0.054 ns, clocks ideal | seventh placement, 251b355 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | bench `workload`, c4698a2 |
+| Bench | every run passes | 10 of 10 runs | sign-off `function`, c4698a2 |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off `function`, c4698a2 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `function`, c4698a2 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,263 mapped; 0.482 mm² of cells | seventh placement, 251b355 |
+| Outline | 3:2, 46% starting utilization | core 2,787.60 x 1,857.76 um, 46.02% | seventh placement, 251b355 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass (`signoff run --early`) | CI, early run on the placed database |
+| Clock tree | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | see Status | |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.508 ns, hold +0.008 ns (global-route parasitics) | route run 2 on the fifth placement, 90a379a settings with met1/met2 at 0.3/0.25 |
+| Routing, DRC, LVS, IR drop, power | clean; IR drop 2% per rail | see Status | |
 
 ## Status
 
-The block is not signed off. The full-size RTL, the reference model, the bench
-with coverage and mutants, the constraints with the long-life grade, and the
-flow through detailed placement on the designed floorplan are in place, and
-CI runs them. Open:
+The block is not signed off. Closed:
 
-- The clock trees are built by the project's own trunk script and global
-  routing ends without overflow, but detailed routing has not been run to the
-  end, so there is no GDS, and the full `signoff run` in both modes has not
-  been made. The sign-off checks of layout, timing with extracted parasitics,
-  power, IR drop, DRC and LVS therefore have no figures yet; each stands in
-  `signoff/pending`. The clock tree misses its insertion and skew targets on
-  placement estimates (3.679 and 0.654 ns against 3.5 and 0.6).
-- Flat timing across a hierarchy does not apply: the block is one flat level.
-- Placed timing misses the 0.6 ns allowed at this stage: the fourth placement
-  reads -1.076 ns in `func`, on two paths from input ports into counters
-  (`iq_valid` into the 48-bit sample count, `spec_ready` into the readout
-  index). Each port is first buffered by a slow delay-cell port buffer that the
-  flow chose. The RTL is not frozen.
+- The full-size RTL with the second review's changes (resampler halving, abort
+  on `enable` clear, ring update status), the reference model, and the bench
+  with coverage and mutants, all run in CI.
+- Placed timing: the seventh placement meets the 0.6 ns allowed at this stage
+  with +0.238 ns.
+- The constraints with the long-life grade and the flow through detailed
+  placement on the designed floorplan, with their checks in CI.
+
+Open:
+
+- The first full pass to GDS runs on the fifth placement (same RTL, the
+  enable flops still in use). Its figures are in `runs/` and in
+  `signoff/pending`; see below for how far it got.
+- Flat timing across a hierarchy does not apply: the block is one flat level,
+  so no script for it is written.
 - Survivors among the mutants: a chip select of F128's write port stuck
   active, which rewrites the same word while the FFT stalls and changes no
   output, and one rounding bit of the window multiplier that is already 1
@@ -64,6 +71,10 @@ CI runs them. Open:
 - The kit SRAM model warns once per run that F256, F128 and F64 read and write
   address 0 at one edge, at the first push after reset; the outputs stay
   bit-exact. The cause is not yet found.
+- The trigger logic gathers in the north outer channel above C0 and W, where
+  global routing overflowed unless met1 and met2 keep 0.7 and 0.75 of their
+  capacity; detailed routing then starts with about 50,000 violations, most
+  of them met1 shorts.
 
 ## Use
 
@@ -79,10 +90,11 @@ Test command (run by CI):
 It runs the grade script's checks, the model checks and every bench run
 (`tests/run_bench.sh`), the reduced-counter unit test of the trigger aligner,
 `signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement with its checks (unconstrained endpoints,
-unmatched constraints, macro legality, supply connections), the floorplan and
-scan check with its bad case, and `signoff run --early` on the placed
-database.
+the four-state reset check with its bad case, the flow through global
+placement with its checks (unconstrained endpoints, unmatched constraints,
+macro legality, supply connections), the floorplan and scan check with its
+bad case, the scan flush through every chain, and `signoff run --early` on
+the placed database.
 
 | Target | Does |
 |---|---|
@@ -97,11 +109,12 @@ database.
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
+| `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC) |
 | `make signoff` | every stage to GDS, the views, the project's own checks and the whole `signoff run` |
 
-`make cts` and later targets, `make views` and `make signoff` have not yet been
-run to the end on this commit.
+Each flow target can run in another folder with `FLOW_DIR=...`, and
+`signoff run signoff/zfft.toml -D results=...` judges that folder's results.
 
 Documents: `doc/plan.rst` (the specification with its floorplan and
 clocking), `doc/interface.rst` (ports, ring fields and cycle behaviour),
