@@ -116,9 +116,13 @@ check-place: $(STAMPS)/gp.done
 	DATABASE=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/check_stage.tcl
 
 check-place-bad: $(STAMPS)/gp.done
+	@mkdir -p build/flow-scratch
 	@echo "check-place-bad: tests/cases/sdc_unmatched.sdc must fail"
-	@if SDC=tests/cases/sdc_unmatched.sdc DATABASE=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/check_stage.tcl; then \
-	  echo "check-place-bad: FAIL, the bad constraints passed"; exit 1; fi
+	@if SDC=tests/cases/sdc_unmatched.sdc DATABASE=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/check_stage.tcl \
+	    > build/flow-scratch/check_place_bad.log 2>&1; then \
+	  cat build/flow-scratch/check_place_bad.log; echo "check-place-bad: FAIL, the bad constraints passed"; exit 1; fi
+	@grep "check_stage: FAIL .*constraint names match nothing" build/flow-scratch/check_place_bad.log || \
+	  { tail -20 build/flow-scratch/check_place_bad.log; echo "check-place-bad: FAIL, not failed on the unmatched names"; exit 1; }
 	@echo "check-place-bad: PASS"
 
 # Floorplan and scan targets
@@ -126,9 +130,14 @@ check-floorplan: $(STAMPS)/gp.done
 	DATABASE=$(RESULTS)/3_3_place_gp.odb SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(STAMPS)/gp.done
+	@mkdir -p build/flow-scratch
 	@echo "check-floorplan-bad: tests/cases/floorplan_bad.mk must fail"
-	@if DATABASE=$(RESULTS)/3_3_place_gp.odb SETTINGS=tests/cases/floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl; then \
-	  echo "check-floorplan-bad: FAIL, the bad settings passed"; exit 1; fi
+	@if DATABASE=$(RESULTS)/3_3_place_gp.odb SETTINGS=tests/cases/floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/flow-scratch/check_floorplan_bad.log 2>&1; then \
+	  cat build/flow-scratch/check_floorplan_bad.log; echo "check-floorplan-bad: FAIL, the bad settings passed"; exit 1; fi
+	@for item in "starting utilization target 60%" "macro channel 40" "top routing layer met5"; do \
+	  grep "check_floorplan: FAIL settings: .*$$item" build/flow-scratch/check_floorplan_bad.log || \
+	  { echo "check-floorplan-bad: FAIL, no failure for $$item"; exit 1; }; done
 	@echo "check-floorplan-bad: PASS"
 
 # Constraints and taps before routing
@@ -237,17 +246,23 @@ reset-xcheck:
 
 reset-xcheck-bad:
 	@echo "reset-xcheck-bad: a spec_valid without reset must fail"
-	@if scripts/reset_xcheck.sh --patch tests/cases/reset_xcheck_spec_valid_unreset.patch; then \
-	  echo "reset-xcheck-bad: FAIL, the planted fault passed"; exit 1; fi
+	@status=0; scripts/reset_xcheck.sh --patch tests/cases/reset_xcheck_spec_valid_unreset.patch || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "reset-xcheck-bad: FAIL, the run ended with status $$status, not as a failed check"; exit 1; fi
+	@grep -q "^ERROR.*spec_valid" build/scan/reset_xcheck_patched/run.log || \
+	  { echo "reset-xcheck-bad: FAIL, no spec_valid error in the log"; exit 1; }
 	@echo "reset-xcheck-bad: PASS"
 
 scan-flush: $(STAMPS)/gds.done
 	$(PYTHON) scripts/scan_flush.py --odb $(RESULTS)/6_final.odb
 
 scan-flush-bad: $(STAMPS)/gds.done
+	@mkdir -p build/flow-scratch
 	@echo "scan-flush-bad: a scan enable tied low in chain 3 must fail"
-	@if $(PYTHON) scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --edit tests/cases/scan_flush_scan_enable_low.txt; then \
-	  echo "scan-flush-bad: FAIL, the broken chain passed"; exit 1; fi
+	@if $(PYTHON) scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --edit tests/cases/scan_flush_scan_enable_low.txt \
+	    > build/flow-scratch/scan_flush_bad.log 2>&1; then \
+	  cat build/flow-scratch/scan_flush_bad.log; echo "scan-flush-bad: FAIL, the broken chain passed"; exit 1; fi
+	@grep "SCAN FLUSH SIM FAIL" build/flow-scratch/scan_flush_bad.log || \
+	  { tail -20 build/flow-scratch/scan_flush_bad.log; echo "scan-flush-bad: FAIL, not failed in the simulation"; exit 1; }
 	@echo "scan-flush-bad: PASS"
 
 scan-flush-placed: $(STAMPS)/gp.done

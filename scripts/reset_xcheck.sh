@@ -10,10 +10,11 @@ build=build/scan/reset_xcheck
 patch_file=""
 start=$(date +%s.%N)
 
+# Exit 2 when the check cannot run, 1 when it runs and fails
 fail() {
     echo "reset_xcheck: $1"
-    echo "RESET XCHECK FAIL"
-    exit 1
+    echo "RESET XCHECK ERROR"
+    exit 2
 }
 
 elapsed() {
