@@ -547,8 +547,9 @@ pass. Its runs:
      - Acquisitions of 32 and 64 records at exactly the maximum trigger rate;
        prints ``FIGURE clocks_per_spectrum`` and ``FIGURE fft_points``
 
-Runs other than ``ring_reset`` clock the ring at 20 ns to save simulated time,
-which the ring's asynchronous design allows. ``tests/aligner/`` runs the
+Runs other than ``ring_reset`` and ``workload`` clock the ring at 20 ns to save
+simulated time, which the ring's asynchronous design allows. ``workload`` keeps
+the functional 50 ns, because its activity gives the power figure. ``tests/aligner/`` runs the
 trigger aligner with a 12-bit counter through seven wraps (DR-5).
 
 Size

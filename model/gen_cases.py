@@ -657,7 +657,9 @@ def run_long_depth(samples, records=80):
 
 
 def run_workload(samples, records=32):
-    case = Case("workload", samples)
+    # Clock the ring at its functional 50 ns, because this run's activity
+    # gives the sign-off power figure.
+    case = Case("workload", samples, ring_period_ps=50000)
     bring_up(case, tapered_window(), holdoff=256, depth=999, records=records)
     case.set_samples(SAMPLES_FULL)
     case.set_ready(READY_HIGH)

@@ -250,8 +250,8 @@ module zfft_tb;
     end
   end
 
-  // The ring clock is asynchronous to clk_core. Runs other than ring_reset use 20 ns
-  // in place of 50 ns to save simulated time; the first edge is offset by a half
+  // The ring clock is asynchronous to clk_core. Runs other than ring_reset and
+  // workload use 20 ns in place of 50 ns to save simulated time; the first edge is offset by a half
   // nanosecond so that no ring edge meets a core edge.
   initial begin
     wait (loaded);
