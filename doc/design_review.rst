@@ -102,7 +102,8 @@ run (``+test=NAME``), unit test or flow run that covers each finding.
      - Insertion delay and skew are judged at ``ss_100C_1v60`` on extracted
        parasitics without derates and reported at every corner; clock gates
        sit at the branch points; clock pins are on met4.
-     - The clock-tree report of the first full pass.
+     - The clock-tree report of the first full pass, which misses both
+       targets (3.533 ns insertion and 0.849 ns skew at ``ss_100C_1v60``).
    * - DR-10
      - Crossings were bounded by one ``clk_core`` period, which is 40 ns in
        ``shift``, against the specification's 12 ns.

@@ -114,3 +114,11 @@ derate, so every slack that involves a macro is an estimate.
      - not routed
      - not routed
      - 84,263 cells after synthesis; core 2,787.60 x 1,857.76 um
+   * - Route run 2 (:doc:`routing_fifth`), first full pass
+     - GDS after three passes of detailed routing; whole ``signoff run``
+     - -0.531 (sign-off, extracted, ``func`` at ss); -0.508 at global route
+     - -5.386 (sign-off)
+     - met at every corner (sign-off); +0.008 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - 24,749 router markers after three passes (30,002 by the router's count)
+     - 91,103 cells after global-route repair and 2,064 antenna diodes

@@ -46,7 +46,9 @@ acceptable timestamp, as the plan expects. The placement target (no worse than
      - 0.000
      - +0.054
 
-Not run on this placement: the tree, routing and parasitics. The layout
-picture in the README is this placement's. The trigger logic still gathers in
-the north outer channel above C0 and W (the band at the top of the picture),
-where global routing of the fifth placement overflowed.
+Not run on this placement: the tree, routing and parasitics. Its picture is
+``runs/placement.png``. The trigger logic still gathers in the north outer
+channel above C0 and W (the band at the top of the picture), where global
+routing of the fifth placement overflowed.
+
+.. image:: placement.png

@@ -10,9 +10,12 @@ is read out bin by bin to the trace detector. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the seventh placement (`make place` at commit 251b355).
+The picture is the routed block of the first full pass (route run 2 on the
+fifth placement, RTL of commit 8df9783, routing settings of commit 251b355,
+detailed routing stopped after three passes). The seventh placement, whose
+settings are now committed, is in `runs/placement.png`.
 
 ## RTL freeze
 
@@ -41,9 +44,14 @@ estimates.
 | Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,263 mapped; 0.482 mm² of cells | seventh placement, 251b355 |
 | Outline | 3:2, 46% starting utilization | core 2,787.60 x 1,857.76 um, 46.02% | seventh placement, 251b355 |
 | Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass (`signoff run --early`) | CI, early run on the placed database |
-| Clock tree | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | see Status | |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.508 ns, hold +0.008 ns (global-route parasitics) | route run 2 on the fifth placement, 90a379a settings with met1/met2 at 0.3/0.25 |
-| Routing, DRC, LVS, IR drop, power | clean; IR drop 2% per rail | see Status | |
+| Clock tree | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 3.533 ns insertion, 0.849 ns skew (`clk_core`, extracted); 16.3 mm of trunk on met3/met4 at 0.6 um, 1.1 mm on met1/met2 at 0.14 um; not met | clock report, route run 2 |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.508 ns, hold +0.008 ns (global-route parasitics) | route run 2, 251b355 settings |
+| Timing after routing | setup and hold met in both modes at every corner | setup -0.531 ns in `func` at ss on 33 endpoints; hold met | sign-off on route run 2 |
+| Transition | 0.6 ns data, 0.35 ns clock | 1,701 data pins over at ss (worst 1.766 ns); clock pins up to 0.774 ns at tt | sign-off on route run 2 |
+| Routing | no router marker | 24,749 markers after three passes of detailed routing | sign-off on route run 2 |
+| Antennas | none | 64 nets over the ratio | sign-off on route run 2 |
+| DRC, LVS | clean | not finished when this was written; cannot pass with the open shorts | sign-off on route run 2 |
+| Power, IR drop | IR drop 2% per rail | not judged (the workload run clocked the ring at 20 ns; fixed in bac77a2, not run again) | sign-off on route run 2 |
 
 ## Status
 
@@ -59,9 +67,19 @@ The block is not signed off. Closed:
 
 Open:
 
-- The first full pass to GDS runs on the fifth placement (same RTL, the
-  enable flops still in use). Its figures are in `runs/` and in
-  `signoff/pending`; see below for how far it got.
+- The first full pass reached a GDS and a whole `signoff run` in both modes,
+  on the fifth placement (the frozen RTL, with the enable flops still in use
+  and wire-length placement). Detailed routing did not converge in the time
+  (49,617, 32,752 and 30,002 violations in its first three passes, about
+  13 minutes each on 7 threads), so it was stopped after three passes to
+  reach the GDS. Every check that failed stands in `signoff/pending` with its
+  figure, and `runs/routing_fifth.rst` lists them by class. The function,
+  logic, placement, macro, grid, parasitics, corner and constraint checks
+  passed; slack, transition, clocks, antennas, routing, power and IR did not.
+- The clock trees miss the plan's targets (`runs/clock_report.rst`), and
+  part of the trunk was routed on met1 and met2.
+- `make signoff` from a clean checkout has not been run end to end; the pass
+  above was run stage by stage in a folder of its own.
 - Flat timing across a hierarchy does not apply: the block is one flat level,
   so no script for it is written.
 - Survivors among the mutants: a chip select of F128's write port stuck
@@ -74,7 +92,10 @@ Open:
 - The trigger logic gathers in the north outer channel above C0 and W, where
   global routing overflowed unless met1 and met2 keep 0.7 and 0.75 of their
   capacity; detailed routing then starts with about 50,000 violations, most
-  of them met1 shorts.
+  of them met1 shorts between signal nets.
+- From the readout change of the third placement until commit 352d455, the
+  reset check's bad case passed on a patch that no longer applied. It now
+  fails unless the planted fault itself is reported.
 
 ## Use
 
