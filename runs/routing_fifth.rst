@@ -117,6 +117,14 @@ on this layout gave, check by check (the rows that only failed because a
    * - routing
      - 24,749 router markers: 16,886 met1 shorts (346 of all shorts touch a
        supply), 6,426 met1 spacing, 559 met2 shorts
+   * - rtl
+     - 215 of 5,574 registers differ or are undecided, and about 700 on each
+       side have no partner by name, all in unpacked arrays
+       (``u_fft.u_stage32.line``, ``u_fft.u_stage16.line``,
+       ``u_aligner.queue_start``) and what they feed; equivalence with the
+       synthesized netlist passes
+   * - lvs
+     - 4,064 shorts between nets; the other ten items pass
    * - power, ir
      - not judged: the workload run clocked ``clk_ring`` at 20 ns (now 50 ns,
        not run again)
@@ -126,5 +134,5 @@ all eight chains (318 s), the IR feed points written from the routed block
 equal the committed list, the views were written for all three corners, and
 the clock report failed (:doc:`clock_report`).
 
-Not checked here: DRC and LVS had not finished when these records were
-written; the layout with 17,189 signal shorts cannot pass either.
+LVS found 4,064 shorts between nets (VPWR with VGND among them, through the
+routed signal shorts); its other ten items passed.

@@ -50,7 +50,8 @@ estimates.
 | Transition | 0.6 ns data, 0.35 ns clock | 1,701 data pins over at ss (worst 1.766 ns); clock pins up to 0.774 ns at tt | sign-off on route run 2 |
 | Routing | no router marker | 24,749 markers after three passes of detailed routing | sign-off on route run 2 |
 | Antennas | none | 64 nets over the ratio | sign-off on route run 2 |
-| DRC, LVS | clean | not finished when this was written; cannot pass with the open shorts | sign-off on route run 2 |
+| LVS | clean | 4,064 shorts between nets, from the unfinished route | sign-off on route run 2 |
+| DRC | clean | see `runs/routing_fifth.rst` | sign-off on route run 2 |
 | Power, IR drop | IR drop 2% per rail | not judged (the workload run clocked the ring at 20 ns; fixed in bac77a2, not run again) | sign-off on route run 2 |
 
 ## Status
