@@ -85,7 +85,8 @@ Sign-off of this GDS
 --------------------
 
 ``signoff run signoff/zfft.toml -D results=build/flow-a1/results/sky130hd/zfft/base``
-on this layout gave, check by check (the rows that only failed because a
+on this layout ran every check in both modes in 58 minutes and ended with
+SIGNOFF FAIL. It gave, check by check (the rows that only failed because a
 ``signoff/pending`` row had nothing left to cover are counted as passed):
 
 .. list-table::
@@ -123,8 +124,16 @@ on this layout gave, check by check (the rows that only failed because a
        (``u_fft.u_stage32.line``, ``u_fft.u_stage16.line``,
        ``u_aligner.queue_start``) and what they feed; equivalence with the
        synthesized netlist passes
+   * - drc
+     - 7,829 markers of the kit deck: m1.2 6,756, m2.2 672, m1.7 160, m3.2
+       148, ct.2 65, m1.1 13, m4.2 10, via.2 2, m2.7 2, m3.7 1 (58 minutes;
+       density not checked)
    * - lvs
      - 4,064 shorts between nets; the other ten items pass
+   * - goals
+     - ``spectrum_interval_ratio`` 512 / 512 = 1.000, within the bound
+   * - record
+     - no ``runs/signoff.csv`` yet
    * - power, ir
      - not judged: the workload run clocked ``clk_ring`` at 20 ns (now 50 ns,
        not run again)

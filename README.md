@@ -51,7 +51,7 @@ estimates.
 | Routing | no router marker | 24,749 markers after three passes of detailed routing | sign-off on route run 2 |
 | Antennas | none | 64 nets over the ratio | sign-off on route run 2 |
 | LVS | clean | 4,064 shorts between nets, from the unfinished route | sign-off on route run 2 |
-| DRC | clean | see `runs/routing_fifth.rst` | sign-off on route run 2 |
+| DRC | clean | 7,829 markers, 6,756 of them m1.2 spacing, from the unfinished route | sign-off on route run 2 |
 | Power, IR drop | IR drop 2% per rail | not judged (the workload run clocked the ring at 20 ns; fixed in bac77a2, not run again) | sign-off on route run 2 |
 
 ## Status
