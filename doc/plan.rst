@@ -471,9 +471,7 @@ the middle of the spine, then east and west along the spine on met3, with
 branches on met4 into the channels. Trunk nets are routed on met3 and met4 at
 twice the default width and leaves use the default rule. Clock gates sit at
 their registers' branch points, so that no sink is more than five stages from
-the root. Registers on the port in the outer channels beyond the macro rows
-get a tap of their own for each column, in the channel, fed by their own
-branch. The SRAM clock pins are on the register tree. ``clk_ring`` drives
+the root. The SRAM clock pins are on the register tree. ``clk_ring`` drives
 only the ring logic at the south end, and its few trunk nets follow the same
 rule. Insertion delay and skew are judged at ``ss_100C_1v60`` on extracted
 parasitics without derates, and ``scripts/clock_report.tcl`` reports every

@@ -20,19 +20,19 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
-set ::spine_low $core_y0
-set ::spine_high $core_y1
+set spine_low $core_y0
+set spine_high $core_y1
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[microns [$box yMax]] < $core_middle} {
-        set ::spine_low [expr {max($::spine_low, [microns [$box yMax]])}]
+        set spine_low [expr {max($spine_low, [microns [$box yMax]])}]
     } else {
-        set ::spine_high [expr {min($::spine_high, [microns [$box yMin]])}]
+        set spine_high [expr {min($spine_high, [microns [$box yMin]])}]
     }
 }
-set ::spine_middle [expr {($::spine_low + $::spine_high) / 2}]
-puts [format "cts_trunk: spine from y = %.1f to %.1f um" $::spine_low $::spine_high]
+set ::spine_middle [expr {($spine_low + $spine_high) / 2}]
+puts [format "cts_trunk: spine from y = %.1f to %.1f um" $spine_low $spine_high]
 
 # Place a cell on the nearest row and site
 proc place_on_row {inst x y} {
@@ -144,19 +144,6 @@ proc spine_cell {x y} {
     return [list $column [expr {$y >= $::spine_middle ? "north" : "south"}]]
 }
 
-# Find the tap group of a register: its spine cell, or the outer channel
-# beyond the macro rows in its column
-# In route run 4 the trigger registers in the north outer channel shared a
-# tap in the spine, 460 um away, whose leaves reached them only through two
-# more buffers of the transition repair: they were clocked up to 1.056 ns
-# after the mean arrival at ss, against sign-off's 0.5 ns for port registers.
-proc register_cell {x y} {
-    lassign [spine_cell $x $y] column half
-    if {$y > $::spine_high} { return [list $column north_outer] }
-    if {$y < $::spine_low} { return [list $column south_outer] }
-    return [list $column $half]
-}
-
 # Build the clk_core trunk
 # A root buffer at the south pin drives the met4 run north to the middle of
 # the spine. From there the met3 spine runs east and west to a buffer in each
@@ -179,12 +166,11 @@ foreach iterm $gates {
     dict lappend branch_loads [spine_cell $x $y] $iterm
 }
 
-# Give the registers on the port a tap for each column and half, and one
-# for each column's registers in the outer channels beyond the macro rows
+# Give the registers on the port a tap for each column and half
 set groups {}
 foreach iterm $registers {
     lassign [pin_centroid [list $iterm]] x y
-    dict lappend groups [register_cell $x $y] $iterm
+    dict lappend groups [spine_cell $x $y] $iterm
 }
 dict for {cell members} $groups {
     lassign [pin_centroid $members] x y
