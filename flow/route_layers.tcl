@@ -23,3 +23,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # In the first full pass 1.1 mm of trunk, 394 um of it in one run, was routed
 # on met2 and met1 at the default width, where the trunk rule has no width.
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Leave room for the antenna diodes
+# The stage's repair runs before its antenna repair, whose diodes load the
+# nets after it: 20% of the transition and load limits is kept free.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
