@@ -154,3 +154,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
      - 0 router markers (the check run again alone), 0 DRC markers, LVS clean
      - 2,733 diodes at global route; 5 of 6,263 clock pins over 150 ps at tt
+   * - Route run 5 (:doc:`route_run5`), ``make signoff`` in a clean clone
+     - GDS, the project's own checks and the whole ``signoff run``
+     - -0.098 (sign-off, ``func`` at ss, 8 endpoints); -0.179 at global route
+     - -0.437 (sign-off)
+     - -0.012 (sign-off, ff); -0.128 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 674,511 um² of cells; 2,459 diodes at global route, 535 more in detailed routing

@@ -12,9 +12,9 @@ long-life aging grade.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of route run 4: the eighth placement with
-the committed clock tree (commit 997fd36), routed without the ECO stage. The
-placement is in `runs/placement.png`.
+The picture is the routed block of route run 5: `make signoff` in a clean
+clone at commit 68609bc (`runs/route_run5.rst`). The placement is in
+`runs/placement.png`.
 
 ## RTL
 
@@ -41,76 +41,91 @@ are estimates.
 |---|---|---|---|
 | Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | +0.532 ns worst setup in `func`, clocks ideal; met | eighth placement, ba96f60 settings, 51eb2dc RTL |
 | Hold after placement | at `ff_n40C_1v95` | +0.056 ns, clocks ideal | eighth placement |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, route run 4 |
-| Bench | every run passes | 10 of 10 runs | sign-off `bench`, route run 4 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off `coverage`, route run 3 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, route runs 3 and 4 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, route run 5 |
+| Bench | every run passes | 10 of 10 runs | sign-off `bench`, route runs 4 and 5 |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off `coverage`, route run 5 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, route runs 3, 4 and 5 |
 | Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 0.481 mm² of cells | eighth placement |
 | Outline | 3:2, 46% starting utilization | core 2,786.68 x 1,857.76 um, 46.00% | eighth placement |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, route run 4 |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.056 ns, hold -0.122 ns (global-route parasitics, both corners in one session) | route run 4, 997fd36 |
-| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.003 ns at ss (a trigger input), hold +0.005 ns at ff | sign-off, route run 4 |
-| Routing | no router marker | 0 markers (the check ran again alone, after its first copy was stopped for memory) | sign-off, route run 4 |
-| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off, route run 4 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off, route run 4 |
-| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, route run 4 |
-| Power, IR drop | IR drop 2% per rail | 135.3 mW on the workload at tt (79.5 mW of it the SRAMs), 0.059% (1.06 mV) drop; estimates | sign-off, route run 4 |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | 802 pins over at ss (worst 1.09 ns), 35 SRAM `dout1` pins over 27.56 fF (worst 140.6 fF); not met | sign-off, route run 4 |
-| Clock-pin transition | 150 ps at tt | 5 of 6,263 pins over, worst 205 ps; not met (route run 3's tree: 795 over, worst 409 ps) | sign-off, route run 4 |
-| Port registers' clock | within 0.5 ns of the mean arrival | 4 of 455 trigger aligner registers up to 1.056 ns late at ss; not met | sign-off, route run 4 |
-| Antennas | none | 3 nets into SRAMs on met4; not met | sign-off, route run 4 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.794 ns insertion, 1.294 ns skew (`clk_core`, extracted); 0.68 mm of trunk pin stubs on met1/met2; not met | clock report, route run 4 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, route run 5 |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.179 ns, hold -0.128 ns (global-route parasitics, both corners in one session) | route run 5, 68609bc |
+| Timing after routing | setup and hold met in both modes at every corner | not met: setup -0.098 ns at ss on 8 endpoints of the trigger aligner, hold -0.012 ns at ff on `trig_count[14]` (route run 4: met, +0.003 and +0.005 ns) | sign-off, route run 5 |
+| Routing | no router marker | 0 markers | sign-off, route run 5 |
+| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off, route run 5 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off, route run 5 |
+| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, route run 5 |
+| Power, IR drop | IR drop 2% per rail | 135.7 mW on the workload at tt (79.6 mW of it the SRAMs), 0.059% (1.06 mV) drop; estimates | sign-off, route run 5 |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | 350 pins over at ss (worst 0.970 ns; route run 4: 802, worst 1.09 ns), none at tt; 39 SRAM `dout1` pins over 27.56 fF (worst 134.2 fF); not met | sign-off, route run 5 |
+| Clock-pin transition | 150 ps at tt | 6 of 6,263 pins over, worst 199 ps; not met | sign-off, route run 5 |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | 7 of 455 trigger aligner registers up to 1.220 ns late at ss, 2 of them over the `shift` bar; not met | sign-off, route run 5 |
+| Antennas | none | 2 nets into `u_c1_ram` on met4 (route run 4: 3); not met | sign-off, route run 5 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.952 ns insertion, 1.457 ns skew (`clk_core`, extracted); 0.74 mm of trunk on met1/met2, 6 segments over 20 um; not met | clock report, route run 5 |
 
-Route run 3 (the same placement with the earlier tree) had setup -0.071 ns
-on 3 endpoints, a clean route, DRC and LVS, and 129.4 mW with 0.059% IR drop.
-The ECO stage (`flow/eco.tcl`) on route run 3 met setup and hold at
-sign-off and cleared its antennas, but its new route left 508 met3
-minimum-area markers and worse slew, so it is not in the chain to the GDS
-(`runs/routing_eighth.rst`).
+Route run 4 (the same placement and tree, routed stage by stage with the
+scripts of commit 997fd36, before the 20% transition and load margin at
+global route) met setup and hold at every corner (+0.003 and +0.005 ns) but
+had 802 slew pins and 3 antenna nets; its records are in
+`runs/routing_eighth.rst`. Route run 3 (the earlier tree) had setup
+-0.071 ns on 3 endpoints. The ECO stage (`flow/eco.tcl`) on route run 3
+met setup and hold at sign-off and cleared its antennas, but its new route
+left 508 met3 minimum-area markers and worse slew, so it is not in the
+chain to the GDS.
 
 ## Status
 
-The block is not signed off. In the whole `signoff run` on route run 4,
-antennas, electrical and clocks are open and every other check passes (its
-routing check, stopped for memory during the whole run, passed when run
-alone); the committed `signoff/pending` lists the three open checks with
-that run's figures, and that run wrote `runs/signoff.csv`. Closed:
+The block is not signed off. `make signoff` was run end to end in a clean
+clone (route run 5, `runs/route_run5.rst`): the clone built synthesis to
+placement at commit 298113d and then ran `make signoff` at commit 68609bc,
+whose changes touch no input of those stages, so the stage hashes kept
+them; every later stage, the project's own checks and the whole
+`signoff run` ran there. `make signoff` ended in a failure of the clock
+report (the plan's insertion and skew targets) and of the `signoff run`,
+whose slack fails and whose antennas, electrical and clocks are open; its
+record check also failed, since `runs/signoff.csv` then held route run 4's
+figures. Every other check passes. The committed `signoff/pending` lists slack,
+antenna, electrical and clocks with route run 5's figures. Closed:
 
 - The RTL with the second review's changes, the reference model, and the
   bench with coverage and mutants, all run in CI; the rtl check passes since
   commit 51eb2dc.
 - Placed timing: the eighth placement meets the 0.6 ns allowed at this stage
-  with +0.532 ns.
+  with +0.532 ns, and a clean rebuild gives the same placement byte for byte.
 - Detailed routing converges: with cells padded in placement (commit
-  ba96f60) it ended with no violation in 24 minutes of passes, where the
-  first full pass had 30,002 after 40 minutes.
-- Setup and hold after routing are met in both modes at every corner on
-  route run 4, and the function, logic, placement, macro, grid, parasitics,
-  corner, constraint, power and IR checks pass.
+  ba96f60) route run 5 ended with no violation after 50 minutes of
+  detailed routing and antenna rounds on 8 threads.
+- The function, logic, placement, macro, grid, parasitics, corner,
+  constraint, routing, power, IR, DRC and LVS checks pass on route run 5.
 - The scan flush passes through all eight chains on the routed netlist, the
   reset X check passes, the IR feed points match the routed block's straps,
-  and the views are written for all three corners.
+  the views are written for all three corners, and each own check's bad case
+  fails, all within `make signoff`.
 
 Open:
 
-- Electrical: 802 pins over the 0.6 ns slew limit at ss and 35 SRAM `dout1`
-  pins over their capacitance. Most are antenna diodes and the SRAM pins on
-  their nets: antenna repair after global routing inserts about 2,700
-  diodes after the flow's last repair, up to 19 on one net.
-- Antennas: 3 nets into the capture SRAMs on met4.
-- Clocks: 5 clock pins over 150 ps at tt, and 4 trigger aligner registers
-  in the north outer channel clocked up to 1.056 ns after the mean, behind
-  two buffers of the transition repair; a tap of their own there is the next
-  step. The plan's insertion and skew targets are missed (4.794 and 1.294 ns
-  at ss).
+- Slack: setup misses by 0.098 ns at ss on 8 endpoints and hold by
+  0.012 ns at ff on one trigger input, all at the trigger aligner's
+  registers in the north outer channel, whose clock arrives late (below).
+  Route run 4 met both; route run 5 differs from it only in the 20% margin
+  at global route (commit 68609bc, same tree step byte for byte) and in
+  detailed routing on 8 threads instead of 7.
+- Electrical: 350 pins over the 0.6 ns slew limit at ss and 39 SRAM `dout1`
+  pins over their capacitance. Most are SRAM pins and antenna diodes on
+  nets from the spine to pins that face the outer channels (up to 800 um).
+  Repairing after the diodes stopped on EST-0104 inside the global-route
+  step, and on GRT-0029 in a session of its own (`runs/route_run5.rst`).
+- Antennas: 2 nets into `u_c1_ram` on met4; the router's repair leaves nets
+  that already carry diodes (GRT-0243).
+- Clocks: 6 clock pins over 150 ps at tt, and 7 trigger aligner registers in
+  the north outer channel clocked up to 1.220 ns after the mean, behind two
+  buffers of the transition repair. Taps of their own in the outer channel
+  (commit 8cc1652) brought them within 0.384 ns at placement parasitics, but
+  their branches ran round the north macros and setup fell to -0.504 ns at
+  global route, so they were taken out (c07fb04). Feeding the far groups
+  from two levels higher left 6 over 0.5 ns at placement parasitics. The
+  plan's insertion and skew targets are missed (4.952 and 1.457 ns at ss).
 - The ECO stage routes every net again and then left 508 met3 minimum-area
   markers and new slew misses on route run 3, so it stands beside the chain
   (`make eco`) and not in it.
-- `make signoff` from a clean checkout has not been run end to end. Route
-  run 4 was run stage by stage with the flow scripts of commit 997fd36
-  through the flow's own targets in a folder of its own (route run 3 with an
-  earlier state of the tree scripts), and judged with
-  `signoff run -D results=...`.
 - Flat timing across a hierarchy does not apply: the block is one flat level,
   so no script for it is written.
 - Survivors among the mutants: a chip select of F128's write port stuck
