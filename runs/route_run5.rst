@@ -55,8 +55,12 @@ Trials judged at global route
        ``repair_design`` on placement parasitics fixed 97 slew, 21 fanout
        and 3 load violations (95 buffers, 64 resized) and ``repair_timing``
        brought setup to +0.128 ns estimated, but the incremental global
-       route stopped with GRT-0029 on a new buffer's pin, also with the
-       layers and ``pin_access`` set again
+       route stopped with GRT-0029 on a new buffer's pin: the session had no
+       dont-use list, and the repair had taken ``probe_p_8``, whose output
+       pin the global router found no shape of up to met4. With the flow's dont-use list it ran through: violators
+       241 to 124 and 26 new antenna nets, but setup -1.038 ns and hold
+       -0.261 ns on global-route parasitics afterwards, so the repair read
+       on placement parasitics is no fix as it stands
 
 A last trial (G, ``build/flow-v6``, 6 threads) fed each far group's half
 buffer from up to two levels above its net, through the builder's plain
@@ -147,4 +151,5 @@ the antenna nets from 3 to 2, and lost setup (+0.003 to -0.098 ns) and hold
 (+0.005 to -0.012 ns), both at the trigger aligner's late-clocked registers
 in the north outer channel. The run was judged once more with
 ``signoff/pending`` holding these four checks and ``--record``, which wrote
-``runs/signoff.csv`` (RECORD_RESULT).
+``runs/signoff.csv``: SIGNOFF OPEN (25 passed; open: antenna, slack,
+clocks, electrical), with the same figures to the last digit.

@@ -76,14 +76,16 @@ chain to the GDS.
 The block is not signed off. `make signoff` was run end to end in a clean
 clone (route run 5, `runs/route_run5.rst`): the clone built synthesis to
 placement at commit 298113d and then ran `make signoff` at commit 68609bc,
-whose changes touch no input of those stages, so the stage hashes kept
-them; every later stage, the project's own checks and the whole
-`signoff run` ran there. `make signoff` ended in a failure of the clock
-report (the plan's insertion and skew targets) and of the `signoff run`,
-whose slack fails and whose antennas, electrical and clocks are open; its
-record check also failed, since `runs/signoff.csv` then held route run 4's
-figures. Every other check passes. The committed `signoff/pending` lists slack,
-antenna, electrical and clocks with route run 5's figures. Closed:
+whose changes touch no input of those stages, so the stage hashes kept them;
+every later stage, the project's own checks and the whole `signoff run` ran
+there. `make signoff` ended in a failure of the clock report (the plan's
+insertion and skew targets, and trunk segments on met1 and met2) and of the
+`signoff run`, whose slack fails and whose antennas, electrical and clocks
+are open; its record check also failed, since `runs/signoff.csv` then held
+route run 4's figures. Every other check passes. The committed
+`signoff/pending` lists slack, antenna, electrical and clocks with route run
+5's figures; judged again with it and `--record`, route run 5 gives SIGNOFF
+OPEN with the same figures, and that run wrote `runs/signoff.csv`. Closed:
 
 - The RTL with the second review's changes, the reference model, and the
   bench with coverage and mutants, all run in CI; the rtl check passes since
@@ -112,7 +114,9 @@ Open:
   pins over their capacitance. Most are SRAM pins and antenna diodes on
   nets from the spine to pins that face the outer channels (up to 800 um).
   Repairing after the diodes stopped on EST-0104 inside the global-route
-  step, and on GRT-0029 in a session of its own (`runs/route_run5.rst`).
+  step; in a session of its own before detailed routing it ran (once given
+  the flow's dont-use list) but left setup at -1.038 ns on global-route
+  parasitics (`runs/route_run5.rst`).
 - Antennas: 2 nets into `u_c1_ram` on met4; the router's repair leaves nets
   that already carry diodes (GRT-0243).
 - Clocks: 6 clock pins over 150 ps at tt, and 7 trigger aligner registers in
