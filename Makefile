@@ -156,7 +156,7 @@ picture: $(STAMPS)/place.done
 # The tree, routing and GDS steps start from the placed database. Each stamp
 # hashes the hooks that its stage sources, so a changed hook redoes the stage.
 $(STAMPS)/cts.inputs: FORCE $(STAMPS)/place.done
-	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl,)
+	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
@@ -169,20 +169,26 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
 	@touch $@
 
-$(STAMPS)/gds.inputs: FORCE $(STAMPS)/route.done
-	$(call hash_inputs,$(STAMPS)/route.inputs,)
-
-# The ECO reads the filled route and writes 5_4_eco.odb beside it. It is
-# not in the chain to the GDS: on route run 3 it met setup and hold but its
-# new route left 508 met3 minimum-area markers (runs/routing_eighth.rst).
+# The ECO reads the filled route, repairs it on its extracted parasitics and
+# routes again only the nets that it changed and the clock trunks. The
+# extraction runs first in a session of its own, because it rewrites the
+# wires that it reads.
 $(STAMPS)/eco.inputs: FORCE $(STAMPS)/route.done
-	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl,)
+	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl flow/port_clock.tcl,)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
+# The finishing steps read 5_route.odb and 5_route.sdc, which the route stage
+# copies from the filled route, so the ECO's result takes their place.
+$(STAMPS)/gds.inputs: FORCE $(STAMPS)/eco.done
+	$(call hash_inputs,$(STAMPS)/eco.inputs,)
+
 $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -243,15 +249,20 @@ ir-sources-bad: ir-sources
 	@echo "ir-sources-bad: PASS"
 
 # Whole sign-off from a clean checkout: the command and the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# The sign-off command runs on 8 cores beside the own checks on 4, writes its
+# figures to runs/signoff.csv and its output to build/signoff-run.log, which
+# is printed when it ends. Every check runs even when an earlier one fails,
+# and the target fails if any did.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
+SIGNOFF_LOG := build/signoff-run.log
 signoff: $(STAMPS)/gds.done
 	@failed=""; \
+	signoff run signoff/zfft.toml -D results=$(RESULTS) -j 8 --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory NUM_CORES=4 $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/zfft.toml -D results=$(RESULTS) || failed="$$failed signoff-run"; \
+	wait $$signoff_pid || failed="$$failed signoff-run"; \
+	cat $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
