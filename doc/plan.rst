@@ -396,7 +396,45 @@ derating, and about 9 ns of logic after it. A half-cycle SRAM read has 6 ns
 from the falling edge to its register, of which the macro's own read delay
 takes about 2 ns at ss after derating at its table's largest load, so the
 register stands at the ``dout1`` pin. The trigger ports leave 4.2 ns inside
-the block, about 3.7 ns from pin to register and from register to pin.
+the block, counted from the mean clock arrival at the registers.
+
+The trigger input's wire budget at ss, with the grade applied, is what is
+left of those 4.2 ns for the pin, its input buffer and the wire to the
+capture register in the spine. Sign-off counts the port's delay from the
+reference register's late clock arrival and the capture register's early
+one, so the grade's late and early factors on about 4 ns of clock path come
+off the budget as well. The figures are read from sign-off's setup report
+of route run 7 and the flow's extracted latencies of the same block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ns
+   * - Inside the block, after the 7.8 ns outside
+     - 4.20
+   * - Setup uncertainty
+     - -0.36
+   * - Capture register's setup time (``sdfrtp_1`` with a 0.33 ns data
+       transition)
+     - -0.76
+   * - Late and early factors on the clock path (reference register 4.42 ns
+       late, 3.85 ns without factors; capture register 3.48 ns early, 3.74 ns
+       without)
+     - -0.83
+   * - Capture register's clock before the mean without factors, at most
+       (sign-off's 300 ps limit on port registers)
+     - -0.30
+   * - Pin to register: input buffer, wire and repeaters
+     - 1.95
+
+Route run 7's ``trig_valid`` took 2.16 ns from pin to register, through six
+``buf_6`` stages over about 500 um, with its register 0.11 ns before the
+mean: 0.21 ns over the budget with the full 0.30 ns used, and 0.014 ns over
+with the 0.11 ns it had. The budget leaves about four stages of ``buf_6``
+for the 500 um, or fewer, larger ones. The outputs have the same 4.2 ns for
+clock-to-output, the wire and the output buffer, less the same factors.
 
 Port budgets count from the mean clock arrival at the block's registers, since
 the chip balances its tree to them.

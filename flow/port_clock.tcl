@@ -41,8 +41,8 @@ proc delay_early_port_registers {tag prefix rounds update_parasitics} {
             lassign [::clock_arrival::measure $clock] name latencies means
             set mean [dict get $means slow]
             foreach pin $port_clock_pins {
-                if {![dict exists $latencies $name $pin]} continue
-                set latency [dict get $latencies $name $pin slow]
+                if {![dict exists $latencies $pin slow]} continue
+                set latency [dict get $latencies $pin slow]
                 set deficit [sta::time_sta_ui [expr {$mean - $latency}]]
                 if {$deficit < 0.2} continue
                 set net [get_full_name [get_nets -of_objects $pin]]
