@@ -134,6 +134,15 @@ source [file join [file dirname [info script]] port_clock.tcl]
 delay_early_port_registers eco eco_port_delay 1 {}
 puts "eco: port registers judged ([elapsed])"
 
+# Delay the input capture registers that miss setup at the port
+# On route run 7 the trig_valid input missed setup by 0.014 ns at sign-off:
+# the grade's late and early factors on the clock path take 0.83 ns of the
+# port's 4.2 ns (the plan's trigger input budget). The margin of 0.2 ns
+# covers sign-off's extraction, which reads setup about 0.12 ns worse than
+# the flow's.
+delay_port_capture_registers eco eco_capture_delay 0.2
+puts "eco: input capture registers judged ([elapsed])"
+
 # Repair slew, load, setup and hold
 # The margins keep the ECO's repairs clear of sign-off's extraction, which
 # reads setup about 0.14 ns worse than the flow's (+0.072 against -0.071 ns

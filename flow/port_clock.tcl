@@ -73,3 +73,62 @@ proc delay_early_port_registers {tag prefix rounds update_parasitics} {
         eval $update_parasitics
     }
 }
+
+# Delay the capture registers of input ports that miss setup
+# The port's budget counts from the reference register's late clock arrival,
+# and the capture register's clock is taken early, so a capture register at
+# the mean still loses the grade's late and early factors on its clock path
+# (0.83 ns of the trigger inputs' 4.2 ns on route run 7). A capture register
+# whose input path has less setup slack than the margin, at the slow
+# corner, gets a clkbuf_2 on its clock pin, one for such registers on each
+# leaf net, where that keeps its clock within 0.25 ns after the mean and its
+# input paths' hold slack at the fast corner is at least 0.2 ns.
+proc delay_port_capture_registers {tag prefix margin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master sky130_fd_sc_hd__clkbuf_2
+    set inputs [get_ports {iq_* trig_* spec_ready}]
+    lassign [::clock_arrival::measure clk_core] name latencies means
+    set mean [dict get $means slow]
+    # A later search frees the path ends of an earlier one, so each end's
+    # pin and slack are read before the hold searches.
+    set ends {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -scenes slow \
+            -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+    }
+    set late {}
+    foreach entry $ends {
+        lassign $entry data_pin slack
+        set inst [[sta::sta_to_db_pin $data_pin] getInst]
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+        if {![dict exists $latencies $clock_pin slow]} continue
+        set room [sta::time_sta_ui [expr {$mean - [dict get $latencies $clock_pin slow]}]]
+        set room [expr {$room + 0.25}]
+        set hold 1.0
+        foreach hold_end [find_timing_paths -to $data_pin -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1] {
+            set hold [sta::time_sta_ui [$hold_end slack]]
+        }
+        if {$room < 0.2 || $hold < 0.2} {
+            puts [format "%s: %s misses setup by %.3f ns at the port, and is left (%.3f ns of clock room, %.3f ns of hold slack)" \
+                $tag [$inst getName] [expr {$margin - $slack}] $room $hold]
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        if {![dict exists $late $net] || [lsearch -exact [dict get $late $net] $clock_pin] < 0} {
+            dict lappend late $net $clock_pin
+        }
+    }
+    set index 0
+    dict for {net pins} $late {
+        set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+        lassign [$inst getLocation] x y
+        set name "${prefix}_$index"
+        insert_buffer -buffer_cell $master -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name "${name}_out"
+        puts [format "%s: %s (%s) delays %d input capture registers on %s" $tag $name $master [llength $pins] $net]
+        incr index
+    }
+    return $index
+}
