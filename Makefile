@@ -30,7 +30,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef $(KIT)/$(macro)_TT_1p8V_25C.lib $(KIT)/$(macro)_TT_1p8V_25C_fast.lib)
 GRADE_FILES := $(GRADE)/ss_100C_1v60.tcl $(GRADE)/ff_n40C_1v95.tcl $(GRADE)/tt_025C_1v80.tcl
 
-.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture cts route eco gds clock-report clock-report-bad clean-flow FORCE
+.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture layout-picture cts route eco gds clock-report clock-report-bad clean-flow FORCE
 all: place
 
 # Long-life grade
@@ -151,6 +151,12 @@ picture: $(STAMPS)/place.done
 	DATABASE=$(RESULTS)/3_place.odb DEF=build/flow-scratch/3_place.def $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd def_file=build/flow-scratch/3_place.def \
 	  -rd picture=$(REPORTS)/3_place.png -rd lefs="$(LEF_FILES)"
+
+# Routed layout picture (runs/layout.png)
+layout-picture: $(STAMPS)/gds.done
+	DATABASE=$(RESULTS)/6_final.odb DEF=build/flow-scratch/6_final.def $(OPENROAD) flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd def_file=build/flow-scratch/6_final.def \
+	  -rd picture=$(REPORTS)/6_final.png -rd lefs="$(LEF_FILES)"
 
 # Later stages
 # The tree, routing and GDS steps start from the placed database. Each stamp

@@ -174,9 +174,9 @@ the placed database.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | the layout picture |
+| `make picture`, `make layout-picture` | the placement picture and the routed layout picture (`runs/placement.png`, `runs/layout.png`) |
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
-| `make eco` | the ECO on the routed block, beside the chain to the GDS (writes `5_4_eco.odb`) |
+| `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction, SRAM output buffers, port-register clocks, repair, and a new route of only the nets it changed |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner |
@@ -184,7 +184,7 @@ the placed database.
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and the whole `signoff run` |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`) |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
