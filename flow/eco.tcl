@@ -137,10 +137,11 @@ puts "eco: port registers judged ([elapsed])"
 # Delay the input capture registers that miss setup at the port
 # On route run 7 the trig_valid input missed setup by 0.014 ns at sign-off:
 # the grade's late and early factors on the clock path take 0.83 ns of the
-# port's 4.2 ns (the plan's trigger input budget). The margin of 0.2 ns
-# covers sign-off's extraction, which reads setup about 0.12 ns worse than
-# the flow's.
-delay_port_capture_registers eco eco_capture_delay 0.2
+# port's 4.2 ns (the plan's trigger input budget). The margin of 0.3 ns
+# covers sign-off's extraction, which read these inputs up to 0.16 ns worse
+# than the flow's on route run 7 after the ECO (trig_count[41] at +0.043 ns
+# against about +0.2 ns in the flow).
+delay_port_capture_registers eco eco_capture_delay 0.3
 puts "eco: input capture registers judged ([elapsed])"
 
 # Repair slew, load, setup and hold
