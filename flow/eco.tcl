@@ -144,6 +144,35 @@ puts "eco: port registers judged ([elapsed])"
 delay_port_capture_registers eco eco_capture_delay 0.3
 puts "eco: input capture registers judged ([elapsed])"
 
+# Upsize the small clock buffers whose sinks see a slow clock edge
+# Sign-off holds every clock pin to 150 ps of transition at the typical
+# corner, about 0.25 ns at the slow one. The tree step's port-register delay
+# is a clkbuf_2 whatever its load, and on the release run's first pass two
+# of them drove 11 and 14 registers: 25 clock pins up to 286 ps at the
+# typical corner, 0.298 and 0.431 ns here. A clkbuf_1, clkbuf_2 or
+# clkbuf_4 whose clock net brings any sink over 0.2 ns here becomes a
+# clkbuf_8. This runs after the port-register steps, so that it sees their
+# buffers too; a register so upsized arrives up to about 0.25 ns earlier,
+# inside sign-off's window of 500 ps around the mean.
+set upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= 0.2} continue
+    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__clkbuf_8
+    puts [format "eco: %s (%s) upsized to clkbuf_8 for %.3f ns at a sink of %s" [$inst getName] $master $worst [$net getName]]
+    incr upsized
+}
+puts "eco: $upsized clock buffers upsized ([elapsed])"
+
 # Repair slew, load, setup and hold
 # The margins keep the ECO's repairs clear of sign-off's extraction, which
 # reads setup about 0.14 ns worse than the flow's (+0.072 against -0.071 ns
