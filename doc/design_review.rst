@@ -190,8 +190,9 @@ Closure review
 --------------
 
 A reading of the run records, scripts and pictures of route run 5 gave eight
-more findings. The outcome column says what was done, and the last column
-names the run or test that shows it.
+more findings (CR-1 to CR-8), and the work on them four more (CR-9 to
+CR-12). The outcome column says what was done, and the last column names the
+run or test that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +238,28 @@ names the run or test that shows it.
        buffers, so insertion followed the slowest branch (4.952 ns at ss,
        skew 1.457 ns).
      - high
-     - Still open. The builder's repeaters now stand 400 um apart and the
-       outer taps are fed straight up their channels, which brought the
-       routed block to 4.696 ns and 1.218 ns at ss (13 stages to the latest
+     - Still open at release 1.0. Three changes were tried, each from a
+       reading of the tree's stages: the builder's repeaters 100 to 400 um
+       apart, leaf clusters of 30, and outer taps fed straight up their
+       channels. They brought the routed block from 4.952 to 4.696 ns and
+       from 1.457 to 1.218 ns at ss (route run 7; 13 stages to the latest
        SRAM clock pin). The trunk nets carry 0.22 to 0.32 pF and take 0.5 to
-       0.8 ns a stage; a trunk built to 0.1 pF a net is the next attempt.
-     - ``make clock-report``; route runs 6 and 7.
+       0.8 ns a stage, and the earliest sink already arrives at 3.48 ns, so
+       the target needs a trunk of fewer, lighter stages (about 0.1 pF a
+       net), which is a new tree design and was not made for this release.
+       The release run reads 4.682 ns and 1.173 ns at ss.
+     - ``make clock-report``; route runs 6 and 7 and the release run.
    * - CR-4
      - 0.74 mm of trunk wire lay on met1 and met2, six segments longer than
        20 um, the longest 82.3 um on met2.
      - medium
-     - Still open. 0.67 mm of trunk wire on met1 and met2 in route run 7,
-       two segments over 20 um (47.4 um the longest), the rest pin stubs.
-       The report states the rule and fails on every such segment.
-     - ``make clock-report``, bad case ``clock-report-bad``; route run 7.
+     - Still open at release 1.0. 0.67 mm of trunk wire on met1 and met2 in
+       route run 7, two segments over 20 um (47.4 um the longest), the rest
+       pin stubs; in the release run 634 um in 356 pin stubs, none over
+       20 um (16.9 um the longest). The report states the rule and fails on
+       every such segment.
+     - ``make clock-report``, bad case ``clock-report-bad``; route run 7
+       and the release run.
    * - CR-5
      - The SRAMs were timed at ss with a typical view times 1.10, the kit's
        sibling SRAM's SS-to-TT ratio at 1.8 V and 25 C, which leaves out
@@ -265,9 +274,15 @@ names the run or test that shows it.
      - The ECO stage rerouted every net and left 508 met3 minimum-area
        markers, so it stood beside the chain to the GDS.
      - medium
-     - Still open. The incremental ECO is not finished, so the stage still
-       stands beside the chain.
-     - Not yet covered.
+     - Fixed. The ECO extracts the routed block in a session of its own,
+       repairs it there and routes again only the nets that it changed and
+       the trunk nets, whose stored wires the router misreads without their
+       rule; the finishing steps read its result, so it is in the chain to
+       the GDS. On route run 7's routed block it routed 624 of about 98,000
+       nets again in 14 minutes, with 0 router markers, 0 antenna nets and a
+       clean DRC deck at sign-off.
+     - ``flow/eco.tcl``; route run 7 with the ECO and the release run
+       (sign-off ``routing``, ``drc``, ``antenna``).
    * - CR-7
      - F256, F128 and F64 read and wrote address 0 at one edge at the first
        push after reset. Such a read is undefined for these macros.
@@ -287,8 +302,81 @@ names the run or test that shows it.
        register out of limits and no ``dout1`` over its load; 176 slew pins
        at ss remain (350 before), and setup misses by 0.014 ns on the
        ``trig_valid`` input. The 20% margin at global route stays: the slew
-       misses left are nets that the diodes loaded after the repair.
-     - Sign-off, route run 7.
+       misses left are nets that the diodes loaded after the repair. The
+       release run passes slack (setup and hold at every corner in both
+       modes) and clocks at sign-off; 88 slew pins at ss and one at tt
+       remain open (CR-11, CR-12 and the trunk nets of CR-3).
+     - Sign-off, route run 7 and the release run.
+   * - CR-9
+     - The tree step's delay for early port registers looked each register's
+       latency up under the clock's name, a key that sign-off's measure does
+       not use, so it never found a register and never added a delay. Found
+       when a script that read the same latencies stopped on that key; the
+       step's log had named 463 port registers and no delay in every run.
+     - medium
+     - Fixed. The step reads each latency by pin (``flow/port_clock.tcl``)
+       and now delays 31 registers on three leaf nets of route run 7's
+       placement by about 0.2 ns, with the same slack after the tree step.
+       The ECO runs it again on the routed block's extracted parasitics.
+     - The tree step's and the ECO's logs; sign-off ``clocks``.
+   * - CR-10
+     - The trigger inputs' wire budget was not derived, and route run 7's
+       ``trig_valid`` missed setup by 0.014 ns with its register only
+       0.11 ns before the mean clock arrival. Sign-off counts an input's
+       delay from the reference register's late clock and the capture
+       register's early one, so the grade's factors on about 4 ns of clock
+       path take 0.83 ns of the port's 4.2 ns.
+     - medium
+     - Fixed. The plan's Path budgets section derives the budget (1.95 ns
+       from pin to register). The ECO gives the capture registers whose
+       inputs have less than 0.3 ns of setup slack in the flow a
+       ``clkbuf_2`` on their clock pin, within 0.25 ns after the mean and
+       with 0.2 ns of hold slack kept. On route run 7 with the ECO, setup
+       was +0.043 ns at a 0.2 ns margin.
+     - Sign-off ``slack``, route run 7 with the ECO and the release run.
+   * - CR-11
+     - The ``trig_done`` output is driven from beside the averager, 1.7 mm
+       from the trigger pins, through one ``clkbuf_16`` on a 0.29 pF net:
+       0.928 ns of transition at ss and 0.632 ns at tt at sign-off, over the
+       0.6 ns limit. The ECO's repair upsized the driver but did not split
+       the net. The release run has the same class on a net inside the
+       block: ``net24705`` runs 740 um from a placement repair's ``buf_12``
+       at (413, 806) um to one ``o21ai_0`` at (409, 69) um, 0.259 pF,
+       0.779 ns at ss, with no other load. The resizer sizes a
+       driver and buffers its fan-out, but splits a long wire only under a
+       wire-length bound, which neither the flow nor the ECO sets.
+     - medium
+     - Still open at release 1.0 (sign-off ``electrical``, pending; release
+       run: ``trig_done`` 0.945 ns at ss and 0.644 ns at tt). A wire-length
+       bound for the ECO's repair, a repeater on the port net, or the
+       register placed near the trigger pins is the fix to try; none was
+       run.
+     - Sign-off ``electrical``, release run.
+   * - CR-12
+     - The ECO extracted the routed block with the flow platform's single
+       rule set, while sign-off extracts the slow corner with the kit's
+       maximum rules and the fast one with its minimum rules. On the release
+       run the ECO read 36 slew violators before its repair and 4 after it,
+       where sign-off then read 88 pins at ss; its setup slack read
+       +0.256 ns, where sign-off read +0.160 ns.
+     - medium
+     - Still open at release 1.0. A trial ECO on the release run's routed
+       block, extracting with the kit's maximum rules at the slow corner and
+       the minimum rules at the fast one, read 147 slew violators and
+       -0.007 ns of setup before its repair and 123 violators and
+       +0.200 ns after it. Sign-off's ``electrical`` check on the trial's
+       GDS read the same 123 pins, with ``trig_done`` at 0.931 ns in both,
+       so with the kit's rules the ECO sees what sign-off sees. It left more
+       pins than the release's ECO (88), because its larger repair needed
+       two antenna rounds, whose diodes loaded more nets after the repair.
+       The 123 are the long wires of CR-11, nets loaded by antenna diodes
+       after the repair, and the ``clk_core`` trunk nets of CR-3 (up to
+       0.657 ns at a trunk buffer's input). The trial took 40 minutes
+       against 20. It changed no verdict and left more pins, so release 1.0
+       keeps the platform's rules in the ECO; the kit's rules go in together
+       with a wire-length bound and a repair after the antenna rounds.
+     - The trial's ECO log and sign-off ``electrical`` on its GDS (not
+       committed); sign-off ``electrical``, release run.
 
 Floorplan review
 ----------------

@@ -110,21 +110,21 @@ early and late insertion delay at each corner with the grade applied
 balances to these. The release run's clock report gives the delays without
 derates. Take both from the release run that the README names.
 
-The last measured figures are route run 5's (run record "Clock report of
-route run 5"), extracted without derates on the floorplan before the SRAM
-rows were turned. They will change with the next routed run.
+The figures below are the release run's clock report (run record "Clock
+report of the release run"), extracted with the kit's rules and without
+derates; the SRAM clock pins are included.
 
-.. table:: Clock arrival at the registers, route run 5 (last measured)
+.. table:: Clock arrival at the registers and SRAM clock pins, release run
 
    ============  ============  ============  ==========  =========
    Clock         Corner        Earliest, ns  Latest, ns  Skew, ns
    ============  ============  ============  ==========  =========
-   ``clk_core``  ss_100C_1v60  3.495         4.952       1.457
-   ``clk_core``  tt_025C_1v80  1.956         2.789       0.833
-   ``clk_core``  ff_n40C_1v95  1.311         1.852       0.542
-   ``clk_ring``  ss_100C_1v60  2.519         2.765       0.246
-   ``clk_ring``  tt_025C_1v80  1.403         1.542       0.139
-   ``clk_ring``  ff_n40C_1v95  0.942         1.033       0.092
+   ``clk_core``  ss_100C_1v60  3.509         4.682       1.173
+   ``clk_core``  tt_025C_1v80  1.985         2.638       0.653
+   ``clk_core``  ff_n40C_1v95  1.329         1.774       0.445
+   ``clk_ring``  ss_100C_1v60  1.948         2.034       0.086
+   ``clk_ring``  tt_025C_1v80  1.101         1.140       0.039
+   ``clk_ring``  ff_n40C_1v95  0.742         0.767       0.025
    ============  ============  ============  ==========  =========
 
 The block is timed with a clock uncertainty of 0.36 ns for setup and 0.05 ns
@@ -310,19 +310,24 @@ every port and clock the worst setup and hold slack, the late and early
 output slack and each clock's insertion delay must agree within 20 ps. The
 difference that remains comes from the input pins, which present the port net
 to the driver as one capacitance, and is largest on the ``trig_frac`` inputs,
-whose port nets carry the most capacitance (48 fF at ``trig_frac[7]``).
+whose port nets run from the trigger pins to their registers in the spine.
 
-.. table:: Model against the block, route run 5
+.. table:: Model against the block, release run
 
    ============  ==============================  ==========  ==============  ==============================
    Corner        Largest difference              Outputs,    Early clock-    Largest difference
                                                  insertion   to-output       with ideal inputs
                                                              below late
    ============  ==============================  ==========  ==============  ==============================
-   ss_100C_1v60  16.7 ps, ``trig_frac[6]`` hold  6.4 ps      up to 1.317 ns  79 ps, ``trig_frac[7]`` setup
-   tt_025C_1v80  10.4 ps, ``trig_frac[6]`` hold  4.1 ps      up to 0.502 ns  43 ps, ``trig_frac[7]`` hold
-   ff_n40C_1v95  7.0 ps, ``trig_frac[6]`` hold   2.7 ps      up to 0.333 ns  22 ps, ``trig_frac[7]`` hold
+   ss_100C_1v60  22.3 ps, ``trig_frac[1]`` hold  6.4 ps      up to 1.395 ns  122 ps, ``iq_valid`` setup
+   tt_025C_1v80  12.4 ps, ``trig_frac[1]`` hold  4.0 ps      up to 0.548 ns  52 ps, ``iq_valid`` setup
+   ff_n40C_1v95  9.0 ps, ``trig_frac[1]`` hold   2.7 ps      up to 0.345 ns  28 ps, ``iq_valid`` setup
    ============  ==============================  ==========  ==============  ==============================
+
+At ss the ``trig_frac[1]`` hold arc is 2.3 ps outside the tolerance, so
+``make check-views-liberty`` fails at that corner in the release run; it is
+listed as open in the README and the release note. Time the trigger inputs'
+hold at ss with that margin in mind.
 
 Long-life grade and the SRAM timing basis
 -----------------------------------------
@@ -417,15 +422,23 @@ rule off the ``clk_core`` root net in a copy and must fail.
 Open at this release
 --------------------
 
-The README, section Status, and the sign-off command's pending list
-(``signoff/pending``) are the authority on what is open, each item with its
-figure and the run that gave it. The figures change with every run and are
-not repeated here. The run records under ``runs/`` give the detail.
+The README, section Status, the release note and the sign-off command's
+pending list (``signoff/pending``) are the authority on what is open, each
+item with its figure and the run that gave it. The run records under
+``runs/`` give the detail.
 
-At this writing the open items are timing at the trigger aligner, the port
-registers' clock alignment, clock-pin transitions, slew and SRAM output load,
-and antennas. Two of them bear on your side. The plan's insertion-delay and
-skew targets are missed, so balance to the release's views and not to the
-plan. Until slack and clock alignment close, the trigger ports do not meet
-their budgets inside the block, so time them with the release's models
-rather than rely on the budget alone.
+At release 1.0 the open items are slew (88 pins at ss and one at tt, the
+``trig_done`` output among them), the plan's clock insertion-delay, skew
+and trunk-layer targets, the Liberty model's tolerance on one hold arc at
+ss, and one SRAM input driven from 55.6 um. Setup and hold pass at every
+corner in both modes at sign-off. Three of the open items bear on your
+side:
+
+- ``trig_done`` reaches its pin with 0.945 ns of transition at ss and
+  0.644 ns at tt, over the 0.6 ns limit. Give the receiving cell a
+  transition budget to match, or place it close to the pin.
+- The insertion delay and skew targets are missed, so balance your tree to
+  the release's views (the Liberty models' insertion delays, or the table
+  in section Clocks), not to the plan.
+- The Liberty model's hold on ``trig_frac[1]`` at ss is 22.3 ps from the
+  block's own timing, 2.3 ps more than the stated tolerance.

@@ -185,3 +185,22 @@ placement all three figures were 0:
    sram_reach: outer channels hold 820 read-register cells, 198 clock cells, 337 buffers, 52925 physical cells and 0 other cells (target 0)
 
 The clock report is in :doc:`clock_report`.
+
+Route run 7 with the incremental ECO
+------------------------------------
+
+The incremental ECO (``flow/eco.tcl`` as of commit aa30842, capture
+register margin 0.2 ns) then ran on route run 7's routed block in the same
+build folder, followed by the finishing steps, the GDS and the whole
+``signoff run``. Its logs and reports were in the working build folder and
+were not kept; the figures below are the ones read from them at the time.
+
+- The ECO routed 624 of about 98,000 nets again in about 14 minutes, with 0
+  router markers and no new antenna net.
+- Sign-off: 27 checks passed; slack passed (worst setup +0.043 ns at ss on
+  ``trig_count[41]``, hold +0.089 ns at ff); clocks, antenna, routing and
+  DRC (0 markers) passed; electrical stayed open with 139 slew pins at ss
+  (176 before the ECO). Power 132.46 mW and IR drop 0.06% (estimates).
+
+The release run (:doc:`release_1_0`) repeats this chain from a clean clone
+with the later ECO steps.

@@ -178,3 +178,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
      - 0 router markers, 0 DRC markers, LVS clean
      - 2,561 diodes at global route; no antenna net
+   * - Release run 1.0 (:doc:`release_1_0`), ``make signoff`` in a clean clone of 72367ae
+     - GDS with the ECO in the chain, the views, the project's own checks and the whole ``signoff run --record``
+     - +0.160 (sign-off, ``func`` at ss); -0.088 at global route
+     - 0.000 (sign-off)
+     - +0.088 (sign-off, ff); +0.036 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 672,258 um² of cells; 88 slew pins at ss; no antenna net; SIGNOFF OPEN (electrical)

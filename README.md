@@ -10,11 +10,13 @@ is read out bin by bin to the trace detector. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
+Version: 1.0 (`doc/release.rst`).
+
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of route run 7: the turned floorplan,
-routed stage by stage at commit 0178ee4 (`runs/route_run7.rst`). The
-placement of the same run is in `runs/placement.png`.
+The picture is the routed block of the release run: `make signoff` in a
+clean clone of commit 72367ae (`runs/release_1_0.rst`), as the flow's
+finishing step draws it. The placement picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -48,102 +50,101 @@ Each figure names the run and commit it comes from. Runs are recorded in
 `runs/runs.rst`. Slack is at `ss_100C_1v60` in `func` with the long-life
 grade, 5% OCV and the setup uncertainty. Every path through an SRAM rests
 on its typical-only Liberty, scaled to the corner by the kit cells' delay
-ratio (2.202 late at ss since commit 4737f6a; route run 5 used 1.166), and
-the SRAMs' power rests on the same view and the specification's 6 mW each,
-so those figures are estimates.
+ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
+the specification's 6 mW each, so those figures are estimates.
 
-Route run 7 is the turned floorplan (`runs/route_run7.rst`): placement,
-tree, routing and GDS stage by stage in the working build folder at commit
-0178ee4, then the whole `signoff run` and the project's own checks on it.
-It is not a `make signoff` from a clean clone.
+The release run is one `make signoff` in a clean clone of commit 72367ae
+with an empty `build/` (`runs/release_1_0.rst`): every stage from synthesis
+to GDS with the ECO in the chain, the hand-off views, the project's own
+checks and the whole `signoff run --record`. Its sign-off record is
+`runs/signoff.csv`. Placement figures come from route run 7, whose
+placement inputs are the release's (commit 0178ee4; the release commit
+changed only the tree step's port-register delay and later stages).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.755 ns worst setup in `func`, clocks ideal, one fan-out in `u_rotator128`; not met (route run 6: +0.579 ns) | route run 7, 0178ee4 |
 | Hold after placement | at `ff_n40C_1v95` | +0.106 ns, clocks ideal | route run 7 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, route run 5 |
-| Bench | every run passes | 10 of 10 runs, with the SRAM port assertion | sign-off `bench`, route run 7 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off `coverage`, route run 7 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, route run 7 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 0.481 mm² of cells | eighth placement |
-| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | eighth placement; route run 7 |
-| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | 0, 0 and 0 at placement (route run 5 routed: 323, 40 and 1,399) | `make sram-reach-place`, route run 7 |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, route run 7 |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.088 ns, hold +0.021 ns (global-route parasitics) | route run 7 |
-| Timing after routing | setup and hold met in both modes at every corner | not met: setup -0.014 ns at ss on one endpoint (`trig_valid` to `u_aligner.trigger_valid`); hold met (route run 5: -0.098 ns on 8 endpoints, hold -0.012 ns) | sign-off, route run 7 |
-| Routing | no router marker | 0 markers | sign-off, route run 7 |
-| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off, route run 7 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off, route run 7 |
-| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, route run 7 |
-| Power, IR drop | IR drop 2% per rail | 132.4 mW on the workload at tt, 0.06% (1.06 mV) drop on `VPWR`; estimates | sign-off, route run 7 |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | 176 pins over at ss (route run 5: 350), 122 of them antenna diodes, worst the `trig_done` output 0.926 ns, and that one pin at tt (0.631 ns); no SRAM `dout1` over its load (route run 5: 39); not met | sign-off, route run 7 |
-| Clock-pin transition | 150 ps at tt | met (route run 5: 6 pins over) | sign-off `clocks`, route run 7 |
-| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met (route run 5: 7 registers over, up to 1.220 ns) | sign-off `clocks`, route run 7 |
-| Antennas | none | none (route run 5: 2 nets) | sign-off `antenna`, route run 7 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.696 ns insertion, 1.218 ns skew at ss (`clk_core`, extracted, latest at `u_ai_ram` `clk0`); 673 um of trunk on met1/met2, 2 segments over 20 um; not met (route run 5: 4.952, 1.457 ns, 0.74 mm) | clock report, route run 7 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run |
+| Bench | every run passes | 10 of 10 runs, with the SRAM port assertion | sign-off `bench`, release run |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off `coverage`, release run |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | sign-off `mutants`, release run |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 0.481 mm² of cells | release run (synthesis); eighth placement |
+| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run |
+| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 1 input at 55.6 um (a wire buffer of the global route's repair), 0 `dout1` pins over, 0 logic cells in the outer channels; placement: 0, 0 and 0 | `make sram-reach`, release run; `make sram-reach-place`, route run 7 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.088 ns, hold +0.036 ns (global-route parasitics) | release run |
+| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.160 ns in `func` at ss (worst of both modes and every corner), hold +0.088 ns at ff (route run 7: setup -0.014 ns) | sign-off `slack`, release run |
+| Routing | no router marker | 0 markers | sign-off `routing`, release run |
+| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run |
+| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run |
+| Power, IR drop | IR drop 2% per rail | 132.5 mW on the workload at tt, of which the SRAMs 79.4 mW; 0.059% (1.06 mV) drop on `VPWR`; estimates | sign-off `power`, `ir`, release run |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | 88 pins over at ss, 1 at tt (`trig_done`: 0.945 and 0.644 ns); no SRAM `dout1` over its load; not met (route run 7: 176 pins; route run 5: 350) | sign-off `electrical`, release run |
+| Clock-pin transition | 150 ps at tt | met | sign-off `clocks`, release run |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run |
+| Antennas | none | none | sign-off `antenna`, release run |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.682 ns insertion, 1.173 ns skew at ss (`clk_core`, extracted, latest at `u_aq_ram` `clk0`); 634 um of trunk on met1/met2 in 356 pin stubs, none over 20 um; not met (route run 5: 4.952, 1.457 ns, 0.74 mm) | `make clock-report`, release run (`runs/clock_report.rst`) |
+| Liberty model | within 20 ps of the block at each corner | tt 12.4 ps, ff 9.0 ps; ss 22.3 ps on `trig_frac[1]` hold, not met | `make check-views-liberty`, release run |
 
 ## Status
 
-The block is not signed off. Route run 7 (`runs/route_run7.rst`) took the
-turned floorplan through GDS, the whole `signoff run` and the project's own
-checks: SIGNOFF FAIL, 25 checks passed, slack and electrical open, and antenna, clocks and record failed. Antenna and clocks failed only because their pending rows no longer had anything to cover (sign-off asks that they be removed, which `signoff/pending` now does), and record because `runs/signoff.csv` still held route run 5's figures (power 135.65 against 132.4 mW). Closed since route run 5:
+Release 1.0 is not signed off: the release run's verdict is SIGNOFF OPEN:
+27 checks passed, electrical is open under its pending row, and lock,
+frozen, rebuilt, levels, faults and record had nothing to judge (record
+wrote `runs/signoff.csv`). The release run's `make signoff` ended with
+three of the project's own checks failing: `check-views-liberty` (at ss),
+`clock-report` and `sram-reach`; every bad case failed as it must.
+
+Closed at this release (each in `doc/design_review.rst`):
 
 - The floorplan: the SRAM rows are turned so that the write ports face the
   spine, the read data registers and a buffer or tie cell for every SRAM
-  input stand at their pins, and no logic is placed in the outer channels
-  (`make sram-reach-place`: 0, 0 and 0 against route run 5's 323 far inputs,
-  40 heavy `dout1` pins and 1,399 logic cells). The floorplan review's
-  findings are in `doc/design_review.rst`.
-- Antennas, clock-pin transition and port-register clocks pass at sign-off,
-  so those pending rows are gone; setup is down to one endpoint at
-  -0.014 ns and slew misses to 176 pins.
-- The SRAMs are timed at every corner by the kit cells' delay ratio (the
-  plan's section on SRAM derating), and the grade script refuses a looser
-  entry.
-- Every SRAM wrapper flags a read and write of one address at one edge in
-  every bench run; the delay lines' first-push collision came from the
-  testbench's reset and is gone.
-- The hand-off views (`make views`) are written from the routed block, each
-  with a check and a bad case; the integration notes are a user guide
-  (`doc/integration.rst`).
+  input stand at their pins, and no logic is placed in the outer channels.
+- Slack: setup and hold pass at every corner in both modes at sign-off. The
+  plan derives the trigger inputs' wire budget, and the ECO gives their
+  capture registers a later clock where the input has less than 0.3 ns.
+- Clocks at sign-off: no clock pin over 150 ps at tt and every port register
+  within its window, after the tree step's port-register delay was made to
+  work (it read latencies under a key that was never set) and the ECO
+  upsizes small clock buffers that leave a pin slow.
+- The ECO is in the chain to the GDS and routes again only the nets it
+  changes (642 of about 98,000 in the release run, 0 router markers).
+- Antennas, routing, LVS, DRC, IR drop, power and every function check pass.
+- The SRAMs are timed at every corner by the kit cells' delay ratio, and
+  every SRAM wrapper flags a same-address read and write in every bench run.
+- The hand-off views, the grade script and the clock-trunk report are
+  delivered with their checks (`doc/integration.rst`).
 
 Open (in `signoff/pending` where sign-off judges it):
 
-- Slack: setup -0.014 ns at ss on the `trig_valid` input, whose register
-  stands in the spine 500 um below the trigger pins. The input's wire budget
-  inside the port's 4.2 ns is not yet derived in the plan.
-- Electrical: 176 slew pins at ss, most of them antenna diodes on a few long
-  nets that the global-route repair left near 0.69 ns before the diodes were
-  added, and the `trig_done` output, driven from the spine 500 um from its
-  pin.
-- The ECO stage that is to repair these on the routed database, routing only
-  the nets it changes, is not finished: `flow/eco.tcl` at this commit still
-  routes every net again and stands beside the chain.
-- The plan's clock targets (own clock report): insertion 4.696 ns and skew
-  1.218 ns at ss, the latest sinks being SRAM clock pins behind the macro
-  taps; the trunk nets carry 0.22 to 0.32 pF and take 0.5 to 0.8 ns a stage
-  (`runs/route_run6.rst`); 673 um of trunk wire on met1 and met2, most of it
-  pin access. Three tree settings were tried (repeater spacing, cluster
-  size, outer taps); a trunk built to 0.1 pF a net is the next attempt.
-- The Liberty view check misses its 20 ps tolerance on two trigger inputs'
-  hold at ss (22.9 ps): the model sees the input's long port net as one
+- Electrical: 88 slew pins at ss and one at tt. The `trig_done` output net
+  runs 1.7 mm from one driver; long nets inside the block that the resizer
+  does not split without a wire-length bound carry most of the antenna
+  diode pins over the limit; and the `clk_core` trunk nets into the branch
+  and outer buffers reach 0.657 ns. A trial ECO that extracts with the
+  kit's rules, as sign-off does, saw exactly sign-off's figures but left
+  more pins (123), since its larger repair needed two antenna rounds.
+- The plan's clock targets (own clock report): insertion 4.682 ns and skew
+  1.173 ns at ss against 3.5 and 0.6 ns; 634 um of trunk pin stubs on met1
+  and met2. Three tree changes were tried (repeater spacing, cluster size,
+  outer taps fed straight up their channels); the trunk nets carry 0.22 to
+  0.32 pF and take 0.5 to 0.8 ns a stage, so the target needs a new trunk
+  of fewer, lighter stages.
+- The Liberty view check misses its 20 ps tolerance on one hold arc at ss
+  (22.3 ps, `trig_frac[1]`): the model presents the input's port net as one
   capacitance.
+- SRAM reach after routing: one input at 55.6 um, behind a wire buffer of
+  the global route's repair.
 - Placement setup came out at -0.755 ns with ideal clocks, over the
   specification's -0.6 ns for that stage, on one fan-out that the tree
   step's repair then met.
-- `runs/signoff.csv` still holds route run 5's record; route run 7 was not
-  judged again with `--record`.
 - Survivors among the mutants: a chip select of F128's write port stuck
   active, which rewrites the same word while the FFT stalls and changes no
   output, and one rounding bit of the window multiplier that is already 1
   whenever it matters.
-
-The project's own checks on route run 7: the views and the LEF, GDS and
-SDC checks pass with their bad cases, as do the scan flush, the reset X
-check and the IR feed points; the clock report, the Liberty view check (two
-trigger inputs' hold at 22.9 ps against 20 ps) and the SRAM reach after
-routing (one input at 55.6 um, behind a buffer of the global-route repair)
-fail, and every bad case fails as it must (`runs/route_run7.rst`).
+- `config.mk` takes the SRAM view copies from `build/flow/kit` whatever
+  `FLOW_DIR` says, so a flow run in another folder needs that folder too.
 
 ## Use
 
@@ -174,7 +175,7 @@ the placed database.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture`, `make layout-picture` | the placement picture and the routed layout picture (`runs/placement.png`, `runs/layout.png`) |
+| `make picture`, `make layout-picture` | the placement picture (`runs/placement.png`), and a KLayout drawing of the routed block in the report folder; `runs/layout.png` is the flow's own routing picture (`final_routing.webp.png`, written by `make gds`) |
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction, SRAM output buffers, port-register clocks, repair, and a new route of only the nets it changed |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
