@@ -77,13 +77,14 @@ assumed met5 strap with a met4 strap, or a met5 strap over an SRAM, of the
 same net. ``scripts/ir_sources.tcl`` finds these crossings in the routed
 database for the sign-off configuration (``signoff/ir_sources.toml``), and
 ``make ir-sources`` fails when the committed list differs from the routed
-block. The list that matched route run 5's block holds 7,038 ``VPWR`` points
-(4,377 on met4, 2,661 on met5) and 7,004 ``VGND`` points (4,379 and 2,625).
+block. The list holds 7,038 ``VPWR`` points (4,377 on met4, 2,661 on met5)
+and 7,004 ``VGND`` points (4,379 and 2,625); it matched route run 5's block
+and the release run's (``make ir-sources``).
 
 The drop inside the block is judged against 2% of each rail at
 ``tt_025C_1v80`` on the workload's activity, with each SRAM charged 6 mW on top
-of its Liberty power. Route run 5 gave 0.059% (1.06 mV) on 135.7 mW, of which
-the SRAMs drew 79.6 mW. Both figures are estimates, because the SRAMs' power
+of its Liberty power. The release run gave 0.059% (1.06 mV) on 132.5 mW, of
+which the SRAMs drew 79.4 mW (route run 5: 0.059% on 135.7 mW). Both figures are estimates, because the SRAMs' power
 rests on their typical-only view. The drops of the block and of your grid
 add, so the drop of your grid from the supply pads to the feed points must
 stay within the 2% less the block's own drop.
