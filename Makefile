@@ -30,7 +30,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef $(KIT)/$(macro)_TT_1p8V_25C.lib $(KIT)/$(macro)_TT_1p8V_25C_fast.lib)
 GRADE_FILES := $(GRADE)/ss_100C_1v60.tcl $(GRADE)/ff_n40C_1v95.tcl $(GRADE)/tt_025C_1v80.tcl
 
-.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture layout-picture cts route eco gds clock-report clock-report-bad clean-flow FORCE
+.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture layout-picture cts route eco gds clock-budget clock-report clock-report-bad clean-flow FORCE
 all: place
 
 # Long-life grade
@@ -88,7 +88,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	@touch $@
 
 $(STAMPS)/gp.inputs: FORCE $(STAMPS)/floorplan.done
-	$(call hash_inputs,$(STAMPS)/floorplan.inputs flow/config.mk flow/sram_edge.tcl flow/scan_stitch.tcl,)
+	$(call hash_inputs,$(STAMPS)/floorplan.inputs flow/config.mk flow/sram_edge.tcl flow/port_registers.tcl flow/scan_stitch.tcl,)
 
 # Pins are placed with the floorplan, so the pin placement step is a copy.
 $(STAMPS)/gp.done: $(STAMPS)/gp.inputs
@@ -98,7 +98,7 @@ $(STAMPS)/gp.done: $(STAMPS)/gp.inputs
 	@touch $@
 
 $(STAMPS)/place.inputs: FORCE $(STAMPS)/gp.done
-	$(call hash_inputs,$(STAMPS)/gp.inputs flow/late.mk flow/detail_place.tcl,)
+	$(call hash_inputs,$(STAMPS)/gp.inputs flow/late.mk flow/detail_place.tcl flow/repair_bound.tcl,)
 
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -162,14 +162,14 @@ layout-picture: $(STAMPS)/gds.done
 # The tree, routing and GDS steps start from the placed database. Each stamp
 # hashes the hooks that its stage sources, so a changed hook redoes the stage.
 $(STAMPS)/cts.inputs: FORCE $(STAMPS)/place.done
-	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,)
+	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl flow/clock_tree_report.tcl flow/port_clock.tcl flow/repair_bound.tcl,)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	@touch $@
 
 $(STAMPS)/route.inputs: FORCE $(STAMPS)/cts.done
-	$(call hash_inputs,$(STAMPS)/cts.inputs flow/route_layers.tcl flow/route_antennas.tcl,)
+	$(call hash_inputs,$(STAMPS)/cts.inputs flow/route_layers.tcl flow/repair_bound.tcl flow/route_antennas.tcl,)
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
@@ -204,6 +204,11 @@ eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 
 # Clock trunks, insertion delay and skew of the routed block
+# Clock stage budget in the plan (doc/clock_budget.rst)
+clock-budget: $(GRADE_FILES)
+	$(PYTHON) scripts/clock_budget.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --grade $(GRADE)/ss_100C_1v60.tcl --out doc/clock_budget.rst
+
 clock-report: $(STAMPS)/gds.done
 	DATABASE=$(RESULTS)/6_final.odb REPORT=$(REPORTS)/clock.rpt $(OPENROAD) scripts/clock_report.tcl
 

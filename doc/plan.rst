@@ -583,30 +583,76 @@ its Liberty power, which only tightens the check.
 Clock structure
 ---------------
 
-``clk_core`` enters at the south edge on met4. Its trunk runs north on met4 to
-the middle of the spine, then east and west along the spine on met3, with
-branches on met4 into the channels. Trunk nets are routed on met3 and met4 at
-twice the default width and leaves use the default rule. Clock gates sit at
-their registers' branch points, so that no sink is more than five stages from
-the root. The SRAM clock pins are on the register tree. Each macro's read
-registers and its ``clk1`` pin share a tap of their own in the outer channel
-at the macro's east corner, fed by a branch buffer at the spine end of the
-channel east of the macro, so that the branch runs straight up that channel
-on met4. ``clk_ring`` drives
-only the ring logic at the south end, and its few trunk nets follow the same
-rule. Insertion delay and skew are judged at ``ss_100C_1v60`` on extracted
-parasitics without derates, and ``scripts/clock_report.tcl`` reports every
-trunk segment's layer and width from the routed database.
+``clk_core`` drives about 6,100 sinks: 5,104 registers behind 22 clock gates,
+981 free registers and the 16 SRAM clock pins. Its tree is built top down
+by ``flow/cts_trunk.tcl`` in three parts, and the tree builder of the flow is
+not run.
 
-Sign-off also holds every clock pin to 150 ps of transition at
-``tt_025C_1v80``, which is about 0.21 ns at ``ss_100C_1v60``. The tree is
-therefore built to 0.18 ns at the slow corner: every clock buffer is a
-``clkbuf_16`` and every gate an ``sdlclkp_4``, the tree builder's clusters are
-20 sinks within 60 um with a buffer at least every 400 um, sinks that the
-builder leaves on an upper level go behind a buffer of their own, a slow leaf
-net is split between its buffer and a copy of it, and each SRAM clock pin is
-driven from a buffer next to it (``flow/cts_trunk.tcl``,
-``flow/post_cts.tcl``).
+Trunk. The pin is at the middle of the south edge. A ``clkbuf_16`` at the
+pin drives the met4 run north to the centre of the spine. There four
+buffers, one for each quarter of the spine, drive to the quarters' centres.
+At each quarter's centre a buffer for each of its own quarters drives on to
+that quarter's centre, the branch point. Every span of one level has the
+same length, so the taps are equal by construction: 930 um from the pin to
+the centre, 915 um to a quarter's centre and 457 um to a branch point. The
+trunk nets are routed on met3 and met4 at twice the default width and
+spacing, and no delay cell is used.
+
+Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
+109 um. At each branch point a buffer drives 229 um to the centre of each of
+its four grid cells, where one or more taps drive the leaf cells of that
+grid cell. A leaf cell drives at most 12 sinks within 100 um and 0.042 pF: a
+copy of the sinks' clock gate (``sdlclkp_4``) for gated registers, a
+``clkbuf_4`` for free registers, and a ``clkbuf_4`` beside each SRAM clock
+pin. The two leaf cells have nearly the same delay at the same load, so
+every sink is six cells from the port. A tap drives at most 0.16 pF, so a
+dense grid cell has several taps side by side.
+
+Outer channels. The read registers and the ``clk1`` pins beyond the macro
+rows hang from an outer tap at the outer end of the channel east of their
+macro. A buffer at the channel's mouth drives the tap, and is driven by its
+own buffer at the nearest quarter's centre, so these sinks are six cells from
+the port too.
+
+After the tree, taps and leaves with few loads, which would clock their
+sinks up to 0.3 ns before the rest, take a smaller size while their sinks
+stay ahead of the median arrival and their transitions within the limits
+(``flow/post_cts.tcl``). ``clk_ring`` drives 178 sinks of the ring logic in
+the north half of the spine. Its root at the pin drives a buffer at the
+spine's centre, which drives the branch buffers of its leaves: four cells
+from the port.
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget below is computed from the kit's Liberty at ``ss_100C_1v60`` by
+``scripts/clock_budget.py`` (``make clock-budget``). Wire capacitance per
+micron is fitted to the sign-off extraction of release 1.0 at that corner:
+0.146 fF/um on met4 and 0.167 fF/um on met3 at twice the default width,
+0.172 and 0.187 fF/um at the default width. Each stage's delay and output
+transition are read from the cell's tables at its input transition and
+load, and the wire's Elmore delay is added. The last column applies the
+grade's late clock-cell factor, which sign-off applies to timing but not to
+the insertion delay target.
+
+.. include:: clock_budget.rst
+
+The latest sink is about 2.7 ns from the pin at ``ss_100C_1v60`` against the
+3.5 ns limit. The floorplan alone allows about 1.7 ns: the farthest sink is
+3.5 mm of wire from the pin, the fastest repeated ``clkbuf_16`` span on met4
+within the 0.35 ns clock transition covers it at about 0.36 ns per mm, and
+one leaf stage follows. The tree spends the difference on fan-out to about
+1,200 leaf cells. The estimates on placement parasitics in the flow use the
+platform's 0.215 fF/um for every clock net, so they read about 0.3 ns later
+than this budget.
+
+Insertion delay and skew are judged at ``ss_100C_1v60`` on extracted
+parasitics without derates, and ``scripts/clock_report.tcl`` reports every
+trunk segment's layer and width from the routed database and counts each
+sink's stages against this plan: six for ``clk_core`` and four for
+``clk_ring``. Sign-off also holds every clock pin to 150 ps of transition
+at ``tt_025C_1v80``, about 0.2 ns at ``ss_100C_1v60``, which the leaf limit
+keeps.
 
 Scan
 ----

@@ -70,6 +70,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)
 # clkdlybuf4s15_1, which took about 0.6 ns of every input's budget.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.55
+# Every repair splits wires longer than the plan's bound (Wire length).
+export ZFFT_MAX_WIRE_LENGTH ?= 900
+export PRE_RESIZE_TCL = $(abspath flow/repair_bound.tcl)
 # Keep free sites beside every cell. The first full pass, placed without
 # padding, left 30,677 met1 shorts after the first pass of detailed routing
 # while global routing saw met1 at 28% of its capacity: the shorts came from

@@ -1,55 +1,67 @@
-# Clock trunks
+# Clock trees
 
 # ORFS sources this file inside a procedure, so values that the procedures
 # and the later hooks read are global.
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set ::gate_master_pattern {sky130_fd_sc_hd__sdlclkp_*}
+set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set ::gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set ::clock_trunk_nets {}
-set ::clock_tree_roots {}
-set ::clock_macro_nets {}
+
+# Leaf and branch limits
+# A leaf cell (sdlclkp_4 or clkbuf_4) reaches 0.22 ns of transition at
+# ss_100C_1v60 with about 0.042 pF, and a clkbuf_16 0.26 ns with 0.16 pF.
+# Wire is counted at 0.18 fF/um, the mean of met3 and met4 in the platform's
+# layer table, over a spanning tree of the pins.
+set ::leaf_sinks 12
+set ::leaf_span 100.0
+set ::leaf_load 0.042
+set ::branch_load 0.16
+set ::wire_cap 0.18e-3
+set ::sink_cap 0.0019
+set ::leaf_input_cap 0.0035
+set ::buffer_input_cap 0.0075
 
 proc microns {value} { expr {double($value) / $::dbu} }
 
-# Find the core, the macro rows and the spine between them
+# Find the core and the spine between the macro rows
 set core [$block getCoreArea]
 set ::core_x0 [microns [$core xMin]]
-set core_y0 [microns [$core yMin]]
-set core_x1 [microns [$core xMax]]
-set core_y1 [microns [$core yMax]]
-set core_middle [expr {($core_y0 + $core_y1) / 2}]
-set spine_low $core_y0
-set spine_high $core_y1
+set ::core_y0 [microns [$core yMin]]
+set ::core_x1 [microns [$core xMax]]
+set ::core_y1 [microns [$core yMax]]
+set core_middle [expr {($::core_y0 + $::core_y1) / 2}]
+set ::spine_low $::core_y0
+set ::spine_high $::core_y1
+set ::north_top $::core_y0
+set ::south_bottom $::core_y1
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[microns [$box yMax]] < $core_middle} {
-        set spine_low [expr {max($spine_low, [microns [$box yMax]])}]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    if {$y1 < $core_middle} {
+        set ::spine_low [expr {max($::spine_low, $y1)}]
+        set ::south_bottom [expr {min($::south_bottom, $y0)}]
+        lappend ::macro_boxes [list south $x0 $y0 $x1 $y1]
     } else {
-        set spine_high [expr {min($spine_high, [microns [$box yMin]])}]
+        set ::spine_high [expr {min($::spine_high, $y0)}]
+        set ::north_top [expr {max($::north_top, $y1)}]
+        lappend ::macro_boxes [list north $x0 $y0 $x1 $y1]
     }
 }
-set ::spine_middle [expr {($spine_low + $spine_high) / 2}]
-set ::spine_low $spine_low
-set ::spine_high $spine_high
-puts [format "cts_trunk: spine from y = %.1f to %.1f um" $spine_low $spine_high]
-
-# Note each macro's box by row, in microns
-set ::row_macros {north {} south {}}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set side [expr {[microns [$box yMin]] > $::spine_middle ? "north" : "south"}]
-    dict lappend ::row_macros $side [list $inst [microns [$box xMin]] [microns [$box yMin]] \
-        [microns [$box xMax]] [microns [$box yMax]]]
-}
+set ::spine_middle [expr {($::spine_low + $::spine_high) / 2}]
+puts [format "cts_trunk: spine from y = %.1f to %.1f um" $::spine_low $::spine_high]
 
 # Place a cell on the nearest row and site
 proc place_on_row {inst x y} {
     set block [ord::get_db_block]
     set width [[$inst getMaster] getWidth]
+    set x [expr {$x - [microns $width] / 2}]
     set best ""
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -69,16 +81,15 @@ proc place_on_row {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Make a buffer at a location, fed from a net or left open, driving a new net
-proc add_buffer {master name input x y} {
+# Make a clock cell at a location driving a new net
+proc add_cell {master name x y {output_pin X}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     place_on_row $inst $x $y
-    if {$input ne ""} { [$inst findITerm A] connect $input }
     set output [odb::dbNet_create $block "${name}_out"]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    return $output
+    [$inst findITerm $output_pin] connect $output
+    return $inst
 }
 
 # Move a list of pins onto a net
@@ -89,25 +100,106 @@ proc move_pins {iterms net} {
     }
 }
 
-# Return the mean location of a list of pins, in microns
-proc pin_centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+# Return the location of a pin, in microns
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set count [llength $iterms]
-    return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+    return [list [microns $x] [microns $y]]
 }
 
-# Sort the loads of a clock port into gates, macros and registers
+# Return the mean of a list of points {item x y}
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set count [llength $points]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Return the length of a minimum spanning tree over points and a driver
+proc spanning_length {points x y} {
+    set coordinates [list [list $x $y]]
+    foreach point $points { lappend coordinates [lrange $point 1 2] }
+    set count [llength $coordinates]
+    set best {}
+    for {set i 0} {$i < $count} {incr i} { lappend best 1e12 }
+    lset best 0 0.0
+    set done [lrepeat $count 0]
+    set length 0.0
+    for {set step 0} {$step < $count} {incr step} {
+        set pick -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i]} continue
+            if {$pick < 0 || [lindex $best $i] < [lindex $best $pick]} { set pick $i }
+        }
+        lset done $pick 1
+        set length [expr {$length + [lindex $best $pick]}]
+        lassign [lindex $coordinates $pick] px py
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i]} continue
+            lassign [lindex $coordinates $i] qx qy
+            set distance [expr {abs($px - $qx) + abs($py - $qy)}]
+            if {$distance < [lindex $best $i]} { lset best $i $distance }
+        }
+    }
+    return $length
+}
+
+# Estimate the load on a driver at a location, in pF
+proc net_load {points x y pin_cap} {
+    expr {[spanning_length $points $x $y] * $::wire_cap + [llength $points] * $pin_cap}
+}
+
+# Split points in two at the median of their longer side
+proc bisect {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Split points until every group meets a count, a span and a load
+proc split_groups {points max_count max_span max_load pin_cap} {
+    set done {}
+    set pending [list $points]
+    while {[llength $pending]} {
+        set group [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set xs {}
+        set ys {}
+        foreach point $group {
+            lappend xs [lindex $point 1]
+            lappend ys [lindex $point 2]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lassign [centroid $group] x y
+        if {[llength $group] > 1 && ([llength $group] > $max_count || $span > $max_span
+                || [net_load $group $x $y $pin_cap] > $max_load)} {
+            lappend pending {*}[bisect $group]
+        } else {
+            lappend done $group
+        }
+    }
+    return $done
+}
+
+# Sort the loads of a clock port into gates, macro pins and registers
 proc clock_loads {net} {
     set gates {}
     set macros {}
@@ -115,9 +207,10 @@ proc clock_loads {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
             lappend macros $iterm
-        } elseif {[string match $::gate_master_pattern [[$inst getMaster] getName]]} {
+        } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
             lappend gates $iterm
         } else {
             lappend registers $iterm
@@ -126,240 +219,278 @@ proc clock_loads {net} {
     return [list $gates $macros $registers]
 }
 
-# Move every clock gate to the mean location of its registers
-proc place_gates {gates} {
-    foreach iterm $gates {
-        set inst [$iterm getInst]
-        set gated [[$inst findITerm GCLK] getNet]
+# Return the pins of a list as points {iterm x y}
+proc pin_points {iterms} {
+    set points {}
+    foreach iterm $iterms { lappend points [list $iterm {*}[pin_location $iterm]] }
+    return $points
+}
+
+# Build the leaf level of a clock
+# Every leaf cell drives one group of sinks that share an enable: a copy of
+# the group's clock gate, or a clkbuf_4 for registers on the free clock and
+# for each macro clock pin. The two cells have nearly the same delay at the
+# same load, so every sink sits one leaf cell below the branch level.
+# Returns the leaf cells' clock inputs as points.
+proc build_leaves {clock port_net} {
+    set block [ord::get_db_block]
+    lassign [clock_loads $port_net] gates macros registers
+    set leaves {}
+    set index 0
+
+    # Copy each gate for every group of its registers
+    foreach gate_pin $gates {
+        set gate [$gate_pin getInst]
+        $gate swapMaster $::gate_master
+        set gated [[$gate findITerm GCLK] getNet]
         set sinks {}
-        foreach load [$gated getITerms] {
-            if {![$load isOutputSignal]} { lappend sinks $load }
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+                utl::error FLW 943 "clock gate [[$iterm getInst] getName] behind [$gate getName]"
+            }
+            lappend sinks $iterm
         }
-        if {![llength $sinks]} { utl::error FLW 941 "clock gate [$inst getName] drives no register" }
-        lassign [pin_centroid $sinks] x y
-        place_on_row $inst $x $y
-        lappend ::clock_tree_roots [$gated getName]
-        puts [format "cts_trunk: gate %s with %d registers at (%.1f, %.1f)" [$inst getName] [llength $sinks] $x $y]
+        if {![llength $sinks]} { utl::error FLW 941 "clock gate [$gate getName] drives no register" }
+        set groups [split_groups [pin_points $sinks] $::leaf_sinks $::leaf_span $::leaf_load $::sink_cap]
+        set copy 0
+        foreach group $groups {
+            lassign [centroid $group] x y
+            if {$copy == 0} {
+                set leaf $gate
+                place_on_row $leaf $x $y
+                set output $gated
+            } else {
+                set leaf [add_cell $::gate_master "[$gate getName]_copy$copy" $x $y GCLK]
+                set output [[$leaf findITerm GCLK] getNet]
+                foreach pin {GATE SCE} {
+                    [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set members {}
+                foreach point $group { lappend members [lindex $point 0] }
+                move_pins $members $output
+            }
+            lappend leaves [list [$leaf findITerm CLK] {*}[pin_location [$leaf findITerm CLK]]]
+            incr copy
+        }
+        puts [format "cts_trunk: gate %s, %d registers in %d copies" [$gate getName] [llength $sinks] $copy]
     }
+
+    # Give the free registers a clkbuf_4 for each group
+    set groups [split_groups [pin_points $registers] $::leaf_sinks $::leaf_span $::leaf_load $::sink_cap]
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set leaf [add_cell $::leaf_master "clock_leaf_${clock}_$index" $x $y]
+        set members {}
+        foreach point $group { lappend members [lindex $point 0] }
+        move_pins $members [[$leaf findITerm X] getNet]
+        lappend leaves [list [$leaf findITerm A] {*}[pin_location [$leaf findITerm A]]]
+        incr index
+    }
+    puts "cts_trunk: $clock, [llength $registers] free registers in [llength $groups] leaves"
+
+    # Give every macro clock pin a clkbuf_4 beside it
+    foreach iterm $macros {
+        lassign [pin_location $iterm] x y
+        set box [[$iterm getInst] getBBox]
+        set y [expr {$y > [microns [$box yMax]] - 1.0 ? $y + 6.0 : ($y < [microns [$box yMin]] + 1.0 ? $y - 6.0 : $y)}]
+        set x [expr {$x > [microns [$box xMax]] - 1.0 ? $x + 6.0 : ($x < [microns [$box xMin]] + 1.0 ? $x - 6.0 : $x)}]
+        set leaf [add_cell $::leaf_master "clock_leaf_${clock}_$index" $x $y]
+        move_pins [list $iterm] [[$leaf findITerm X] getNet]
+        lappend leaves [list [$leaf findITerm A] {*}[pin_location [$leaf findITerm A]]]
+        puts [format "cts_trunk: leaf %s for %s/%s at (%.1f, %.1f)" [$leaf getName] \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y]
+        incr index
+    }
+    return $leaves
 }
 
-# Find the pin of a clock port, in microns
-proc port_location {port} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+# Drive groups of loads from buffers at their centres
+# Loads are points {iterm x y}. Each group gets one clkbuf_16 at its
+# centre. Returns the new buffers' inputs as points.
+proc drive_groups {name groups} {
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set buffer [add_cell $::buffer_master "${name}_$index" $x $y]
+        set members {}
+        foreach point $group { lappend members [lindex $point 0] }
+        move_pins $members [[$buffer findITerm X] getNet]
+        lappend inputs [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+        incr index
+    }
+    return $inputs
 }
 
-# Find the column and half of the spine that a location falls in
-proc spine_cell {x y} {
-    set column [expr {min($::columns - 1, max(0, int(($x - $::core_x0) / $::column_width)))}]
-    return [list $column [expr {$y >= $::spine_middle ? "north" : "south"}]]
-}
-
-# Find the macro whose outer channel holds a location, or an empty list
-# The read registers stand beside dout1 beyond the macro rows.
+# Return the row ("north" or "south") and box of the macro whose outer channel holds a point
 proc outer_macro {x y} {
-    if {$y > $::spine_high} {
+    if {$y > $::spine_high && $y > $::north_top - 40.0} {
         set side north
-    } elseif {$y < $::spine_low} {
+    } elseif {$y < $::spine_low && $y < $::south_bottom + 40.0} {
         set side south
     } else {
         return {}
     }
     set best {}
-    foreach entry [dict get $::row_macros $side] {
-        lassign $entry inst x0 y0 x1 y1
-        set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $side $entry] }
+    foreach box $::macro_boxes {
+        lassign $box row x0 y0 x1 y1
+        if {$row ne $side} continue
+        set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $box] }
     }
-    return [lrange $best 1 2]
+    return [lindex $best 1]
 }
 
-# Build the clk_core trunk
-# A root buffer at the south pin drives the met4 run north to the middle of
-# the spine. From there the met3 spine runs east and west to a buffer in each
-# quarter, which feeds the branch buffers of its three columns, one for the
-# loads south of the spine's centre line and one for those north of it. The
-# branches run on met4 to the clock gates, the register taps and the macro
-# taps. Each level is sized so that no clkbuf_16 drives much more than
-# 0.25 pF, which keeps the clock transition within 0.35 ns at the slow corner.
+# Build the clk_core tree
+# The trunk is a four-way H-tree over the spine. The root at the pin drives
+# the met4 run north to the spine's centre, where a buffer for each quarter
+# of the spine drives to that quarter's centre. There a buffer for each of
+# its quarters drives on, and once more, down to a tap at the centre of each
+# cell of an 8 x 8 grid over the spine. The taps drive the leaf cells of
+# their grid cell. The read registers and clk1 pins beyond the macro rows
+# hang from an outer tap at the top of the channel east of their macro, fed
+# from a buffer at the channel's mouth, which a quarter's centre drives.
+# Every sink is six cells from its port.
 set clock clk_core
-set ::columns 12
-set ::column_width [expr {($core_x1 - $::core_x0) / $::columns}]
 set port_net [[$block findBTerm $clock] getNet]
-lassign [clock_loads $port_net] gates macros registers
-place_gates $gates
+set leaves [build_leaves $clock $port_net]
+set width [expr {$::core_x1 - $::core_x0}]
+set height [expr {$::spine_high - $::spine_low}]
+set centre_x [expr {$::core_x0 + $width / 2}]
 
-# Group the gates by column and half
-set branch_loads {}
-foreach iterm $gates {
-    lassign [pin_centroid [list $iterm]] x y
-    dict lappend branch_loads [spine_cell $x $y] $iterm
-}
-
-# Give each macro's read registers and dout1 clock pin a tap of their own
-# The tap stands in the outer channel at the macro's east corner, next to
-# clk1, and its branch buffer at the mouth of the channel east of the
-# macro, so that the branch runs straight up that channel on met4.
+# Sort the leaves into grid cells and outer channels
+set cells {}
 set outer {}
-set spine_registers {}
-foreach iterm $registers {
-    lassign [pin_centroid [list $iterm]] x y
-    set found [outer_macro $x $y]
-    if {[llength $found]} {
-        dict lappend outer $found $iterm
-    } else {
-        lappend spine_registers $iterm
+foreach leaf $leaves {
+    lassign $leaf iterm x y
+    set box [outer_macro $x $y]
+    if {[llength $box]} {
+        dict lappend outer $box $leaf
+        continue
     }
+    set column [expr {min(7, max(0, int(($x - $::core_x0) / ($width / 8))))}]
+    set row [expr {min(7, max(0, int(($y - $::spine_low) / ($height / 8))))}]
+    dict lappend cells [list $column $row] $leaf
 }
-set spine_macros {}
-foreach iterm $macros {
-    lassign [pin_centroid [list $iterm]] x y
-    set found [outer_macro $x $y]
-    if {[llength $found]} {
-        dict lappend outer $found $iterm
-    } else {
-        lappend spine_macros $iterm
+
+# Add the taps of each grid cell
+# A cell whose leaves load one clkbuf_16 over the limit gets more taps,
+# each at the centre of its share of the leaves.
+set level3_loads {}
+dict for {key members} $cells {
+    lassign $key column row
+    set groups [split_groups $members 1000 1e6 $::branch_load $::leaf_input_cap]
+    set inputs [drive_groups "clock_tap_${clock}_${column}_$row" $groups]
+    set pins {}
+    foreach point $inputs { lappend pins [lindex $point 0] }
+    dict set level3_loads $key $pins
+    puts [format "cts_trunk: grid cell %d %d, %d leaves on %d taps" $column $row [llength $members] [llength $groups]]
+}
+
+# Add the outer taps and the buffers at their channels' mouths
+set level2_loads {}
+set outer_index 0
+dict for {box members} $outer {
+    lassign $box side x0 y0 x1 y1
+    set channel_x [expr {$x1 + 46.0}]
+    foreach other $::macro_boxes {
+        lassign $other other_side other_x0
+        if {$other_side eq $side && $other_x0 > $x1} { set channel_x [expr {min($channel_x, ($x1 + $other_x0) / 2)}] }
     }
-}
-set ::clock_outer_branches {}
-dict for {found members} $outer {
-    lassign $found side entry
-    lassign $entry inst x0 y0 x1 y1
-    set macro_name [lindex [split [$inst getName] .] end-1]
-    set tap_y [expr {$side eq "north" ? $y1 + 8.0 : $y0 - 8.0}]
-    set name "clock_tap_${clock}_$macro_name"
-    set tap [add_buffer $::tap_master $name "" [expr {$x1 - 30.0}] $tap_y]
-    move_pins $members $tap
-    lappend ::clock_tree_roots [$tap getName]
-    set branch_y [expr {$side eq "north" ? $::spine_high - 4.0 : $::spine_low + 4.0}]
-    dict set ::clock_outer_branches $macro_name [list [expr {$x1 + 20.0}] $branch_y [[$block findInst $name] findITerm A]]
-    puts [format "cts_trunk: tap %s with %d sinks at (%.1f, %.1f)" $name [llength $members] [expr {$x1 - 30.0}] $tap_y]
-}
-set registers $spine_registers
-set macros $spine_macros
-
-# Give the registers on the port a tap for each column and half
-set groups {}
-foreach iterm $registers {
-    lassign [pin_centroid [list $iterm]] x y
-    dict lappend groups [spine_cell $x $y] $iterm
-}
-dict for {cell members} $groups {
-    lassign [pin_centroid $members] x y
-    set name "clock_tap_${clock}_[join $cell _]"
-    set tap [add_buffer $::tap_master $name "" $x $y]
-    move_pins $members $tap
-    lappend ::clock_tree_roots [$tap getName]
-    dict lappend branch_loads $cell [[$block findInst $name] findITerm A]
-    puts [format "cts_trunk: tap %s with %d registers at (%.1f, %.1f)" $name [llength $members] $x $y]
+    if {$channel_x > $::core_x1 - 10.0} { set channel_x [expr {($x1 + $::core_x1) / 2}] }
+    set top_y [expr {$side eq "north" ? ($y1 + $::core_y1) / 2 : ($::core_y0 + $y0) / 2}]
+    set mouth_y [expr {$side eq "north" ? $::spine_high - 6.0 : $::spine_low + 6.0}]
+    set groups [split_groups $members 1000 1e6 $::branch_load $::leaf_input_cap]
+    set inputs [drive_groups "clock_tap_${clock}_outer$outer_index" $groups]
+    set mouth [add_cell $::buffer_master "clock_branch_${clock}_outer$outer_index" $channel_x $mouth_y]
+    set pins {}
+    foreach point $inputs { lappend pins [lindex $point 0] }
+    move_pins $pins [[$mouth findITerm X] getNet]
+    set quarter [list [expr {$channel_x >= $centre_x ? 1 : 0}] [expr {$side eq "north" ? 1 : 0}]]
+    dict lappend level2_loads $quarter [list outer$outer_index [list [$mouth findITerm A]]]
+    puts [format "cts_trunk: outer tap of %s side at x = %.1f, %d leaves on %d taps" $side $channel_x [llength $members] [llength $groups]]
+    incr outer_index
 }
 
-# Give every macro clock pin a tap of its own on the spine's centre line
-# Each tap stands at its pin's x and drives the leaf wire to the macro edge,
-# so the branch carries no long stub and the tree builder does not put the
-# macros on a branch of its own.
-set index 0
-foreach iterm $macros {
-    lassign [pin_centroid [list $iterm]] x y
-    set name "clock_tap_${clock}_macro$index"
-    set tap [add_buffer $::trunk_master $name "" $x $::spine_middle]
-    move_pins [list $iterm] $tap
-    lappend ::clock_macro_nets [$tap getName]
-    dict lappend branch_loads [spine_cell $x $y] [[$block findInst $name] findITerm A]
-    puts [format "cts_trunk: tap %s for %s/%s at x = %.1f" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x]
-    incr index
+# Add a buffer for each grid cell at the centre of its quarter of a quarter
+dict for {key pins} $level3_loads {
+    lassign $key column row
+    set x [expr {$::core_x0 + (($column / 2) * 2 + 1) * $width / 8}]
+    set y [expr {$::spine_low + (($row / 2) * 2 + 1) * $height / 8}]
+    set buffer [add_cell $::buffer_master "clock_branch_${clock}_${column}_$row" $x $y]
+    move_pins $pins [[$buffer findITerm X] getNet]
+    dict lappend level2_loads [list [expr {$column / 4}] [expr {$row / 4}]] \
+        [list "[expr {$column / 2}]_[expr {$row / 2}]" [list [$buffer findITerm A]]]
 }
 
-# Add the root, the two centre buffers and the four quarter buffers
-# The centre buffers drive the met3 spine east and west to a quarter buffer
-# in the middle of each quarter.
-lassign [port_location $clock] pin_x pin_y
-set north [add_buffer $::trunk_master clock_trunk_${clock}_root $port_net $pin_x [expr {$core_y0 + 4.0}]]
-lappend ::clock_trunk_nets [$port_net getName] [$north getName]
-set quarters {}
-foreach side {west east} {
-    set spine [add_buffer $::trunk_master clock_trunk_${clock}_$side $north $pin_x $::spine_middle]
-    lappend ::clock_trunk_nets [$spine getName]
-    foreach quarter [expr {$side eq "west" ? {0 1} : {2 3}}] {
-        set x [expr {$::core_x0 + ($quarter + 0.5) * $::columns / 4 * $::column_width}]
-        set net [add_buffer $::trunk_master clock_trunk_${clock}_quarter$quarter $spine $x $::spine_middle]
-        lappend quarters $net
-        lappend ::clock_trunk_nets [$net getName]
+# Add a buffer at each quarter's centre for each of its quarters and outer taps
+set level1_loads {}
+dict for {quarter entries} $level2_loads {
+    lassign $quarter quarter_column quarter_row
+    set x [expr {$::core_x0 + (2 * $quarter_column + 1) * $width / 4}]
+    set y [expr {$::spine_low + (2 * $quarter_row + 1) * $height / 4}]
+    set branches {}
+    foreach entry $entries {
+        lassign $entry name pins
+        dict lappend branches $name {*}$pins
+    }
+    dict for {name pins} $branches {
+        set buffer [add_cell $::buffer_master "clock_trunk_${clock}_quarter_$name" $x $y]
+        move_pins $pins [[$buffer findITerm X] getNet]
+        lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
+        dict lappend level1_loads $quarter [$buffer findITerm A]
     }
 }
 
-# Add a branch buffer for each column and half that has loads
-# Each stands on the spine's centre line at the mean x of its loads.
-dict for {cell loads} $branch_loads {
-    lassign $cell column half
-    lassign [pin_centroid $loads] x y
-    set name clock_trunk_${clock}_branch${column}_$half
-    set branch [add_buffer $::trunk_master $name [lindex $quarters [expr {$column * 4 / $::columns}]] $x $::spine_middle]
-    move_pins $loads $branch
-    lappend ::clock_trunk_nets [$branch getName]
-    puts [format "cts_trunk: branch %s with %d loads at x = %.1f" $name [llength $loads] $x]
+# Add the centre buffers and the root
+set bpin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]]
+set root [add_cell $::buffer_master "clock_trunk_${clock}_root" $pin_x [expr {$::core_y0 + 4.0}]]
+[$root findITerm A] connect $port_net
+lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet]
+dict for {quarter pins} $level1_loads {
+    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_centre_[join $quarter _]" $centre_x $::spine_middle]
+    move_pins $pins [[$buffer findITerm X] getNet]
+    [$buffer findITerm A] connect [[$root findITerm X] getNet]
+    lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
 }
 
-# Add a branch buffer for each outer tap at its channel's mouth
-dict for {macro_name entry} $::clock_outer_branches {
-    lassign $entry x y load
-    set column [lindex [spine_cell $x $y] 0]
-    set branch_name clock_trunk_${clock}_outer_$macro_name
-    set branch [add_buffer $::trunk_master $branch_name [lindex $quarters [expr {$column * 4 / $::columns}]] $x $y]
-    move_pins [list $load] $branch
-    lappend ::clock_trunk_nets [$branch getName]
-    puts [format "cts_trunk: branch %s at (%.1f, %.1f)" $branch_name $x $y]
-}
-
-# Build the clk_ring trunk
-# A root buffer at the pin drives the met4 run north to a second buffer in
-# the middle of the spine, which drives the ring's two clock gates and one
-# register tap wherever the placer put them.
+# Build the clk_ring tree
+# The ring logic stands in the north half of the spine, so the root at the
+# pin drives the met4 run to a buffer at the spine's centre, which drives a
+# branch buffer for each group of leaves.
 set clock clk_ring
 set port_net [[$block findBTerm $clock] getNet]
-lassign [clock_loads $port_net] gates macros registers
-if {[llength $macros]} { utl::error FLW 942 "$clock reaches a macro" }
-place_gates $gates
-lassign [port_location $clock] pin_x pin_y
-set north [add_buffer $::trunk_master clock_trunk_${clock}_root $port_net $pin_x [expr {$core_y0 + 4.0}]]
-set trunk [add_buffer $::trunk_master clock_trunk_${clock}_centre $north $pin_x $::spine_middle]
-lappend ::clock_trunk_nets [$port_net getName] [$north getName] [$trunk getName]
-move_pins $gates $trunk
-if {[llength $registers]} {
-    lassign [pin_centroid $registers] x y
-    set tap [add_buffer $::tap_master "clock_tap_${clock}" $trunk $x $y]
-    move_pins $registers $tap
-    lappend ::clock_tree_roots [$tap getName]
-    puts [format "cts_trunk: tap %s with %d registers at (%.1f, %.1f)" [$tap getName] [llength $registers] $x $y]
-}
+set leaves [build_leaves $clock $port_net]
+set groups [split_groups $leaves 1000 1e6 $::branch_load $::leaf_input_cap]
+set inputs [drive_groups "clock_branch_${clock}" $groups]
+set bpin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]]
+set root [add_cell $::buffer_master "clock_trunk_${clock}_root" $pin_x [expr {$::core_y0 + 4.0}]]
+[$root findITerm A] connect $port_net
+set centre [add_cell $::buffer_master "clock_trunk_${clock}_centre" $pin_x $::spine_middle]
+[$centre findITerm A] connect [[$root findITerm X] getNet]
+set members {}
+foreach point $inputs { lappend members [lindex $point 0] }
+move_pins $members [[$centre findITerm X] getNet]
+lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet] [[$centre findITerm X] getNet]
+puts "cts_trunk: $clock, [llength $leaves] leaves on [llength $groups] branch buffers"
 
 # Route the trunk nets at twice the default width and spacing
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach name $::clock_trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+foreach net $::clock_trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "cts_trunk: [llength $::clock_trunk_nets] trunk nets on rule clock_trunk"
 global_connect
 
-# Build the trees below the taps and gates only
-# Every gated net is listed, because an unlisted one gets no tree. The
-# trunk has its own rule, so the builder adds none.
-set ::env(CTS_ARGS) [list \
-    -clk_nets [join $::clock_tree_roots " "] \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -balance_levels \
-    -apply_ndr none]
-puts "cts_trunk: [llength $::clock_tree_roots] tree roots"
-
-# Keep the builder's wire segments within the clock transition
-# Sign-off holds clock pins to 150 ps at the typical corner, about 0.21 ns
-# at the slow one. The builder characterizes its buffers and wires up to
-# the Liberty's limits unless told, and then left nets of up to 0.25 pF.
-configure_cts_characterization -max_slew 0.18e-9 -max_cap 0.10e-12
+# Skip the tree builder
+# The script above builds every level down to the sinks, and the builder
+# would buffer the leaf nets again.
+proc clock_tree_synthesis {args} {
+    puts "cts_trunk: the tree is built by flow/cts_trunk.tcl, clock_tree_synthesis is not run"
+}
 
 # Pad tie cells before the tree step legalizes
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -24,6 +24,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # on met2 and met1 at the default width, where the trunk rule has no width.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Bound the repair's wire length
+source [file join [file dirname [info script]] repair_bound.tcl]
+
 # Leave room for the antenna diodes
 # The stage's repair runs before its antenna repair, whose diodes load the
 # nets after it: 20% of the transition and load limits is kept free.

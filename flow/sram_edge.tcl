@@ -215,3 +215,6 @@ foreach macro [$block getInsts] {
 }
 puts [format "sram_edge: %d SRAM inputs buffered and %d tie cells moved to their pins, at most %.1f um from the pin's x" \
     $buffers $ties [expr {$worst / double($dbu)}]]
+
+# Place the output registers at their pins
+source [file join [file dirname [info script]] port_registers.tcl]

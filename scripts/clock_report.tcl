@@ -11,7 +11,7 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "ex
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/zfft_flow.sdc"}]
 set max_insertion 3.5
 set max_skew 0.6
-set plan_stages 5
+set plan_stages {clk_core 6 clk_ring 4}
 set judged_corner ss_100C_1v60
 set failures {}
 set lines {}
@@ -132,35 +132,48 @@ out "$segment_count trunk segments, $flagged_segments flagged, $via_count vias"
 out ""
 puts "clock_report: $segment_count trunk segments, $flagged_segments flagged"
 
-# Count the stages from each clock port to its deepest sink
+# Count the stages from each clock port to every sink
 # Buffers, inverters, delay cells and clock gates count, the port's driver
-# does not, and the tree builder's dummy loads, which drive nothing, are
-# no sinks. The plan's figure is five; the count is reported, not judged.
-proc stage_depth {net depth} {
-    global deepest deepest_sink
+# does not. Every sink must sit at the plan's depth. The delay buffers that
+# the tree step and the ECO put ahead of early port registers
+# (clock_port_delay_*, eco_port_delay_*, eco_capture_delay_*) are counted
+# apart and listed.
+proc stage_depth {net depth delays} {
+    global shallowest deepest deepest_sink port_delays
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate|sdlclkp|dlclkp)} $master]} {
+            set delay [regexp {^(clock_port|eco_port|eco_capture)_delay_} [$inst getName]]
+            if {$delay} { incr port_delays }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    stage_depth [$output getNet] [expr {$depth + 1}]
+                    stage_depth [$output getNet] [expr {$delay ? $depth : $depth + 1}] [expr {$delays + $delay}]
                 }
             }
-        } elseif {$depth > $deepest} {
-            set deepest $depth
-            set deepest_sink "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+            if {$depth > $deepest} {
+                set deepest $depth
+                set deepest_sink "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set shallowest [expr {min($shallowest, $depth)}]
         }
     }
 }
 set stage_lines {}
 foreach clock $clocks {
+    set shallowest 1000
     set deepest 0
     set deepest_sink ""
-    stage_depth [[$block findBTerm $clock] getNet] 0
-    set note [expr {$deepest > $plan_stages ? ", more than the plan's $plan_stages" : ""}]
-    lappend stage_lines [format "%-10s %2d stages to %s%s" $clock $deepest $deepest_sink $note]
+    set port_delays 0
+    stage_depth [[$block findBTerm $clock] getNet] 0 0
+    set planned [dict get $plan_stages $clock]
+    lappend stage_lines [format "%-10s %2d to %2d stages (plan %d), deepest %s, %d port-register delay buffers" \
+        $clock $shallowest $deepest $planned $deepest_sink $port_delays]
+    if {$shallowest != $planned || $deepest != $planned} {
+        fail "$clock sinks at $shallowest to $deepest stages, the plan has $planned"
+    }
 }
 
 # Read the clocks and drivers without derates
