@@ -559,6 +559,23 @@ and test logic at the south end.
      - south
      - met2, clocks on met4
 
+An output whose last register drives nothing but its port stands at its pin:
+the register is fixed beside the pin before global placement
+(``flow/port_registers.tcl``), so the port net is a few microns long and the
+wire from the logic ends on the register's input, which has the whole cycle.
+Of the outputs only ``trig_done`` qualifies. Its register sat beside the
+averager in release 1.0 and drove 1.7 mm of wire to the trigger pins. The
+other output registers also feed logic of their own and stay with it; their
+port nets are buffered by the placement repair like any other net, within
+the wire-length bound below.
+
+Wire length
+~~~~~~~~~~~
+
+Every repair in the flow (placement, tree step, global route and the ECO)
+splits wires longer than ``ZFFT_MAX_WIRE_LENGTH`` (``flow/config.mk``,
+applied by ``flow/repair_bound.tcl``).
+
 Power grid
 ----------
 
@@ -594,14 +611,15 @@ buffers, one for each quarter of the spine, drive to the quarters' centres.
 At each quarter's centre a buffer for each of its own quarters drives on to
 that quarter's centre, the branch point. Every span of one level has the
 same length, so the taps are equal by construction: 930 um from the pin to
-the centre, 915 um to a quarter's centre and 457 um to a branch point. The
-trunk nets are routed on met3 and met4 at twice the default width and
-spacing, and no delay cell is used.
+the centre, 915 um to a quarter's centre, 457 um to a branch point and
+229 um to a grid cell's centre. The trunk is every net from the pin down to
+the taps' inputs. Its nets are routed on met3 and met4 at twice the default
+width and spacing, and no delay cell is used.
 
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
-109 um. At each branch point a buffer drives 229 um to the centre of each of
-its four grid cells, where one or more taps drive the leaf cells of that
-grid cell. A leaf cell drives at most 12 sinks within 100 um and 0.042 pF: a
+109 um. At each branch point a buffer for each of its four grid cells
+drives to the cell's centre, where one or more taps drive the leaf cells
+of that grid cell. A leaf cell drives at most 12 sinks within 100 um and 0.042 pF: a
 copy of the sinks' clock gate (``sdlclkp_4``) for gated registers, a
 ``clkbuf_4`` for free registers, and a ``clkbuf_4`` beside each SRAM clock
 pin. The two leaf cells have nearly the same delay at the same load, so
@@ -609,18 +627,25 @@ every sink is six cells from the port. A tap drives at most 0.16 pF, so a
 dense grid cell has several taps side by side.
 
 Outer channels. The read registers and the ``clk1`` pins beyond the macro
-rows hang from an outer tap at the outer end of the channel east of their
-macro. A buffer at the channel's mouth drives the tap, and is driven by its
-own buffer at the nearest quarter's centre, so these sinks are six cells from
-the port too.
+rows hang from an outer tap in the outer channel of their macro. A buffer
+at the mouth of the channel east of the macro drives the tap, and is driven
+by its own buffer at the nearest quarter's centre, so these sinks are six
+cells from the port too. The channels east of W and F256 lie at the spine's
+centre, 696 um from either quarter's centre, and those east of C0, C1,
+F128 and F64 only 125 um from theirs, so their outer sinks arrive up to
+0.16 ns apart.
 
-After the tree, taps and leaves with few loads, which would clock their
-sinks up to 0.3 ns before the rest, take a smaller size while their sinks
-stay ahead of the median arrival and their transitions within the limits
-(``flow/post_cts.tcl``). ``clk_ring`` drives 178 sinks of the ring logic in
+A leaf group is split from its gate's registers by halving along the
+longer side, and divided into equal shares at the last step, so that leaf
+loads are alike. After the tree, taps and leaves with few loads, which
+would clock their sinks up to 0.3 ns before the rest, take a smaller size
+where that makes their sinks later and keeps them ahead of the median
+arrival and within the transition limits (``flow/post_cts.tcl``). A
+smaller cell is not always slower at a light load, so this removes only
+part of that spread. ``clk_ring`` drives 178 sinks of the ring logic in
 the north half of the spine. Its root at the pin drives a buffer at the
-spine's centre, which drives the branch buffers of its leaves: four cells
-from the port.
+spine's centre, which drives the taps of its leaves: four cells from the
+port.
 
 Stage budget
 ~~~~~~~~~~~~

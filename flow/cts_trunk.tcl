@@ -157,8 +157,8 @@ proc net_load {points x y pin_cap} {
     expr {[spanning_length $points $x $y] * $::wire_cap + [llength $points] * $pin_cap}
 }
 
-# Split points in two at the median of their longer side
-proc bisect {points} {
+# Divide points into equal shares along their longer side
+proc divide {points shares} {
     set xs {}
     set ys {}
     foreach point $points {
@@ -169,11 +169,22 @@ proc bisect {points} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set count [llength $sorted]
+    set parts {}
+    for {set share 0} {$share < $shares} {incr share} {
+        set first [expr {$share * $count / $shares}]
+        set last [expr {($share + 1) * $count / $shares - 1}]
+        if {$last >= $first} { lappend parts [lrange $sorted $first $last] }
+    }
+    return $parts
 }
 
 # Split points until every group meets a count, a span and a load
+# A group is halved along its longer side until it is within three times
+# its count or load and within its span. It is then divided into as many
+# equal shares as the larger ratio asks for, rather than halved again, so
+# that the groups come out with similar loads and their drivers with
+# similar delays.
 proc split_groups {points max_count max_span max_load pin_cap} {
     set done {}
     set pending [list $points]
@@ -189,9 +200,10 @@ proc split_groups {points max_count max_span max_load pin_cap} {
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         lassign [centroid $group] x y
-        if {[llength $group] > 1 && ([llength $group] > $max_count || $span > $max_span
-                || [net_load $group $x $y $pin_cap] > $max_load)} {
-            lappend pending {*}[bisect $group]
+        set ratio [expr {max([llength $group] / double($max_count), [net_load $group $x $y $pin_cap] / $max_load)}]
+        if {[llength $group] > 1 && ($ratio > 1.0 || $span > $max_span)} {
+            set shares [expr {$ratio > 1.0 && $ratio <= 3.0 && $span <= $max_span ? int(ceil($ratio)) : 2}]
+            lappend pending {*}[divide $group [expr {min([llength $group], $shares)}]]
         } else {
             lappend done $group
         }
@@ -403,10 +415,11 @@ dict for {box members} $outer {
     set mouth_y [expr {$side eq "north" ? $::spine_high - 6.0 : $::spine_low + 6.0}]
     set groups [split_groups $members 1000 1e6 $::branch_load $::leaf_input_cap]
     set inputs [drive_groups "clock_tap_${clock}_outer$outer_index" $groups]
-    set mouth [add_cell $::buffer_master "clock_branch_${clock}_outer$outer_index" $channel_x $mouth_y]
+    set mouth [add_cell $::buffer_master "clock_trunk_${clock}_mouth$outer_index" $channel_x $mouth_y]
     set pins {}
     foreach point $inputs { lappend pins [lindex $point 0] }
     move_pins $pins [[$mouth findITerm X] getNet]
+    lappend ::clock_trunk_nets [[$mouth findITerm X] getNet]
     set quarter [list [expr {$channel_x >= $centre_x ? 1 : 0}] [expr {$side eq "north" ? 1 : 0}]]
     dict lappend level2_loads $quarter [list outer$outer_index [list [$mouth findITerm A]]]
     puts [format "cts_trunk: outer tap of %s side at x = %.1f, %d leaves on %d taps" $side $channel_x [llength $members] [llength $groups]]
@@ -418,8 +431,9 @@ dict for {key pins} $level3_loads {
     lassign $key column row
     set x [expr {$::core_x0 + (($column / 2) * 2 + 1) * $width / 8}]
     set y [expr {$::spine_low + (($row / 2) * 2 + 1) * $height / 8}]
-    set buffer [add_cell $::buffer_master "clock_branch_${clock}_${column}_$row" $x $y]
+    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_branch_${column}_$row" $x $y]
     move_pins $pins [[$buffer findITerm X] getNet]
+    lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
     dict lappend level2_loads [list [expr {$column / 4}] [expr {$row / 4}]] \
         [list "[expr {$column / 2}]_[expr {$row / 2}]" [list [$buffer findITerm A]]]
 }
@@ -459,7 +473,7 @@ dict for {quarter pins} $level1_loads {
 # Build the clk_ring tree
 # The ring logic stands in the north half of the spine, so the root at the
 # pin drives the met4 run to a buffer at the spine's centre, which drives a
-# branch buffer for each group of leaves.
+# tap for each group of leaves.
 set clock clk_ring
 set port_net [[$block findBTerm $clock] getNet]
 set leaves [build_leaves $clock $port_net]
@@ -475,9 +489,10 @@ set members {}
 foreach point $inputs { lappend members [lindex $point 0] }
 move_pins $members [[$centre findITerm X] getNet]
 lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet] [[$centre findITerm X] getNet]
-puts "cts_trunk: $clock, [llength $leaves] leaves on [llength $groups] branch buffers"
+puts "cts_trunk: $clock, [llength $leaves] leaves on [llength $groups] taps"
 
 # Route the trunk nets at twice the default width and spacing
+# The trunk is every net from the pin down to the taps' inputs.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -73,11 +73,12 @@ proc load_pins {net} {
 # Balance lightly loaded taps and leaves by size
 # A tap or leaf cell with few loads drives them up to 0.3 ns sooner than its
 # neighbours. Such a cell takes the next smaller size while its sinks' mean
-# arrival is ahead of the clock's median. A change is taken back where it
-# brings a load of the cell over the clock transition limit (0.3 ns at a
-# tap's loads, 0.2 ns at a sink, about 140 ps at the typical corner) or a
-# sink later than the median. Taps are sized first, then leaves, for three
-# rounds each.
+# arrival is ahead of the clock's median. A change is taken
+# back unless it makes the sinks later (at light loads a smaller cell can be
+# faster), and where it brings a load of the cell over the clock transition
+# limit (0.3 ns at a tap's loads, 0.2 ns at a sink, about 140 ps at the
+# typical corner) or a sink later than the median. Taps are sized first,
+# then leaves, for three rounds each.
 set smaller {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
@@ -120,15 +121,16 @@ foreach {cells margin slew_limit} [list $tap_cells 0.08 0.3 $leaf_cells 0.05 0.2
             lassign [pin_state $sinks] mean latest worst
             if {$mean > [dict get $median $clock] - $margin} continue
             $inst swapMaster [$db findMaster [dict get $smaller $master]]
-            lappend changed [list $inst $master $sinks $output $clock]
+            lappend changed [list $inst $master $sinks $output $clock $mean]
         }
         estimate_parasitics -placement
         set kept 0
         foreach entry $changed {
-            lassign $entry inst master sinks output clock
+            lassign $entry inst master sinks output clock before
             lassign [pin_state $sinks] mean latest worst
             lassign [pin_state [load_pins $output]] load_mean load_latest load_worst
-            if {$load_worst > $slew_limit || $worst > 0.2 || $latest > [dict get $median $clock]} {
+            if {$mean < $before + 0.005 || $load_worst > $slew_limit || $worst > 0.2
+                    || $latest > [dict get $median $clock]} {
                 $inst swapMaster [$db findMaster $master]
             } else {
                 incr kept

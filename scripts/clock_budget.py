@@ -25,20 +25,22 @@ SPINE = [
     ("clkbuf_16", [("met4", "double", 930)], [("clkbuf_16", 4)], "root at the pin to the spine's centre"),
     ("clkbuf_16", [("met3", "double", 697), ("met4", "double", 218)], [("clkbuf_16", 6)], "centre to a quarter's centre"),
     ("clkbuf_16", [("met3", "double", 348), ("met4", "double", 109)], [("clkbuf_16", 4)], "quarter's centre to a branch point"),
-    ("clkbuf_16", [("met3", "default", 174), ("met4", "default", 55)], [("clkbuf_16", 3)], "branch point to the taps of a grid cell"),
+    ("clkbuf_16", [("met3", "double", 174), ("met4", "double", 55)], [("clkbuf_16", 3)], "branch point to the taps of a grid cell"),
     ("clkbuf_16", [("met3", "default", 220), ("met4", "default", 180)], [("sdlclkp_4", 18)], "tap to its grid cell's leaves"),
     ("sdlclkp_4", [("met3", "default", 60), ("met4", "default", 40)], [("sdfxtp_1", 12)], "leaf gate to its registers"),
 ]
 OUTER = [
     ("clkbuf_16", [("met4", "double", 930)], [("clkbuf_16", 4)], "root at the pin to the spine's centre"),
     ("clkbuf_16", [("met3", "double", 697), ("met4", "double", 218)], [("clkbuf_16", 6)], "centre to a quarter's centre"),
-    ("clkbuf_16", [("met3", "double", 650), ("met4", "double", 212)], [("clkbuf_16", 1)], "quarter's centre to a channel's mouth"),
-    ("clkbuf_16", [("met4", "default", 460), ("met3", "default", 340)], [("clkbuf_16", 1)], "channel's mouth to the outer tap"),
+    ("clkbuf_16", [("met3", "double", 696), ("met4", "double", 212)], [("clkbuf_16", 1)], "quarter's centre to a channel's mouth"),
+    ("clkbuf_16", [("met4", "double", 460), ("met3", "double", 340)], [("clkbuf_16", 1)], "channel's mouth to the outer tap"),
     ("clkbuf_16", [("met3", "default", 480), ("met4", "default", 30)], [("clkbuf_4", 9)], "outer tap to its leaves"),
     ("clkbuf_4", [("met3", "default", 60), ("met4", "default", 40)], [("sdfxtp_1", 12)], "leaf buffer to its registers"),
 ]
 TARGET = 3.5
 CLOCK_TRANSITION = 0.35
+# Manhattan distance from the pin to the farthest read register, through
+# the spine's centre; the tree's own path to it is longer
 FARTHEST_SINK_UM = 930 + 1347 + 865 + 340
 
 
