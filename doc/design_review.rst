@@ -455,3 +455,103 @@ Liberty. The outcome column says what became of each finding.
      - Already handled. The flow reads a copy without that limit, and the
        pins are listed under the sign-off macro pin limits.
      - Sign-off ``electrical``.
+
+Clock plan review
+-----------------
+
+The top-down clock tree of release 1.1 was reviewed before its runs,
+against the requirements and the plan's clock section alone, with figures
+computed from the kit's Liberty tables. The outcome column says what became
+of each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - KR-1
+     - The plan gives no clock latency for the chip top, and the trigger
+       outputs would miss their 7.8 ns output delay if the 2.9 ns of derated
+       clock latency were charged to them.
+     - high
+     - Wrong in part. The port budgets count from the registers' mean clock
+       arrival (the constraints' ``at_mean_arrival``), so the tree's latency
+       is not charged to a port. The latency per corner for the chip's
+       balancing is in the integration notes' clock table.
+     - Sign-off ``timing`` (port budgets), integration notes.
+   * - KR-2
+     - The sizing step after the tree cannot delay early sinks: at a few
+       femtofarads a smaller cell is faster, so it can make a light leaf
+       earlier, and the two leaf cells differ by 57 ps at the same load.
+     - high
+     - Fixed in part. A size change is kept only where it makes the sinks
+       later, and leaf groups are divided into equal shares at the last
+       step. On release 1.0's placement the skew on placement parasitics
+       fell from 0.575 to 0.543 ns. No delay cells are added.
+     - Tree step report, ``make clock-report``.
+   * - KR-3
+     - The trunk's transition margin is thin: the centre stage reaches
+       0.35 ns at 0.220 pF against 0.193 pF budgeted, and the flow's
+       estimate reads 0.388 ns.
+     - medium
+     - Judged on extracted parasitics. The flow's repair leaves clock nets
+       alone, so the estimate cannot add trunk buffers, and the fitted
+       extraction gives 0.312 ns.
+     - ``make clock-report``, sign-off ``electrical``.
+   * - KR-4
+     - The trunk was not defined below the quarters, the branch and outer
+       nets were at the default width, and the outer spans differ (696 um
+       from a quarter's centre to the channels east of W and F256, 125 um to
+       those east of C0, C1, F128 and F64).
+     - medium
+     - Fixed. The trunk is every net from the pin down to the taps' inputs,
+       all at double width. The unequal outer spans are stated in the plan
+       (up to 0.16 ns) and left within the skew limit.
+     - ``make clock-report``.
+   * - KR-5
+     - Scan shift from a ``clk_ring`` flop into a ``clk_core`` flop would
+       fail hold by 0.9 ns at ss.
+     - high
+     - Wrong. No chain crosses a domain (chains 0 to 6 on ``clk_core``,
+       chain 7 on ``clk_ring``). Hold between taps in shift is repaired by
+       the flow, whose constraints leave ``scan_en`` free, and judged by
+       sign-off in ``shift``.
+     - Sign-off ``timing`` (``shift``), ``make scan-flush``.
+   * - KR-6
+     - About 1,100 gate copies load the 22 enable nets and ``scan_en``; the
+       enable hold at ff is thin; equivalence must map each gate to its
+       copies; a gate behind a gate would add a stage.
+     - medium
+     - Already handled or fixed. The tree step repairs the enable nets
+       before its timing repair, and every copy's enable is timed by its
+       latch arcs. Sign-off's equivalence proves clock gates as enables and
+       accepts cloned gates. The tree script stops on a gate behind a gate.
+     - Sign-off ``timing``, ``equiv``.
+   * - KR-7
+     - The SRAMs launch ``dout1`` on the falling edge of ``clk1``, the
+       duty cycle is not stated, the SRAM tables stop at 0.04 ns of input
+       transition and the SRAM clock leaves are early.
+     - low
+     - Already handled. Timing uses both edges of the 50% clock, the flow
+       reads an SRAM view without the 0.04 ns limit, and every SRAM figure
+       rests on the typical-only model and is marked an estimate.
+     - Sign-off ``timing``.
+   * - KR-8
+     - "Every clock pin" at 150 ps at tt could include the trunk buffers'
+       inputs, which reach 0.18 to 0.21 ns at tt.
+     - low
+     - Noted. Sign-off's clock check judges the sink pins; the 0.2 ns figure
+       at ss is a conservative stand-in (the tt to ss ratio of transition is
+       0.60 to 0.67).
+     - Sign-off ``clocks``.
+   * - KR-9
+     - The budget's farthest sink (3,482 um) disagrees with the outer path's
+       own wire (over 4,000 um).
+     - low
+     - Fixed. The figure is the Manhattan distance through the spine's
+       centre, which bounds any tree; the budget script says so.
+     - ``make clock-budget``.
