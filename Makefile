@@ -331,8 +331,31 @@ sram-collision-bad:
 	  grep "^bench:" build/bench_patched/bench.log; echo "sram-collision-bad: FAIL, not every run failed on the port assertion"; exit 1; fi
 	@echo "sram-collision-bad: PASS"
 
+# Delay-line port checks: each planted fault must stop every bench run on its
+# own assertion
+.PHONY: delay-line-bad
+DELAY_LINE_CASES := delay_line_write_held:u_f128_check.writes_with_reads \
+	delay_line_read_start:u_f[0-9]*_check.read_ahead \
+	delay_line_half_word:u_f64_check.whole_word
+delay-line-bad:
+	@for item in $(DELAY_LINE_CASES); do \
+	  name=$${item%%:*}; assertion=$${item#*:}; folder=build/delay_line_bad/$$name; \
+	  echo "delay-line-bad: tests/cases/$$name.patch must fail every run on $$assertion"; \
+	  mkdir -p $$folder; status=0; \
+	  BENCH_BUILD=$$folder tests/run_bench.sh --patch tests/cases/$$name.patch > $$folder/bench.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -20 $$folder/bench.log; \
+	    echo "delay-line-bad: FAIL, the bench ended with status $$status, not as a failed run"; exit 1; fi; \
+	  runs=$$(grep -c -E "^bench: [a-z_]+ +[0-9.]+  " $$folder/bench.log || true); \
+	  failed=$$(grep -c "^bench: .* FAIL (" $$folder/bench.log || true); \
+	  caught=$$(grep -l "Assertion failed in zfft_tb.dut.u_fft.$$assertion" $$folder/*.log | grep -c -v "/bench.log$$" || true); \
+	  echo "delay-line-bad: $$failed of $$runs runs failed, $$caught on $$assertion"; \
+	  if [ "$$runs" -eq 0 ] || [ "$$failed" -ne "$$runs" ] || [ "$$caught" -ne "$$runs" ]; then \
+	    grep "^bench:" $$folder/bench.log; echo "delay-line-bad: FAIL, not every run failed on $$assertion"; exit 1; fi; \
+	done
+	@echo "delay-line-bad: PASS"
+
 # Continuous integration: the test command
-ci: check-grade bench sram-collision-bad test-aligner function reset-xcheck reset-xcheck-bad gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
+ci: check-grade bench sram-collision-bad delay-line-bad test-aligner function reset-xcheck reset-xcheck-bad gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 FORCE:

@@ -209,10 +209,13 @@ pushes 529 zero samples of its own to bring that record's spectrum out; those
 outputs are not valid. The next acquisition cannot start before the readout
 ends, so the drain never meets a record.
 
-Every SRAM delay line in the FFT is read two pushes ahead of use, with its
-write address three words behind the read address, so the two ports never
-meet on one word. A hold register keeps the word read ahead while pushes
-pause.
+A push is one step of the FFT: a windowed sample entering it, or one step of
+the drain. Each SRAM delay line (F256, F128 and F64, of L = 256, 128 and 64
+words) uses both of its ports at every push and neither port at any other
+edge, in reset included. At a push, port 0 writes one whole word and port 1
+reads the word three addresses above the one written, modulo L, so the two
+ports never meet on one word. The word read is used two pushes later, and a
+hold register keeps it while pushes pause.
 
 Memories
 --------
@@ -241,8 +244,8 @@ assumed at power-up or after a reset.
      - One word every second clock while a record is windowed
    * - F256, F128, F64
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - FFT delay line input {re, im}, every clock
-     - FFT delay line output, every clock
+     - FFT delay line input {re, im}, one word at each push
+     - FFT delay line output, one word at each push
    * - AI, AQ
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - Updated sum of a bin

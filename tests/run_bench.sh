@@ -74,7 +74,7 @@ if [ -n "$patch_file" ]; then
     rtl=("${rtl[@]/#/$build/src/}")
 fi
 
-echo "bench: building tb/zfft_tb.sv on ${#rtl[@]} RTL files"
+echo "bench: building tb/zfft_tb.sv with tb/delay_line_checks.sv on ${#rtl[@]} RTL files"
 for model in "$sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
              "$sram_models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
              "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v"; do
@@ -82,7 +82,7 @@ for model in "$sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
 done
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
         -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module zfft_tb -Mdir "$build/obj" \
-        tb/zfft_tb.sv "${rtl[@]}" \
+        tb/zfft_tb.sv tb/delay_line_checks.sv "${rtl[@]}" \
         "$sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
         "$sram_models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
         "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
@@ -103,6 +103,9 @@ for run in "${runs[@]}"; do
     if [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$build/$run.log"; then
         failed=1
         result="FAIL ($build/$run.log)"
+    elif [ "$(grep -c '^delay_line_check: ' "$build/$run.log")" -ne 3 ]; then
+        failed=1
+        result="FAIL, the three delay-line checks are not bound ($build/$run.log)"
     fi
     printf "bench: %-14s %8.2f  %s\n" "$run" "$seconds" "$result"
     grep -E '^(ERROR|FIGURE clocks_per|FIGURE fft)|Assertion failed' "$build/$run.log" | sed 's/^/bench:     /' || true
