@@ -354,6 +354,21 @@ delay-line-bad:
 	done
 	@echo "delay-line-bad: PASS"
 
+# Window rounding bit: forcing low[2] of the multiplier changes no product,
+# and forcing low[15] must
+.PHONY: window-rounding window-rounding-bad
+window-rounding:
+	$(PYTHON) model/check_window_rounding.py --register low --bit 2 --value 1
+
+window-rounding-bad:
+	@mkdir -p build/model
+	@echo "window-rounding-bad: low[15] stuck at 1 must change a product"
+	@if $(PYTHON) model/check_window_rounding.py --register low --bit 15 --value 1 > build/model/window_rounding_bad.log 2>&1; then \
+	  cat build/model/window_rounding_bad.log; echo "window-rounding-bad: FAIL, the forced bit passed"; exit 1; fi
+	@grep "check_window_rounding: FAIL, low\[15\] stuck at 1 changes" build/model/window_rounding_bad.log || \
+	  { cat build/model/window_rounding_bad.log; echo "window-rounding-bad: FAIL, not failed on a changed product"; exit 1; }
+	@echo "window-rounding-bad: PASS"
+
 # Continuous integration: the test command
 ci: check-grade bench sram-collision-bad delay-line-bad test-aligner function reset-xcheck reset-xcheck-bad gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
 	@echo "ci: $(words $^) passed, 0 failed"

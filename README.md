@@ -140,9 +140,12 @@ Open (in `signoff/pending` where sign-off judges it):
   specification's -0.6 ns for that stage, on one fan-out that the tree
   step's repair then met.
 - Survivors among the mutants: a chip select of F128's write port stuck
-  active, which rewrites the same word while the FFT stalls and changes no
-  output, and one rounding bit of the window multiplier that is already 1
-  whenever it matters.
+  active, which rewrites a word while the FFT stalls and changes no output,
+  and one bit of the window multiplier's low partial product, which cannot
+  reach the product's 16 bits. The project's bench catches the first with
+  its delay-line checks, which sign-off's bench may not contain, and
+  `make window-rounding` checks the second over every sample and
+  coefficient (design review, section Surviving mutants).
 - `config.mk` takes the SRAM view copies from `build/flow/kit` whatever
   `FLOW_DIR` says, so a flow run in another folder needs that folder too.
 
@@ -158,7 +161,7 @@ Test command (run by CI):
     make ci
 
 It runs the grade script's checks, the model checks and every bench run
-(`tests/run_bench.sh`), the SRAM collision assertion's bad case, the reduced-counter unit test of the trigger aligner,
+(`tests/run_bench.sh`), the bad cases of the SRAM collision assertion and of the delay-line checks, the reduced-counter unit test of the trigger aligner,
 `signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check with its bad case, the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
@@ -180,6 +183,8 @@ the placed database.
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction, SRAM output buffers, port-register clocks, repair, and a new route of only the nets it changed |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
+| `make delay-line-bad` | the delay-line checks failing the bench on three planted port faults |
+| `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
