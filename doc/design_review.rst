@@ -456,6 +456,91 @@ Liberty. The outcome column says what became of each finding.
        pins are listed under the sign-off macro pin limits.
      - Sign-off ``electrical``.
 
+Release 1.0 review
+------------------
+
+A reading of release 1.0's run records, scripts, plan and pictures, without
+running the flow, gave eight findings (LR-1 to LR-8). The outcome column
+says what was done, and the last column names the run or test that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - LR-1
+     - The clock tree was retuned, never redesigned: 13 stages to the latest
+       SRAM clock pin against the plan's five, trunk nets of 0.22 to
+       0.32 pF taking 0.5 to 0.8 ns each, a delay cell and a buffer ahead of
+       a clock gate for balance, and a gate's tree root on 0.305 pF. The
+       earliest sink already arrived at 3.509 ns at ss.
+     - high
+     - Fixed by a new tree designed top down with a stage budget from the
+       kit's Liberty (the plan's section "Clock structure"): a four-way
+       H-tree trunk to 64 grid-cell taps and leaf gate copies, six cells to
+       every sink, no delay cell.
+     - Clock tree trials, route run 8, ``make clock-report``.
+   * - LR-2
+     - The trunk leaves 634 um of met1 and met2 in 356 pin stubs.
+     - medium
+     - See the route run 8 record.
+     - ``make clock-report``.
+   * - LR-3
+     - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
+       averager (0.945 ns at ss).
+     - medium
+     - Fixed. An output's last register that drives only its port stands
+       beside its pin, placed before global placement
+       (``flow/port_registers.tcl``); ``trig_done`` is the one such output.
+     - Route run 8, sign-off ``electrical``.
+   * - LR-4
+     - No repair in the flow bounds wire length, so a placement repair's
+       ``buf_12`` drove one gate over 740 um (0.779 ns).
+     - medium
+     - Fixed. Every ``repair_design`` takes the plan's bound of 900 um
+       (the plan's section "Wire length"); the global-route repair of
+       route run 8 split 300 wires over it.
+     - Route run 8.
+   * - LR-5
+     - 55 of release 1.0's 88 slew pins were antenna diodes added after the
+       last repair, and a larger repair needed two antenna rounds.
+     - high
+     - See the route run 8 record.
+     - Sign-off ``electrical``.
+   * - LR-6
+     - The ECO extracted with the platform's rules while sign-off uses the
+       kit's maximum and minimum rules.
+     - high
+     - See the route run 8 record.
+     - Sign-off ``electrical``, ``timing``.
+   * - LR-7
+     - Smaller misses: the Liberty model's ``trig_frac[1]`` hold arc at ss
+       (22.3 ps against 20 ps), one SRAM input 55.6 um from its driver
+       after the global-route repair, ``config.mk`` taking the SRAM view
+       copies from ``build/flow/kit`` whatever ``FLOW_DIR`` says, and
+       placement setup at -0.755 ns with ideal clocks against -0.6 ns.
+     - low
+     - Placement setup is -0.501 ns on route run 8's placement, still on
+       the ``u_rotator128.negate_im_re`` fan-out. The others: see the route
+       run 8 record.
+     - ``make check-place``, ``make check-views-liberty``,
+       ``make sram-reach``.
+   * - LR-8
+     - Two mutants survive: F128's write chip select stuck active, and one
+       bit of the window multiplier's low partial product.
+     - low
+     - The bench checks every delay-line macro's ports against the plan's
+       rule in every run, and catches the first; the second is shown to
+       change no product (section "Surviving mutants" below). Sign-off's
+       mutant check still lists both, because its runs use a netlist
+       without the wrappers and without assertions.
+     - ``make delay-line-bad``, ``make window-rounding``.
+
 Clock plan review
 -----------------
 
