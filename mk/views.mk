@@ -23,8 +23,9 @@ views: $(VIEW_FILES)
 
 # Sign-off parasitics
 # signoff extracts each corner with the kit's rules and its own via
-# resistances. Its SPEF is handed off as it is.
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/signoff/parasitics/$(corner).spef) &: $(VIEW_ROUTED) $(KIT_VIEWS)
+# resistances. Its SPEF is handed off as it is. Its timing step reads the
+# constraints, which source the grade.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/signoff/parasitics/$(corner).spef) &: $(VIEW_ROUTED) $(KIT_VIEWS) $(GRADE_FILES)
 	signoff run signoff/zfft.toml --only parasitics --out $(VIEWS)/signoff -D results=$(RESULTS) -j $(VIEW_THREADS)
 
 $(VIEWS)/zfft_%.spef: $(VIEWS)/signoff/parasitics/%.spef
