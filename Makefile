@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
 	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	$(if $(RTL),VERILOG_FILES="$(RTL)")
-OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD = KIT=$(KIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 RTL ?=
 RTL_FILES = $(if $(RTL),$(RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))

@@ -16,7 +16,7 @@ proc fail {message} {
 
 # Load both corners as the flow does
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set kit build/flow/kit
+set kit [expr {[info exists ::env(KIT)] ? $::env(KIT) : "build/flow/kit"}]
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib

@@ -7,12 +7,12 @@ export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.loa
 export SDC_FILE = $(abspath constraints/zfft_flow.sdc)
 
 # Kit views
-# The SRAM views are run-time copies made by the Makefile: the Liberty without
-# the 0.04 ns input slew limit that stops repair at the slow corner, and the
-# LEF with an antenna gate area on every input so that the flow repairs the
-# nets into the macros.
+# The SRAM views are run-time copies made by the Makefile in the flow's own
+# folder (WORK_HOME): the Liberty without the 0.04 ns input slew limit that
+# stops repair at the slow corner, and the LEF with an antenna gate area on
+# every input so that the flow repairs the nets into the macros.
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-KIT_COPIES = $(abspath build/flow/kit)
+KIT_COPIES = $(abspath $(WORK_HOME)/kit)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT_COPIES)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_COPIES)/$(macro)_TT_1p8V_25C.lib)

@@ -28,7 +28,7 @@ proc out {line} {
 # Load every corner with its extraction rules
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set kit build/flow/kit
+set kit [expr {[info exists ::env(KIT)] ? $::env(KIT) : "build/flow/kit"}]
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set corners {
     ss_100C_1v60 {max {}}
