@@ -296,9 +296,17 @@ are in separate files. Read both for each corner, for example
 file alone, hold checks on the block's outputs come out optimistic by up to
 the spread in the table below.
 
-The models are made at the transitions that the specification's port driver
-(``sky130_fd_sc_hd__buf_2``) gives at each input, clock pins included, but
-without that driver's own delay, which your timer adds in front of each pin.
+The models are made with the specification's port driver
+(``sky130_fd_sc_hd__buf_2``) at each input, clock pins included. Your timer
+adds that driver's delay into the pin capacitance in front of each pin, so
+the model leaves out exactly that delay, as a timer without the grade gives
+it. The rest stays in the arcs: what the port net adds beyond one
+capacitance (its resistance and the wire to the first cells) and the grade's
+net derate, which the block's own timing puts on the driver's delay. If your
+timer derates the driver as well, that derate counts twice, which is
+pessimistic for setup and for hold by 5% of the driver's delay (about 15 ps
+late and 10 ps early on ``trig_frac[1]`` at ss).
+
 A faster or slower driver moves the real setup and hold times, because the
 block's first cells slow down with the input transition while the model's
 times stay fixed. With ideal inputs the block differs from the model by the
@@ -308,27 +316,26 @@ last column of the table.
 block, and the block's own netlist with its SPEF and the corner's grade, with
 the hand-off clocks, ``buf_2`` drivers, 20 fF loads and zero port delays. For
 every port and clock the worst setup and hold slack, the late and early
-output slack and each clock's insertion delay must agree within 20 ps. The
-difference that remains comes from the input pins, which present the port net
-to the driver as one capacitance, and is largest on the ``trig_frac`` inputs,
-whose port nets run from the trigger pins to their registers in the spine.
+output slack and each clock's insertion delay must agree within 20 ps.
 
-.. table:: Model against the block, release run
+.. table:: Model against the block, views of the release database rebuilt with the corrected driver delay (run record "Liberty model: the driver's delay at the input pins")
 
-   ============  ==============================  ==========  ==============  ==============================
-   Corner        Largest difference              Outputs,    Early clock-    Largest difference
-                                                 insertion   to-output       with ideal inputs
-                                                             below late
-   ============  ==============================  ==========  ==============  ==============================
-   ss_100C_1v60  22.3 ps, ``trig_frac[1]`` hold  6.4 ps      up to 1.395 ns  122 ps, ``iq_valid`` setup
-   tt_025C_1v80  12.4 ps, ``trig_frac[1]`` hold  4.0 ps      up to 0.548 ns  52 ps, ``iq_valid`` setup
-   ff_n40C_1v95  9.0 ps, ``trig_frac[1]`` hold   2.7 ps      up to 0.345 ns  28 ps, ``iq_valid`` setup
-   ============  ==============================  ==========  ==============  ==============================
+   ============  ====================  ==============  ==============================
+   Corner        Largest difference    Early clock-    Largest difference
+                 (every port, clock)   to-output       with ideal inputs
+                                       below late
+   ============  ====================  ==============  ==============================
+   ss_100C_1v60  below 0.05 ps         up to 1.291 ns  136 ps, ``iq_valid`` setup
+   tt_025C_1v80  below 0.05 ps         up to 0.509 ns  61 ps, ``iq_valid`` setup
+   ff_n40C_1v95  below 0.05 ps         up to 0.341 ns  34 ps, ``iq_valid`` setup
+   ============  ====================  ==============  ==============================
 
-At ss the ``trig_frac[1]`` hold arc is 2.3 ps outside the tolerance, so
-``make check-views-liberty`` fails at that corner in the release run; it is
-listed as open in the README and the release note. Time the trigger inputs'
-hold at ss with that margin in mind.
+The views delivered with release 1.0 were made before this correction. They
+kept the port nets' wire delay as an ideal port sees it, and left the grade
+off the driver's delay, so at ss their ``trig_frac[1]`` hold arc is 22.3 ps
+from the block, 2.3 ps outside the tolerance, and every input reads 3.5 to
+22.3 ps optimistic. Build the views again with ``make views RESULTS=...`` on
+the release's results folder to get the corrected models.
 
 Long-life grade and the SRAM timing basis
 -----------------------------------------
@@ -441,5 +448,7 @@ side:
 - The insertion delay and skew targets are missed, so balance your tree to
   the release's views (the Liberty models' insertion delays, or the table
   in section Clocks), not to the plan.
-- The Liberty model's hold on ``trig_frac[1]`` at ss is 22.3 ps from the
-  block's own timing, 2.3 ps more than the stated tolerance.
+- In the release's views, the Liberty model's hold on ``trig_frac[1]`` at
+  ss is 22.3 ps from the block's own timing, 2.3 ps more than the stated
+  tolerance. Views built again with the corrected driver delay agree with
+  the block at every corner (section Timing views).

@@ -38,7 +38,7 @@ set design [$block getName]
 # Read the functional constraints as the model's context
 # The model keeps the mode's clocks, case analysis and the corner's grade.
 # Port budgets, loads and exceptions are left to the chip. The drivers are
-# kept aside and set once the undriven arrivals are known.
+# kept aside and set once the pin capacitances are known.
 set ignored {set_driving_cell set_input_delay set_output_delay set_load set_false_path set_max_delay set_min_delay set_multicycle_path}
 foreach command $ignored {
     rename ::$command ::views_ignored_$command
@@ -84,27 +84,41 @@ foreach clock [all_clocks] {
     set_output_delay 0 -clock $clock -add_delay [all_outputs]
 }
 
-# Arrival at the cells that each input port drives, by edge and side
-proc load_arrivals {} {
+# Earliest or latest arrival at a pin
+proc pin_arrival {pin edge side} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+    while {[$paths has_next]} {
+        set arrival [[$paths next] arrival]
+        if {$found eq "" || [tcl::mathfunc::$side $arrival $found] == $arrival} { set found $arrival }
+    }
+    $paths finish
+    return $found
+}
+
+# Delay from each input port to the cells that it drives, by edge and side
+# The delay is taken from the port's own arrival, which holds the clock
+# edge on a clock pin.
+proc port_delays {} {
     sta::worst_slack_cmd max
     set found {}
     foreach port [all_inputs] {
-        set pin [sta::find_pin [get_full_name $port]]
+        set name [get_full_name $port]
+        set pin [sta::find_pin $name]
         set connected [$pin connected_pin_iterator]
         while {[$connected has_next]} {
             set load [$connected next]
             if {$load eq $pin || [get_property $load direction] ne "input"} continue
             foreach edge {rise fall} {
                 foreach side {min max} {
-                    set paths [[lindex [$load vertices] 0] path_iterator $edge $side]
-                    while {[$paths has_next]} {
-                        set arrival [[$paths next] arrival]
-                        set key [list [get_full_name $port] $edge $side]
-                        if {![dict exists $found $key] || [tcl::mathfunc::$side $arrival [dict get $found $key]] == $arrival} {
-                            dict set found $key $arrival
-                        }
+                    set start [pin_arrival $pin $edge $side]
+                    set end [pin_arrival $load $edge $side]
+                    if {$start eq "" || $end eq ""} continue
+                    set delay [expr {($end - $start) * 1e9}]
+                    set key [list $name $edge $side]
+                    if {![dict exists $found $key] || [tcl::mathfunc::$side $delay [dict get $found $key]] == $delay} {
+                        dict set found $key $delay
                     }
-                    $paths finish
                 }
             }
         }
@@ -113,21 +127,35 @@ proc load_arrivals {} {
     return $found
 }
 
-# Set the specification's drivers, and keep the delay they add up to the
-# first cells of each port
-# The model is made at the transitions these drivers give, but without their
-# delay, which the chip's timer adds in front of the model's pins. OpenSTA
-# keeps each net's reduced parasitics with the drive it first saw, so the
-# parasitics are read again.
-set undriven [load_arrivals]
+# Set the specification's drivers, and keep apart the delay that the chip's
+# timer puts in front of each pin
+# That timer sees each input as one capacitance and adds the driver's delay
+# into it, without the grade. The same delay is timed here, with each port
+# net lumped into the pin capacitance and the derates taken off, so that the
+# arcs keep the rest: the port net's own delay to its first cells and the
+# grade on the driver and the net.
 foreach arguments $drivers { set_driving_cell {*}$arguments }
-read_spef $::env(SPEF)
-set driven [load_arrivals]
-set drive {}
-dict for {key arrival} $driven {
-    if {![dict exists $undriven $key]} { error "views: no undriven arrival at the loads of [lindex $key 0]" }
-    dict set drive $key [expr {($arrival - [dict get $undriven $key]) * 1e9}]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    sta::set_pi_model $name [format %.5f [capacitance $port]] 0 0
+    set pin [sta::find_pin $name]
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set load [$connected next]
+        if {$load eq $pin || [get_property $load direction] ne "input"} continue
+        sta::set_elmore $name [get_full_name $load] 0
+    }
+    $connected finish
 }
+unset_timing_derate
+set drive [port_delays]
+
+# Put the grade and the port nets back
+# OpenSTA keeps each net's reduced parasitics with the drive it first saw,
+# so the parasitics are read again.
+source build/grade/$corner.tcl
+read_spef $::env(SPEF)
+
 proc drive {port edge side} {
     set key [list $port [expr {$edge in {rise ^} ? "rise" : "fall"}] $side]
     if {![dict exists $::drive $key]} { error "views: no drive delay for [join $key { }]" }

@@ -186,3 +186,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
      - 0 router markers, 0 DRC markers, LVS clean
      - 672,258 um² of cells; 88 slew pins at ss; no antenna net; SIGNOFF OPEN (electrical)
+   * - Views run on the release 1.0 database (:doc:`views_port_drive`)
+     - Liberty views and their check only, before and after the corrected driver delay; the flow was not run
+     - not run
+     - not run
+     - not run
+     - not routed again
+     - not run
+     - Liberty model against the block: 22.3 ps at ss before (fails), below 0.05 ps at every corner after

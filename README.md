@@ -85,7 +85,7 @@ changed only the tree step's port-register delay and later stages).
 | Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run |
 | Antennas | none | none | sign-off `antenna`, release run |
 | Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.682 ns insertion, 1.173 ns skew at ss (`clk_core`, extracted, latest at `u_aq_ram` `clk0`); 634 um of trunk on met1/met2 in 356 pin stubs, none over 20 um; not met (route run 5: 4.952, 1.457 ns, 0.74 mm) | `make clock-report`, release run (`runs/clock_report.rst`) |
-| Liberty model | within 20 ps of the block at each corner | tt 12.4 ps, ff 9.0 ps; ss 22.3 ps on `trig_frac[1]` hold, not met | `make check-views-liberty`, release run |
+| Liberty model | within 20 ps of the block at each corner | met with the corrected driver delay: below 0.05 ps at every corner; the release's own views: tt 12.4 ps, ff 9.0 ps, ss 22.3 ps on `trig_frac[1]` hold, not met | `make check-views-liberty`, views run on the release database (run record "Liberty model: the driver's delay at the input pins"); release run |
 
 ## Status
 
@@ -131,9 +131,6 @@ Open (in `signoff/pending` where sign-off judges it):
   outer taps fed straight up their channels); the trunk nets carry 0.22 to
   0.32 pF and take 0.5 to 0.8 ns a stage, so the target needs a new trunk
   of fewer, lighter stages.
-- The Liberty view check misses its 20 ps tolerance on one hold arc at ss
-  (22.3 ps, `trig_frac[1]`): the model presents the input's port net as one
-  capacitance.
 - SRAM reach after routing: one input at 55.6 um, behind a wire buffer of
   the global route's repair.
 - Placement setup came out at -0.755 ns with ideal clocks, over the
@@ -143,8 +140,18 @@ Open (in `signoff/pending` where sign-off judges it):
   active, which rewrites the same word while the FFT stalls and changes no
   output, and one rounding bit of the window multiplier that is already 1
   whenever it matters.
-- `config.mk` takes the SRAM view copies from `build/flow/kit` whatever
-  `FLOW_DIR` says, so a flow run in another folder needs that folder too.
+
+Fixed after release 1.0:
+
+- The Liberty view check missed its 20 ps tolerance at ss in the release
+  run (22.3 ps on the `trig_frac[1]` hold arc), because the model kept the
+  port net's wire delay as an ideal port sees it and left the grade off the
+  driver's delay. The model now leaves out only the driver's delay into the
+  pin capacitance. Views built again from the release database pass at
+  every corner; the release's own views keep the miss.
+- `config.mk` took the SRAM view copies from `build/flow/kit` whatever
+  `FLOW_DIR` said. The flow now reads them from its own folder. The views'
+  scripts and sign-off's configuration still read `build/flow/kit`.
 
 ## Use
 
