@@ -214,11 +214,12 @@ clock-report: $(STAMPS)/gds.done
 
 clock-report-bad: $(STAMPS)/gds.done
 	@mkdir -p build/flow-scratch
-	@echo "clock-report-bad: a trunk net without its rule must fail"
+	@echo "clock-report-bad: a trunk net without its rule and a sink a stage deeper must fail"
 	DATABASE=$(RESULTS)/6_final.odb BAD=build/flow-scratch/clock_trunk_bad.odb $(OPENROAD) tests/cases/clock_trunk_bad.tcl
 	@if DATABASE=build/flow-scratch/clock_trunk_bad.odb REPORT=build/flow-scratch/clock_trunk_bad.rpt PARASITICS=placement $(OPENROAD) scripts/clock_report.tcl; then \
 	  echo "clock-report-bad: FAIL, the bad trunk passed"; exit 1; fi
 	@grep "FAIL trunk net .* has no non-default rule" build/flow-scratch/clock_trunk_bad.rpt
+	@grep "FAIL clk_core sinks at 6 to 7 stages, the plan has 6" build/flow-scratch/clock_trunk_bad.rpt
 	@echo "clock-report-bad: PASS"
 
 # SRAM pin reach and outer channels, at placement and after routing

@@ -134,7 +134,8 @@ puts "clock_report: $segment_count trunk segments, $flagged_segments flagged"
 
 # Count the stages from each clock port to every sink
 # Buffers, inverters, delay cells and clock gates count, the port's driver
-# does not. Every sink must sit at the plan's depth. The delay buffers that
+# does not. Every sink (a register's or macro's clock pin) must sit at the
+# plan's depth; antenna diodes on clock nets are no sinks. The delay buffers that
 # the tree step and the ECO put ahead of early port registers
 # (clock_port_delay_*, eco_port_delay_*, eco_capture_delay_*) are counted
 # apart and listed.
@@ -152,7 +153,7 @@ proc stage_depth {net depth delays} {
                     stage_depth [$output getNet] [expr {$delay ? $depth : $depth + 1}] [expr {$delays + $delay}]
                 }
             }
-        } else {
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
             if {$depth > $deepest} {
                 set deepest $depth
                 set deepest_sink "[$inst getName]/[[$iterm getMTerm] getName]"
