@@ -175,16 +175,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
 	@touch $@
 
-# The ECO reads the filled route, repairs it on its extracted parasitics and
-# routes again only the nets that it changed and the clock trunks. The
-# extraction runs first in a session of its own, because it rewrites the
-# wires that it reads.
+# The ECO reads the filled route and makes two passes, each on the kit-rule
+# extraction of its input: a repair pass and a recheck pass that repairs
+# what the first pass's antenna diodes pushed over the limits. Each routes
+# again only the nets that it changed and the clock trunks. The extraction
+# runs in a session of its own, because it rewrites the wires that it reads.
+# The stage writes its slew and capacitance count at ss to
+# 5_4_eco_electrical.rpt, which make signoff prints.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 $(STAMPS)/eco.inputs: FORCE $(STAMPS)/route.done
-	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl flow/port_clock.tcl,)
+	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl flow/port_clock.tcl,$(shell grep -E '^export ZFFT_MAX_WIRE_LENGTH' flow/config.mk) $(ZFFT_MAX_WIRE_LENGTH))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEP=extract ECO_DATABASE=5_3_fillcell.odb ECO_PARASITICS=5_4_eco_before $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_STEP=repair $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEP=extract ECO_DATABASE=5_4_eco_repaired.odb ECO_PARASITICS=5_4_eco_repaired $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_repaired
+	ECO_STEP=recheck $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_recheck
 	@touch $@
 
 # The finishing steps read 5_route.odb and 5_route.sdc, which the route stage
@@ -257,10 +263,12 @@ ir-sources-bad: ir-sources
 # Whole sign-off from a clean checkout: the command and the project's own checks
 # The sign-off command runs on 8 cores beside the own checks on 4, writes its
 # figures to runs/signoff.csv and its output to build/signoff-run.log, which
-# is printed when it ends. Every check runs even when an earlier one fails,
-# and the target fails if any did.
+# is printed when it ends, with the ECO's slew and capacitance count. Every
+# check runs even when an earlier one fails, and the target fails if any
+# did, or if the ECO's count is not zero.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
+ECO_ELECTRICAL := $(REPORTS)/5_4_eco_electrical.rpt
 signoff: $(STAMPS)/gds.done
 	@failed=""; \
 	signoff run signoff/zfft.toml -D results=$(RESULTS) -j 8 --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
@@ -269,6 +277,10 @@ signoff: $(STAMPS)/gds.done
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff-run"; \
 	cat $(SIGNOFF_LOG); \
+	if ! grep -E '^eco: [0-9]+ slew and [0-9]+ capacitance pins' $(ECO_ELECTRICAL); then \
+	  echo "signoff: no slew and capacitance count in $(ECO_ELECTRICAL)"; failed="$$failed eco-electrical"; \
+	elif ! grep -qE '^eco: 0 slew and 0 capacitance pins' $(ECO_ELECTRICAL); then \
+	  tail -n +2 $(ECO_ELECTRICAL); failed="$$failed eco-electrical"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -86,3 +86,7 @@ export SKIP_REPORT_METRICS = 1
 # The settings of the stages after placement stand in their own file, so
 # that a change to them redoes the tree and routing and not the placement.
 include $(dir $(lastword $(MAKEFILE_LIST)))late.mk
+
+# ECO
+# Longest wire, in um, that one driver may take in the ECO's repair
+export ZFFT_MAX_WIRE_LENGTH ?= 900
