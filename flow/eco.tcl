@@ -262,18 +262,25 @@ proc wire_points {net} {
     return [list $length $points]
 }
 
-# Split the violating nets that the router took around a macro
+# Split the nets that the router took around a macro
 # The resizer judges a net by its Steiner tree, which runs straight across a
 # macro. On the release run net24705 ran 1.4 mm around u_c1_ram for 740 um
 # between its pins, and no buffer drives that much met1 and met2 within
-# 0.6 ns at the slow corner. A violating net whose routed wire is longer
-# than the wire-length bound gets a buf_8 for the loads near its worst load,
-# placed at the point of the wire farthest from both the driver and that
-# load, which is the middle of the detour.
+# 0.6 ns at the slow corner. A net whose routed wire is longer than the
+# wire-length bound and whose extracted slew is over 0.48 ns (the limit less
+# the slew margin) gets a buf_8 for the loads near its worst load, placed at
+# the point of the wire farthest from both the driver and that load, which
+# is the middle of the detour. The design's slew limit is lowered to 0.48 ns
+# just to list those nets. Splitting only the nets over 0.6 ns left two
+# that were under it when the recheck pass began and ended at 0.602 and
+# 0.607 ns once that pass had routed their neighbours again.
 set detour_index 0
 proc split_detours {} {
+    set_max_transition 0.48 [current_design]
+    set pins [slow_violators -max_slew]
+    set_max_transition 0.6 [current_design]
     set nets {}
-    dict for {pin slew} [slow_violators -max_slew] {
+    dict for {pin slew} $pins {
         if {[string first / $pin] < 0 || [catch {$::block findITerm $pin} iterm] || $iterm eq "NULL"} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue

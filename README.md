@@ -177,7 +177,7 @@ the placed database.
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `make layout-picture` | the placement picture (`runs/placement.png`), and a KLayout drawing of the routed block in the report folder; `runs/layout.png` is the flow's own routing picture (`final_routing.webp.png`, written by `make gds`) |
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
-| `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction, SRAM output buffers, port-register clocks, repair, and a new route of only the nets it changed |
+| `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction with the kit's rules, SRAM output buffers, port-register clocks, splits of long and detoured nets, repair, SRAM input reach, a new route of only the nets it changed, and a recheck pass on the first pass's extraction; its slew and capacitance count at ss goes to `5_4_eco_electrical.rpt` |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner |
@@ -185,7 +185,7 @@ the placed database.
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`) |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the ECO's slew and capacitance count and fails while that count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
