@@ -186,3 +186,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
      - 0 router markers, 0 DRC markers, LVS clean
      - 672,258 um² of cells; 88 slew pins at ss; no antenna net; SIGNOFF OPEN (electrical)
+   * - ECO on the kit's extraction rules (:doc:`eco_kit_rules`), third trial on the release run's filled route
+     - ECO, GDS and sign-off's electrical check
+     - +0.166 (ECO's kit-rule extraction, ``func`` at ss)
+     - 0.000
+     - +0.047 (ECO's extraction, ff)
+     - 0 (ECO's global route)
+     - 0 router markers; DRC and LVS not run
+     - 11 slew pins at ss (all ``clk_core`` trunk, sign-off); no antenna net; 0 SRAM inputs over 50 um
