@@ -413,8 +413,8 @@ if {$step eq "repair"} {
 # A net longer than ZFFT_MAX_WIRE_LENGTH is split, because no buf_8 meets
 # the slew limit at the slow corner through more wire than that. The
 # resizer's own split length rests on the platform's 0.89 ohm/um, about half
-# the kit's maximum rules on met1 and met2, so it never split the long nets
-# of the release run.
+# the kit's maximum rules on met1 and met2, so it left the long nets of the
+# release run whole.
 # The margins cover only the nets that a pass changes, which the resizer
 # sees as placement estimates until they are routed, since the pass reads
 # every other net as sign-off extracts it. On the release run's routed block,
@@ -422,11 +422,11 @@ if {$step eq "repair"} {
 # their placement estimate, and 90% of their nets at most 1.2 times their
 # estimated load, so the slew and capacitance margins are 20%. The
 # rest lie on nets that the router took around a macro (net24705 at 1.9
-# times its pin distance) and on their diodes, and the recheck pass repairs
-# those on extraction. The placement estimate read the 306 endpoints within
-# 1 ns of failing 0.065 ns better than the extraction at the median and
-# 0.32 ns at the 5th percentile, over whole paths of some 20 nets. A repair
-# changes a few nets of a path, so the setup margin is 0.1 ns.
+# times its pin distance) and on their diodes, which split_detours takes on
+# extraction. The placement estimate read the 306 endpoints within 1 ns of
+# failing 0.065 ns better than the extraction at the median and 0.32 ns at
+# the 5th percentile, over whole paths. A repair changes a few nets of a
+# path, so the setup margin is 0.1 ns.
 split_detours
 repair_design -max_wire_length $::env(ZFFT_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose
 keep_sram_reach
