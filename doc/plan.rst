@@ -693,12 +693,14 @@ width and spacing, and no delay cell is used.
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
 109 um. At each branch point a buffer for each of its four grid cells
 drives to the cell's centre, where one or more taps drive the leaf cells
-of that grid cell. A leaf cell drives at most 12 sinks within 100 um and 0.042 pF: a
+of that grid cell. A leaf cell drives at most 12 sinks within 100 um and 0.036 pF: a
 copy of the sinks' clock gate (``sdlclkp_4``) for gated registers, a
 ``clkbuf_4`` for free registers, and a ``clkbuf_4`` beside each SRAM clock
 pin. The two leaf cells have nearly the same delay at the same load, so
-every sink is six cells from the port. A tap drives at most 0.16 pF, so a
-dense grid cell has several taps side by side.
+every sink is six cells from the port. A tap drives at most 0.14 pF, so a
+dense grid cell has several taps side by side. Both limits keep the clock
+pins within 150 ps at ``tt_025C_1v80`` with margin: with 0.042 and 0.16 pF,
+route run 8 left 11 of 6,263 clock pins at up to 150.32 ps.
 
 Outer channels. The read registers and the ``clk1`` pins beyond the macro
 rows hang from an outer tap in the outer channel of their macro. A buffer
@@ -717,9 +719,9 @@ where that makes their sinks later and keeps them ahead of the median
 arrival and within the transition limits (``flow/post_cts.tcl``). A
 smaller cell is not always slower at a light load, so this removes only
 part of that spread. ``clk_ring`` drives 178 sinks of the ring logic in
-the north half of the spine. Its root at the pin drives a buffer at the
-spine's centre, which drives the taps of its leaves: four cells from the
-port.
+the north half of the spine. Its root at the pin drives the met4 run to
+the spine's centre, where a buffer for each of the ring's taps drives it:
+four cells from the port.
 
 Stage budget
 ~~~~~~~~~~~~

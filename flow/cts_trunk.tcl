@@ -10,14 +10,16 @@ set ::gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set ::clock_trunk_nets {}
 
 # Leaf and branch limits
-# A leaf cell (sdlclkp_4 or clkbuf_4) reaches 0.22 ns of transition at
-# ss_100C_1v60 with about 0.042 pF, and a clkbuf_16 0.26 ns with 0.16 pF.
+# A leaf cell (sdlclkp_4 or clkbuf_4) reaches 0.2 ns of transition at
+# ss_100C_1v60 with about 0.036 pF, and a clkbuf_16 0.23 ns with 0.14 pF.
+# With 0.042 and 0.16 pF, route run 8 left 11 clock pins just over 150 ps
+# at the typical corner.
 # Wire is counted at 0.18 fF/um, the mean of met3 and met4 in the platform's
 # layer table, over a spanning tree of the pins.
 set ::leaf_sinks 12
 set ::leaf_span 100.0
-set ::leaf_load 0.042
-set ::branch_load 0.16
+set ::leaf_load 0.036
+set ::branch_load 0.14
 set ::wire_cap 0.18e-3
 set ::sink_cap 0.0019
 set ::leaf_input_cap 0.0035
@@ -472,23 +474,29 @@ dict for {quarter pins} $level1_loads {
 
 # Build the clk_ring tree
 # The ring logic stands in the north half of the spine, so the root at the
-# pin drives the met4 run to a buffer at the spine's centre, which drives a
-# tap for each group of leaves.
+# pin drives the met4 run to the spine's centre, where a buffer for each of
+# the ring's taps drives it.
 set clock clk_ring
 set port_net [[$block findBTerm $clock] getNet]
 set leaves [build_leaves $clock $port_net]
 set groups [split_groups $leaves 1000 1e6 $::branch_load $::leaf_input_cap]
-set inputs [drive_groups "clock_branch_${clock}" $groups]
+set inputs [drive_groups "clock_tap_${clock}" $groups]
 set bpin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]]
 set root [add_cell $::buffer_master "clock_trunk_${clock}_root" $pin_x [expr {$::core_y0 + 4.0}]]
 [$root findITerm A] connect $port_net
-set centre [add_cell $::buffer_master "clock_trunk_${clock}_centre" $pin_x $::spine_middle]
-[$centre findITerm A] connect [[$root findITerm X] getNet]
+set centre_groups {}
+foreach point $inputs { lappend centre_groups [list $point] }
+set centres [drive_groups "clock_trunk_${clock}_centre" $centre_groups]
 set members {}
-foreach point $inputs { lappend members [lindex $point 0] }
-move_pins $members [[$centre findITerm X] getNet]
-lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet] [[$centre findITerm X] getNet]
+foreach point $centres {
+    set centre [[lindex $point 0] getInst]
+    place_on_row $centre $pin_x $::spine_middle
+    lappend members [lindex $point 0]
+    lappend ::clock_trunk_nets [[$centre findITerm X] getNet]
+}
+move_pins $members [[$root findITerm X] getNet]
+lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet]
 puts "cts_trunk: $clock, [llength $leaves] leaves on [llength $groups] taps"
 
 # Route the trunk nets at twice the default width and spacing
