@@ -134,7 +134,25 @@ foreach macro $macros {
         if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { mark_cone [$iterm getNet] 3 }
     }
 }
-set kinds {read 0 clock 0 buffer 0 physical 0 other 0}
+# An output register at its pin drives a port of the block, through at
+# most the port's buffer and a few repair buffers
+proc reaches_port {net depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || ![string match *__buf_* [[[$load getInst] getMaster] getName]]} continue
+        set output [[$load getInst] findITerm X]
+        if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+proc drives_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet] 4]} { return 1 }
+    }
+    return 0
+}
+set kinds {read 0 port 0 clock 0 buffer 0 physical 0 other 0}
 set others {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -148,6 +166,8 @@ foreach inst [$block getInsts] {
         dict incr kinds physical
     } elseif {[info exists ::read_cells($name)] || [regexp {\.(rd_data|read_pending)} $name]} {
         dict incr kinds read
+    } elseif {[$inst findITerm CLK] ne "NULL" && [drives_port $inst]} {
+        dict incr kinds port
     } elseif {[regexp {clkbuf|clkinv|dlclkp|clock_|clkload} "$cell $name"]} {
         dict incr kinds clock
     } elseif {[regexp {__(buf|inv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} $cell]} {
@@ -157,8 +177,8 @@ foreach inst [$block getInsts] {
         if {[llength $others] < 5} { lappend others $name }
     }
 }
-say [format "sram_reach: outer channels hold %d read-register cells, %d clock cells, %d buffers, %d physical cells and %d other cells (target 0) %s" \
-    [dict get $kinds read] [dict get $kinds clock] [dict get $kinds buffer] [dict get $kinds physical] [dict get $kinds other] $others]
+say [format "sram_reach: outer channels hold %d read-register cells, %d output registers at their pins, %d clock cells, %d buffers, %d physical cells and %d other cells (target 0) %s" \
+    [dict get $kinds read] [dict get $kinds port] [dict get $kinds clock] [dict get $kinds buffer] [dict get $kinds physical] [dict get $kinds other] $others]
 if {[dict get $kinds other] > 0} { fail "[dict get $kinds other] logic cells in the outer channels" }
 
 # Write the report
