@@ -130,3 +130,110 @@ violators and +0.308 ns of setup before it and none and +0.311 ns after it
 
 It upsized three taps that the tree step's balance had made smaller, whose
 sinks read over 0.2 ns of transition on the extraction.
+
+Sign-off
+--------
+
+The run's ``signoff run --record`` on the routed block read SIGNOFF FAIL:
+26 checks passed, and two failed.
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row zfft:electrical: remove the row
+   PASS  slack        48 of 48 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 150.29 ps (at most 150), u_config.shift_data[1]$_DFF_PN0_/CLK; 11 of 6263 pins over
+   PASS  drc          3 of 3 items passed
+   figures: power_mw=131.26 period_ns=12 setup_slack_ns=0.14402 hold_slack_ns=0.084344
+
+No pin is over a slew or capacitance limit, so the electrical miss of
+release 1.0 is closed and its pending row was removed (signoff/pending is
+now empty). The clocks check failed on 11 of 6,263 clock pins at up to
+150.29 ps at ``tt_025C_1v80`` against 150 ps, behind the ring's gate
+copies and leaf nets near the old load limits (0.042 pF a leaf, 0.16 pF a
+tap). Every other check passed, among them slack (setup +0.144 ns, hold
++0.084 ns), antenna, routing, DRC, LVS, IR drop (0.059%), power
+(131.3 mW on the workload at tt, an estimate), equivalence and every
+function check. Port registers sit within 0.196 ns of the mean arrival at
+ss (limit 0.5 ns).
+
+The routed block's clock report (after the ECO) read ``clk_core`` at
+2.294 to 2.841 ns (skew 0.547 ns) and ``clk_ring`` at 1.713 to 1.952 ns
+(skew 0.240 ns) at ss, and 596 of 4,552 trunk segments on met1 or met2.
+
+The project's own checks that failed in the run, and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure
+     - Change since
+   * - ``clock-report``
+     - trunk stubs on met1 and met2; sinks at 3 to 6 stages (antenna
+       diodes counted as sinks)
+     - the stage check counts only clock pins (6 to 6 and 4 to 4 on this
+       block); the stubs stay open
+   * - ``check-views-liberty-bad``
+     - the bad case cleared only the rise setup constraint of
+       ``trig_valid``, while the fall constraint (0.562 ns) was the larger
+     - both constraints are cleared; the bad case fails at 0.553 ns on this
+       run's views
+   * - ``sram-reach``
+     - one "other" cell in the outer channels: the ``trig_done`` register
+       at its pin
+     - output registers at their pins are counted apart; the check passes
+       on this block
+
+``check-views-liberty`` passed at every corner on this run's views.
+
+The ECO on the kit's extraction rules
+-------------------------------------
+
+The ECO of commit c58ad10 (extraction with the kit's maximum and minimum
+rules, detour splits, a recheck pass, the SRAM reach kept after every
+repair, run record "ECO on the kit's extraction rules") was then run on a
+copy of this run's filled route (``make -o build/flow/stamps/route.done
+gds`` on 6 threads, 51 min), and sign-off checked the result with
+``--only parasitics,slack,clocks,electrical,antenna,routing``:
+
+.. code-block:: text
+
+   eco: setup 0.145 ns (tns 0.000 ns) at slow, hold 0.051 ns at fast, 114 slew and 0 capacitance violators
+   eco: setup 0.289 ns (tns 0.000 ns) at slow, hold 0.048 ns at fast, 0 slew and 0 capacitance violators
+   eco: 0 SRAM inputs driven from over 50 um
+   PASS  antenna, parasitics, slack (48 of 48), routing
+   FAIL  electrical   19 of 20 items passed (only the pending row)
+   FAIL  clocks       14 of 16 items passed: 150.32 ps at tt, 11 of 6263 pins over
+   figures: setup_slack_ns=0.27946 hold_slack_ns=0.08268
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0
+     - Route run 8
+     - Route run 8 with the new ECO
+   * - Slew pins over 0.6 ns at ss
+     - 88
+     - 0
+     - 0
+   * - Setup, hold (ns)
+     - +0.160, +0.088
+     - +0.144, +0.084
+     - +0.279, +0.083
+   * - Clock pins over 150 ps at tt
+     - 0
+     - 11 (150.29 ps)
+     - 11 (150.32 ps)
+   * - ``clk_core`` insertion, skew at ss (own report)
+     - 4.682, 1.173 ns
+     - 2.841, 0.547 ns
+     - 2.838, 0.547 ns
+
+DRC, LVS, IR and power were not run on the new ECO's result. The lighter
+leaf and tap limits of commit 1abf2f1, meant to clear the 11 clock pins,
+were tried only on this run's placement (no sink over 0.21 ns at ss on
+placement parasitics, 41 before, insertion 3.095 ns and skew 0.574 ns
+unchanged); they have not been routed.
