@@ -202,3 +202,27 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (ECO's global route)
      - 0 router markers; DRC and LVS not run
      - 11 slew pins at ss (all ``clk_core`` trunk, sign-off); no antenna net; 0 SRAM inputs over 50 um
+   * - Clock tree trials (:doc:`clock_tree_trials`), on release 1.0's placement
+     - tree step and global route; quick trials read on placement parasitics
+     - +0.024 after the tree step; -0.160 at global route
+     - 0.000 after the tree step
+     - +0.049 after the tree step; +0.050 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - not routed in detail
+     - ``clk_core`` 2.536 to 3.079 ns at ss on placement parasitics (skew 0.543 ns), six cells to every sink
+   * - Route run 8 (:doc:`route_run8`), ``make signoff`` in a clean clone of 8ee6624, moved to 6c4138b before the tree step
+     - GDS with the ECO in the chain, the views, the project's own checks and the whole ``signoff run``
+     - +0.144 (sign-off, ``func`` at ss); -0.159 at global route; -0.501 at placement, clocks ideal
+     - 0.000 (sign-off)
+     - +0.084 (sign-off, ff); +0.047 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 667,170 um² of cells; 0 slew pins; 11 clock pins at up to 150.29 ps at tt; ``clk_core`` 2.841 ns, skew 0.547 ns; 51 diodes at global route; SIGNOFF FAIL (clocks, and the stale electrical row)
+   * - Route run 8 with the ECO of c58ad10 (:doc:`route_run8`), on a copy of its filled route
+     - ECO, GDS and sign-off's parasitics, slack, clocks, electrical, antenna and routing checks
+     - +0.279 (sign-off, ``func`` at ss)
+     - 0.000 (sign-off)
+     - +0.083 (sign-off, ff)
+     - 0 (ECO's global route)
+     - 0 router markers; DRC and LVS not run
+     - 0 slew pins; 11 clock pins at up to 150.32 ps at tt; ``clk_core`` 2.838 ns, skew 0.547 ns
