@@ -488,8 +488,13 @@ it.
    * - LR-2
      - The trunk leaves 634 um of met1 and met2 in 356 pin stubs.
      - medium
-     - See the route run 8 record.
-     - ``make clock-report``.
+     - Still open. On the track grid of sky130hd the router places its
+       met1-to-met2 vias on met1 tracks and its met2-to-met3 vias on met3
+       tracks, which never coincide, so no trunk pin gets a plain via stack
+       (0 of 207 pins in release 1.0), and it prefers met2 for short hops. A
+       re-route of the trunk alone on met3 and met4 left no flagged segment
+       but router markers; route run 8 has 596 flagged segments.
+     - ``make clock-report``, route run 8.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).
@@ -510,14 +515,24 @@ it.
      - 55 of release 1.0's 88 slew pins were antenna diodes added after the
        last repair, and a larger repair needed two antenna rounds.
      - high
-     - See the route run 8 record.
-     - Sign-off ``electrical``.
+     - Fixed. With the wire-length bound the global-route antenna repair
+       inserted 51 diodes in route run 8 (2,524 in release 1.0), and no pin
+       is over its limit at sign-off. The ECO now repairs, repairs the
+       antennas and repairs again on a fresh extraction with the diodes in
+       place. This OpenROAD inserts jumpers only before any net has a
+       detailed route, so the ECO uses diodes.
+     - Sign-off ``electrical``, route run 8.
    * - LR-6
      - The ECO extracted with the platform's rules while sign-off uses the
        kit's maximum and minimum rules.
      - high
-     - See the route run 8 record.
-     - Sign-off ``electrical``, ``timing``.
+     - Fixed. Every extraction after routing uses the kit's rules, the
+       slow corner the maximum and the fast corner the minimum, with the
+       kit's via resistances, and the ECO's margins come from that
+       correlation (run record "ECO on the kit's extraction rules"). On
+       release 1.0's block the ECO's own count and sign-off's both read
+       11 pins; on route run 8's block, 0.
+     - Sign-off ``electrical``, ``slack``, route run 8.
    * - LR-7
      - Smaller misses: the Liberty model's ``trig_frac[1]`` hold arc at ss
        (22.3 ps against 20 ps), one SRAM input 55.6 um from its driver
@@ -525,9 +540,13 @@ it.
        copies from ``build/flow/kit`` whatever ``FLOW_DIR`` says, and
        placement setup at -0.755 ns with ideal clocks against -0.6 ns.
      - low
-     - Placement setup is -0.501 ns on route run 8's placement, still on
-       the ``u_rotator128.negate_im_re`` fan-out. The others: see the route
-       run 8 record.
+     - Fixed. The Liberty model now leaves out only the driver's delay into
+       the pin capacitance (below 0.05 ps from the block at every corner on
+       release 1.0's database). The ECO keeps every SRAM input within 50 um
+       after each of its repairs (0 over in route run 8 with the new ECO).
+       The SRAM view copies follow the flow's folder. Placement setup is
+       -0.501 ns with ideal clocks on route run 8's placement, within
+       -0.6 ns, still on the ``u_rotator128.negate_im_re`` fan-out.
      - ``make check-place``, ``make check-views-liberty``,
        ``make sram-reach``.
    * - LR-8
