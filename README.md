@@ -144,17 +144,54 @@ Open (in `signoff/pending` where sign-off judges it):
   `make window-rounding` checks the second over every sample and
   coefficient (design review, section Surviving mutants).
 
-Fixed after release 1.0:
+## After release 1.0
 
-- The Liberty view check missed its 20 ps tolerance at ss in the release
-  run (22.3 ps on the `trig_frac[1]` hold arc), because the model kept the
-  port net's wire delay as an ideal port sees it and left the grade off the
-  driver's delay. The model now leaves out only the driver's delay into the
-  pin capacitance. Views built again from the release database pass at
-  every corner; the release's own views keep the miss.
-- `config.mk` took the SRAM view copies from `build/flow/kit` whatever
-  `FLOW_DIR` said. The flow now reads them from its own folder. The views'
-  scripts and sign-off's configuration still read `build/flow/kit`.
+The work toward release 1.1 is on main but not released: no clean
+`make signoff` of one commit has yet passed. Its figures come from route
+run 8 (`runs/route_run8.rst`): one `make signoff` in a clean clone of
+8ee6624, moved to 6c4138b before its tree step (whose changes touch no
+earlier stage's input), and release 1.0's ECO; and the ECO of c58ad10 run
+on a copy of that run's filled route, with sign-off's timing, electrical,
+antenna and routing checks.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock after placement | no worse than -0.6 ns, clocks ideal | -0.501 ns (`u_rotator128` fan-out) | route run 8, 8ee6624 |
+| Timing after routing | setup and hold met in both modes at every corner | setup +0.144 ns, hold +0.084 ns; +0.279 and +0.083 ns with the new ECO | sign-off `slack`, route run 8; c58ad10 ECO |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over, with either ECO | sign-off `electrical`, route run 8 |
+| Clock-pin transition | 150 ps at tt | 11 of 6,263 pins over, at most 150.29 ps; not met | sign-off `clocks`, route run 8 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.841 ns, skew 0.547 ns; `clk_ring` 1.952 ns, 0.240 ns; every sink at the plan's depth (6 and 4 cells); 596 of 4,552 trunk segments on met1/met2 (pin stubs); stubs not met | `make clock-report`, route run 8 |
+| DRC, LVS, IR, power | clean; 2% drop | clean, clean, 0.059%, 131.3 mW (estimate) | sign-off, route run 8 |
+
+Closed since release 1.0 (each in `doc/design_review.rst`, sections
+"Release 1.0 review" and "Clock plan review"):
+
+- The clock tree is built top down to the plan's stage budget: a four-way
+  H-tree trunk to 64 grid-cell taps and a leaf gate copy or `clkbuf_4`
+  for every group of sinks, six cells to every `clk_core` sink, no delay
+  cell. Insertion delay and skew meet their targets for both clocks.
+- Electrical: no pin over a limit. The `trig_done` register stands at its
+  pin, every repair bounds wire length at 900 um (51 diodes at global route
+  against 2,524), and the ECO extracts with the kit's rules and repairs
+  again after its antenna diodes. `signoff/pending` is empty.
+- The Liberty view check passes at every corner, its bad case clears both
+  setup constraints, the SRAM view copies follow the flow's folder, and the
+  SRAM reach holds after the ECO's repairs.
+- Placement setup is within -0.6 ns.
+- The bench checks every FFT delay-line macro's ports against the plan's
+  rule in every run (`make delay-line-bad`), and the window rounding
+  survivor is shown to change no product (`make window-rounding`).
+
+Open:
+
+- Clock pins at tt: 11 pins at up to 150.29 ps in route run 8. The leaf and
+  tap load limits were lowered to 0.036 and 0.14 pF in 1abf2f1, tried on
+  route run 8's placement only.
+- Trunk pin stubs on met1 and met2. The router cannot stack a met1-to-met2
+  via on a met2-to-met3 via on sky130hd's tracks, so every trunk pin gets a
+  stub; a trunk-only re-route on met3 and met4 is being tried.
+- Sign-off's mutant check still counts the two survivors, because its runs
+  use a netlist without the wrappers and without assertions.
 
 ## Use
 
