@@ -87,7 +87,7 @@ changed only the tree step's port-register delay and later stages).
 | Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.682 ns insertion, 1.173 ns skew at ss (`clk_core`, extracted, latest at `u_aq_ram` `clk0`); 634 um of trunk on met1/met2 in 356 pin stubs, none over 20 um; not met (route run 5: 4.952, 1.457 ns, 0.74 mm) | `make clock-report`, release run (`runs/clock_report.rst`) |
 | Liberty model | within 20 ps of the block at each corner | met with the corrected driver delay: below 0.05 ps at every corner; the release's own views: tt 12.4 ps, ff 9.0 ps, ss 22.3 ps on `trig_frac[1]` hold, not met | `make check-views-liberty`, views run on the release database (run record "Liberty model: the driver's delay at the input pins"); release run |
 
-## Status
+## Status of release 1.0
 
 Release 1.0 is not signed off: the release run's verdict is SIGNOFF OPEN:
 27 checks passed, electrical is open under its pending row, and lock,
@@ -229,7 +229,8 @@ the placed database.
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
 | `make delay-line-bad` | the delay-line checks failing the bench on three planted port faults |
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
-| `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner |
+| `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
+| `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
