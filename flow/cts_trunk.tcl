@@ -240,6 +240,25 @@ proc pin_points {iterms} {
     return $points
 }
 
+# Drive groups of loads from buffers at their centres
+# Loads are points {iterm x y}. Each group gets one buffer (a clkbuf_16
+# unless told) at its centre. Returns the new buffers' inputs as points.
+proc drive_groups {name groups {master ""}} {
+    if {$master eq ""} { set master $::buffer_master }
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set buffer [add_cell $master "${name}_$index" $x $y]
+        set members {}
+        foreach point $group { lappend members [lindex $point 0] }
+        move_pins $members [[$buffer findITerm X] getNet]
+        lappend inputs [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+        incr index
+    }
+    return $inputs
+}
+
 # Build the leaf level of a clock
 # Every leaf cell drives one group of sinks that share an enable: a copy of
 # the group's clock gate, or a clkbuf_4 for registers on the free clock and
@@ -292,15 +311,7 @@ proc build_leaves {clock port_net} {
 
     # Give the free registers a clkbuf_4 for each group
     set groups [split_groups [pin_points $registers] $::leaf_sinks $::leaf_span $::leaf_load $::sink_cap]
-    foreach group $groups {
-        lassign [centroid $group] x y
-        set leaf [add_cell $::leaf_master "clock_leaf_${clock}_$index" $x $y]
-        set members {}
-        foreach point $group { lappend members [lindex $point 0] }
-        move_pins $members [[$leaf findITerm X] getNet]
-        lappend leaves [list [$leaf findITerm A] {*}[pin_location [$leaf findITerm A]]]
-        incr index
-    }
+    lappend leaves {*}[drive_groups "clock_leaf_${clock}" $groups $::leaf_master]
     puts "cts_trunk: $clock, [llength $registers] free registers in [llength $groups] leaves"
 
     # Give every macro clock pin a clkbuf_4 beside it
@@ -309,7 +320,7 @@ proc build_leaves {clock port_net} {
         set box [[$iterm getInst] getBBox]
         set y [expr {$y > [microns [$box yMax]] - 1.0 ? $y + 6.0 : ($y < [microns [$box yMin]] + 1.0 ? $y - 6.0 : $y)}]
         set x [expr {$x > [microns [$box xMax]] - 1.0 ? $x + 6.0 : ($x < [microns [$box xMin]] + 1.0 ? $x - 6.0 : $x)}]
-        set leaf [add_cell $::leaf_master "clock_leaf_${clock}_$index" $x $y]
+        set leaf [add_cell $::leaf_master "clock_leaf_${clock}_macro$index" $x $y]
         move_pins [list $iterm] [[$leaf findITerm X] getNet]
         lappend leaves [list [$leaf findITerm A] {*}[pin_location [$leaf findITerm A]]]
         puts [format "cts_trunk: leaf %s for %s/%s at (%.1f, %.1f)" [$leaf getName] \
@@ -319,23 +330,6 @@ proc build_leaves {clock port_net} {
     return $leaves
 }
 
-# Drive groups of loads from buffers at their centres
-# Loads are points {iterm x y}. Each group gets one clkbuf_16 at its
-# centre. Returns the new buffers' inputs as points.
-proc drive_groups {name groups} {
-    set inputs {}
-    set index 0
-    foreach group $groups {
-        lassign [centroid $group] x y
-        set buffer [add_cell $::buffer_master "${name}_$index" $x $y]
-        set members {}
-        foreach point $group { lappend members [lindex $point 0] }
-        move_pins $members [[$buffer findITerm X] getNet]
-        lappend inputs [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
-        incr index
-    }
-    return $inputs
-}
 
 # Return the row ("north" or "south") and box of the macro whose outer channel holds a point
 proc outer_macro {x y} {

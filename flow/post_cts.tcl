@@ -143,15 +143,6 @@ foreach {cells margin slew_limit} [list $tap_cells 0.08 0.3 $leaf_cells 0.05 0.2
 }
 report_tree post_cts_balanced
 
-proc iterm_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
 
 # Bring early port registers to the mean clock arrival
 set ::clock_tree_built 1
@@ -164,9 +155,9 @@ delay_early_port_registers post_cts clock_port_delay 3 {estimate_parasitics -pla
 # repair left them. Every output net whose loads lie more than 20 um from its
 # pin gets a buffer at the pin, which the legalizer moves to the nearest row.
 proc net_pins_far {iterm loads limit} {
-    lassign [iterm_location $iterm] x y
+    lassign [pin_location $iterm] x y
     foreach load $loads {
-        lassign [iterm_location $load] load_x load_y
+        lassign [pin_location $load] load_x load_y
         if {abs($load_x - $x) + abs($load_y - $y) > $limit} { return 1 }
     }
     return 0
