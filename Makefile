@@ -30,7 +30,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef $(KIT)/$(macro)_TT_1p8V_25C.lib $(KIT)/$(macro)_TT_1p8V_25C_fast.lib)
 GRADE_FILES := $(GRADE)/ss_100C_1v60.tcl $(GRADE)/ff_n40C_1v95.tcl $(GRADE)/tt_025C_1v80.tcl
 
-.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture layout-picture cts route eco gds clock-budget clock-report clock-report-bad clean-flow FORCE
+.PHONY: all grade check-grade synth floorplan place gp check-place check-floorplan check-floorplan-bad check-place-bad early picture layout-picture cts route eco gds clock-budget clock-report clock-report-bad trunk-route clean-flow FORCE
 all: place
 
 # Long-life grade
@@ -192,6 +192,16 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	ECO_STEP=extract ECO_DATABASE=5_4_eco_repaired.odb ECO_PARASITICS=5_4_eco_repaired $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_repaired
 	ECO_STEP=recheck $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_recheck
 	@touch $@
+
+# Trunk route on the ECO's result, not yet in the chain
+# The first session moves the other nets' met2 and met3 off the trunk pins,
+# and the second routes only the trunks again from met3 up, as its first
+# detailed route, into 5_5_trunk.odb. It leaves no trunk wire on met1 or
+# met2, but its trial on route run 8 ended with router markers, so the GDS
+# is still made from the ECO's result.
+trunk-route: $(STAMPS)/eco.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 
 # The finishing steps read 5_route.odb and 5_route.sdc, which the route stage
 # copies from the filled route, so the ECO's result takes their place.

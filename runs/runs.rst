@@ -226,3 +226,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (ECO's global route)
      - 0 router markers; DRC and LVS not run
      - 0 slew pins; 11 clock pins at up to 150.32 ps at tt; ``clk_core`` 2.838 ns, skew 0.547 ns
+   * - Trunk route on route run 8 (:doc:`trunk_route_run8`), the clock trunks routed again from met3 up after the ECO
+     - Trunk route stopped at 5 iterations; GDS not run
+     - not run
+     - not run
+     - not run
+     - 0 (trunk nets only)
+     - 25 router markers; 0 of the trunk segments off met3 and met4 at double width (596 before)
+     - 16 antenna nets, none on a trunk

@@ -1,0 +1,89 @@
+# Clock trunk route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_trunk_clear.odb 5_5_trunk_clear.sdc
+set block [ord::get_db_block]
+set started [clock seconds]
+proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
+
+# Find the trunk nets as the clock report does
+set trunk_nets {}
+foreach clock {clk_core clk_ring} {
+    lappend trunk_nets [[$block findBTerm $clock] getNet]
+}
+foreach inst [$block getInsts] {
+    if {![string match clock_trunk_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL"} { lappend trunk_nets $net }
+}
+puts "trunk_route: [llength $trunk_nets] trunk nets"
+
+# Take the trunk wires away and route them globally
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+puts "trunk_route: routed globally ([elapsed])"
+
+# Route the trunks from met3 up
+# The router puts a met1-met2 via only on a met1 track and a met2-met3 via
+# only on a met3 track, which never meet on sky130hd, so with met2 open every
+# trunk pin got a met2 jog. With met3 as the lowest layer the vias stack over
+# the pin. The layers must be set before the session's first detailed route,
+# because a later change does not reach the router.
+set_routing_layers -signal met3-met4 -clock met3-met4
+set drc_report $::env(REPORTS_DIR)/5_5_trunk_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+puts "trunk_route: routed ([elapsed])"
+
+# Write the result before the checks, so that a refused route can be read
+orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc
+
+# Check the antennas
+set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
+check_antennas -report_file $antenna_report
+set antenna_nets {}
+set handle [open $antenna_report]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { lappend antenna_nets $net }
+}
+close $handle
+puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
+
+# Count the router markers and the trunk wire off the rule
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set flagged 0
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} continue
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            set layer [odb::dbWirePathShape_layer_get $path_shape]
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {[$layer getName] ni {met3 met4} || $width != 2 * [$layer getWidth]} { incr flagged }
+        }
+    }
+}
+set trunk_antennas {}
+foreach net $trunk_nets {
+    if {[$net getName] in $antenna_nets} { lappend trunk_antennas [$net getName] }
+}
+puts "trunk_route: $flagged trunk segments off the rule, $markers router markers, [llength $trunk_antennas] trunk antenna nets ([elapsed])"
+
+# Refuse markers, trunk antennas and trunk wire off the rule
+if {$markers > 0} { error "trunk_route: $markers router markers in $drc_report" }
+if {[llength $trunk_antennas] > 0} { error "trunk_route: antenna violations on $trunk_antennas" }
+if {$flagged > 0} { error "trunk_route: $flagged trunk segments off met3 and met4 at twice the default width" }
+if {![design_is_routed]} { error "trunk_route: the design has unrouted nets" }
