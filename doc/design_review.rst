@@ -491,10 +491,12 @@ it.
      - Still open. On the track grid of sky130hd the router places its
        met1-to-met2 vias on met1 tracks and its met2-to-met3 vias on met3
        tracks, which never coincide, so no trunk pin gets a plain via stack
-       (0 of 207 pins in release 1.0), and it prefers met2 for short hops. A
-       re-route of the trunk alone on met3 and met4 left no flagged segment
-       but router markers; route run 8 has 596 flagged segments.
-     - ``make clock-report``, route run 8.
+       (0 of 207 pins in release 1.0), and it prefers met2 for short hops.
+       Route run 8 has 596 flagged segments. ``make trunk-route`` routes the
+       trunks again from met3 up after moving the other nets off the trunk
+       pins: no flagged segment, but 25 router markers and 16 new antenna
+       nets, so it is not yet in the chain.
+     - ``make clock-report``, trunk route on route run 8.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).

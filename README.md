@@ -189,7 +189,10 @@ Open:
   route run 8's placement only.
 - Trunk pin stubs on met1 and met2. The router cannot stack a met1-to-met2
   via on a met2-to-met3 via on sky130hd's tracks, so every trunk pin gets a
-  stub; a trunk-only re-route on met3 and met4 is being tried.
+  stub. `make trunk-route` routes the trunks again from met3 up on the
+  ECO's result: on route run 8 it left no trunk segment off met3 and met4
+  (596 before) but 25 router markers and 16 new antenna nets
+  (`runs/trunk_route_run8.rst`), so it is not yet in the chain to the GDS.
 - Sign-off's mutant check still counts the two survivors, because its runs
   use a netlist without the wrappers and without assertions.
 
@@ -231,6 +234,7 @@ the placed database.
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
+| `make trunk-route` | the clock trunks routed again from met3 up on the ECO's result, into `5_5_trunk.odb`; a trial, not in the chain to the GDS |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
