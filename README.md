@@ -116,7 +116,7 @@ Closed at this release (each in `doc/design_review.rst`):
 - The hand-off views, the grade script and the clock-trunk report are
   delivered with their checks (`doc/integration.rst`).
 
-Open (in `signoff/pending` where sign-off judges it):
+Open at release 1.0 (then in `signoff/pending` where sign-off judged it):
 
 - Electrical: 88 slew pins at ss and one at tt. The `trig_done` output net
   runs 1.7 mm from one driver; long nets inside the block that the resizer
