@@ -10,7 +10,7 @@ is read out bin by bin to the trace detector. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-Version: 1.0 (`doc/release.rst`).
+Version: 1.1 (`doc/release.rst`).
 
 ![Routed layout](runs/layout.png)
 
