@@ -687,8 +687,21 @@ that quarter's centre, the branch point. Every span of one level has the
 same length, so the taps are equal by construction: 930 um from the pin to
 the centre, 915 um to a quarter's centre, 457 um to a branch point and
 229 um to a grid cell's centre. The trunk is every net from the pin down to
-the taps' inputs. Its nets are routed on met3 and met4 at twice the default
-width and spacing, and no delay cell is used.
+the taps' inputs. Its nets carry twice the default width and spacing on met3
+and met4 through routing and the ECO, and no delay cell is used.
+
+Trunk route. On sky130hd's tracks the router puts a met1-to-met2 via on a
+met1 track (y = 0.17 + 0.34k um) and a met2-to-met3 via on a met3 track
+(y = 0.34 + 0.68k um), which never meet, so a trunk routed from met1 leaves
+a piece of met2 at every pin. The last routing step therefore routes the
+trunk again from met3 up (``flow/trunk_clear.tcl``, ``flow/trunk_route.tcl``,
+after the ECO): it first routes every other net that holds met2 or met3
+within 0.7 um of a trunk pin, or met1 over the pin itself, again around
+those windows and repairs their antennas, then routes the trunk nets alone
+with met3 as the lowest layer, so that the vias stack over each pin. That
+last route uses twice the default width and the default spacing: at twice
+the spacing too, the via stacks of the buffers that stand together at a
+quarter's centre and the supply grid's met3 pads left no legal path.
 
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
 109 um. At each branch point a buffer for each of its four grid cells

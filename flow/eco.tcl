@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
-if {$step ni {extract repair recheck}} { error "eco: unknown step $step" }
+if {$step ni {extract repair recheck count}} { error "eco: unknown step $step" }
 set started [clock seconds]
 proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
 
@@ -52,10 +52,16 @@ if {$step eq "extract"} {
 # The repair pass starts from the filled route. The recheck pass starts from
 # the repair pass's result, antenna diodes included, so that its repair sees
 # the loads that the diodes added.
+# The count step reads a later stage's result and its extraction, and only
+# counts.
 if {$step eq "repair"} {
     load_design 5_3_fillcell.odb 5_route.sdc
     set parasitics 5_4_eco_before
     set result 5_4_eco_repaired
+} elseif {$step eq "count"} {
+    load_design $::env(ECO_DATABASE) [file rootname $::env(ECO_DATABASE)].sdc
+    set parasitics $::env(ECO_PARASITICS)
+    set result [file rootname $::env(ECO_DATABASE)]
 } else {
     load_design 5_4_eco_repaired.odb 5_4_eco_repaired.sdc
     set parasitics 5_4_eco_repaired
@@ -106,6 +112,71 @@ proc antenna_nets {report} {
     }
     close $handle
     return $nets
+}
+
+# Return the SRAM inputs driven from further than a distance in um
+# The distance runs from the driver's pin to the SRAM pin, as sram_reach
+# measures it.
+proc far_sram_inputs {distance} {
+    set far {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
+            if {$reach > $distance} { lappend far [list $iterm $driver $reach] }
+        }
+    }
+    return $far
+}
+
+# Count the pins over their slew and capacitance limits at the slow corner
+# The count goes to a report of its own, which make signoff prints. A count
+# above zero leaves the stage complete but makes the run no release
+# candidate.
+proc write_electrical_count {report} {
+    set slew_pins [slow_violators -max_slew]
+    set cap_pins [slow_violators -max_capacitance]
+    set classes {diode 0 clock 0 other 0}
+    set worst {"" 0.0}
+    dict for {pin slew} $slew_pins {
+        if {[string first / $pin] < 0 || [catch {$::block findITerm $pin} iterm]} { set iterm NULL }
+        if {$iterm ne "NULL" && [regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} {
+            dict incr classes diode
+        } elseif {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            dict incr classes clock
+        } else {
+            dict incr classes other
+        }
+        if {$slew > [lindex $worst 1]} { set worst [list $pin $slew] }
+    }
+    set far_inputs [llength [far_sram_inputs 50.0]]
+    set lines [list \
+        [format "eco: %d slew and %d capacitance pins over their limits at ss_100C_1v60, kit maximum rules" \
+            [dict size $slew_pins] [dict size $cap_pins]] \
+        [format "eco: slew pins on antenna diodes %d, on clock nets %d, other %d; worst %s %.3f ns" \
+            [dict get $classes diode] [dict get $classes clock] [dict get $classes other] {*}$worst] \
+        "eco: $far_inputs SRAM inputs driven from over 50 um"]
+    set handle [open $report w]
+    foreach line $lines {
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# Count a later stage's result
+if {$step eq "count"} {
+    read_corners $parasitics
+    report_state "$result, extracted with the kit's rules"
+    write_electrical_count $::env(REPORTS_DIR)/${result}_electrical.rpt
+    exit
 }
 
 # Take the fillers out and check the placement
@@ -162,28 +233,6 @@ proc beside_pin {iterm master} {
         north { set y [expr {[$macro yMax] + $::dbu}] }
     }
     return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
-
-# Return the SRAM inputs driven from further than a distance in um
-# The distance runs from the driver's pin to the SRAM pin, as sram_reach
-# measures it.
-proc far_sram_inputs {distance} {
-    set far {}
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            lassign [$iterm getAvgXY] found x y
-            lassign [$driver getAvgXY] found driver_x driver_y
-            set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
-            if {$reach > $distance} { lappend far [list $iterm $driver $reach] }
-        }
-    }
-    return $far
 }
 
 # Bring every SRAM input's driver beside the pin
@@ -622,36 +671,4 @@ foreach {match net} [regexp -all -inline {cannot order (\S+)} $extraction_log] {
 if {[llength $open_nets] > 0} { error "eco: [llength $open_nets] nets with open wires: $open_nets" }
 read_corners 5_4_eco_after
 report_state "after the ECO, extracted with the kit's rules"
-
-# Count the pins over their slew and capacitance limits at the slow corner
-# The count goes to a report of its own, which make signoff prints. A count
-# above zero leaves the stage complete but makes the run no release
-# candidate.
-set slew_pins [slow_violators -max_slew]
-set cap_pins [slow_violators -max_capacitance]
-set classes {diode 0 clock 0 other 0}
-set worst {"" 0.0}
-dict for {pin slew} $slew_pins {
-    if {[string first / $pin] < 0 || [catch {$block findITerm $pin} iterm]} { set iterm NULL }
-    if {$iterm ne "NULL" && [regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} {
-        dict incr classes diode
-    } elseif {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict incr classes clock
-    } else {
-        dict incr classes other
-    }
-    if {$slew > [lindex $worst 1]} { set worst [list $pin $slew] }
-}
-set far_inputs [llength [far_sram_inputs 50.0]]
-set lines [list \
-    [format "eco: %d slew and %d capacitance pins over their limits at ss_100C_1v60, kit maximum rules" \
-        [dict size $slew_pins] [dict size $cap_pins]] \
-    [format "eco: slew pins on antenna diodes %d, on clock nets %d, other %d; worst %s %.3f ns" \
-        [dict get $classes diode] [dict get $classes clock] [dict get $classes other] {*}$worst] \
-    "eco: $far_inputs SRAM inputs driven from over 50 um"]
-set handle [open $::env(REPORTS_DIR)/5_4_eco_electrical.rpt w]
-foreach line $lines {
-    puts $line
-    puts $handle $line
-}
-close $handle
+write_electrical_count $::env(REPORTS_DIR)/5_4_eco_electrical.rpt

@@ -22,9 +22,14 @@ foreach inst [$block getInsts] {
 # The trunk route climbs from each pin by a via stack and turns on met3, so
 # it needs met2 and met3 free within 0.7 um of the pin. Routed from met3 up,
 # the trunk cannot push aside another net that holds those layers there.
+# The via stack lands on met1 over the pin itself, so met1 is kept free over
+# the pin's own shape, which lies inside the trunk cell: on route run 8 three
+# signal wires on met1 there shorted the stack's landing. A margin on met1
+# would reach the neighbouring cells' pins.
 set margin [expr {round(0.7 * [$block getDbUnitsPerMicron])}]
 set column_width [expr {50 * [$block getDbUnitsPerMicron]}]
 set windows {}
+set pin_boxes {}
 set columns {}
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
@@ -32,6 +37,7 @@ foreach net $trunk_nets {
         set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         lappend windows $window
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         for {set column [expr {[lindex $window 0] / $column_width}]} {$column <= [lindex $window 2] / $column_width} {incr column} {
             dict lappend columns $column $window
         }
@@ -39,7 +45,7 @@ foreach net $trunk_nets {
 }
 puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows] pin windows"
 
-# Find the other nets with met2 or met3 in a window
+# Find the other nets with met2 or met3 in a window, or met1 over a pin
 # The windows are sorted into columns 50 um wide to keep the search short.
 proc in_window {box} {
     for {set column [expr {[$box xMin] / $::column_width}]} {$column <= [$box xMax] / $::column_width} {incr column} {
@@ -48,6 +54,13 @@ proc in_window {box} {
             lassign $window x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
         }
+    }
+    return 0
+}
+proc over_pin {box} {
+    foreach pin $::pin_boxes {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
     }
     return 0
 }
@@ -65,8 +78,8 @@ proc touches_window {net} {
             } else {
                 set layers [list [[odb::dbWirePathShape_layer_get $path_shape] getName]]
             }
-            if {"met2" ni $layers && "met3" ni $layers} continue
-            if {[in_window $shape]} { return 1 }
+            if {("met2" in $layers || "met3" in $layers) && [in_window $shape]} { return 1 }
+            if {"met1" in $layers && [in_window $shape] && [over_pin $shape]} { return 1 }
         }
     }
     return 0
@@ -94,20 +107,66 @@ foreach net $trunk_nets {
     $net setSpecial
 }
 
-# Block met2 and met3 over the trunk pins
+# Block met2 and met3 over the windows and met1 over the pins
 set blockages {}
 foreach window $windows {
     foreach layer_name {met2 met3} {
         lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$window]
     }
 }
+foreach pin $pin_boxes {
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer met1] {*}$pin]
+}
 puts "trunk_clear: [llength $blockages] blockages"
 
 # Route the other nets around the blockages
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_trunk_clear_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_5_trunk_clear_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_args
 puts "trunk_clear: [llength $crossing] nets routed around the trunk pins ([elapsed])"
+
+# Repair the antennas of the new wires
+# The ECO's result has no antenna violation, so any that check_antennas now
+# finds is on a net routed again here: 16 and 17 in two trials on route run
+# 8, and 1 after one round in the second. The rounds place diodes, since
+# repair_antennas makes jumpers only on a block without detailed routes, as
+# in the ECO.
+proc antenna_nets {report} {
+    check_antennas -report_file $report
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} { lappend nets $net }
+    }
+    close $handle
+    return $nets
+}
+set antenna_report $::env(REPORTS_DIR)/5_5_trunk_clear_antennas.log
+set antennas [antenna_nets $antenna_report]
+if {[llength $antennas] > 0} {
+    remove_fillers
+    for {set round 1} {$round <= 3 && [llength $antennas] > 0} {incr round} {
+        puts "trunk_clear: antenna round $round on [llength $antennas] nets"
+        repair_antennas -iterations 1
+        detailed_route {*}$route_args
+        set antennas [antenna_nets $antenna_report]
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "trunk_clear: [llength $antennas] antenna nets, $markers router markers ([elapsed])"
+if {[llength $antennas] > 0} { error "trunk_clear: antenna violations on $antennas" }
+if {$markers > 0} { error "trunk_clear: $markers router markers in $drc_report" }
 
 # Lift the blockages and show the trunks again
 foreach blockage $blockages {

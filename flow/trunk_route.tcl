@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_trunk_clear.odb 5_5_trunk_clear.sdc
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set started [clock seconds]
 proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
 
@@ -17,6 +18,23 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { lappend trunk_nets $net }
 }
 puts "trunk_route: [llength $trunk_nets] trunk nets"
+
+# Route the trunks at the default spacing
+# The requirements ask for twice the default width only. At twice the
+# spacing as well, the trunk routed alone from met3 up could not pass between
+# the via stacks of the buffers that stand together at a quarter's centre,
+# nor beside the supply grid's met3 pads, and left 17 of its 25 markers
+# there on route run 8.
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} { error "trunk_route: no rule clock_trunk" }
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach layer_name {met3 met4} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    $layer_rule setSpacing [$layer getSpacing]
+    puts [format "trunk_route: rule clock_trunk on %s, %.2f um wide, %.2f um apart" \
+        $layer_name [expr {[$layer_rule getWidth] / $dbu}] [expr {[$layer_rule getSpacing] / $dbu}]]
+}
 
 # Take the trunk wires away and route them globally
 foreach net $trunk_nets {
@@ -33,8 +51,12 @@ puts "trunk_route: routed globally ([elapsed])"
 # the pin. The layers must be set before the session's first detailed route,
 # because a later change does not reach the router.
 set_routing_layers -signal met3-met4 -clock met3-met4
+# The router's sixth iteration (its index 5), the first on stubborn tiles,
+# ran over 20 minutes at 10% with four markers left on route run 8, three
+# times, while the first five took 8 minutes; so the session ends after
+# index 4, and the markers, if any, stop the stage.
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 4
 puts "trunk_route: routed ([elapsed])"
 
 # Write the result before the checks, so that a refused route can be read
