@@ -26,31 +26,64 @@ foreach inst [$block getInsts] {
 # the pin's own shape, which lies inside the trunk cell: on route run 8 three
 # signal wires on met1 there shorted the stack's landing. A margin on met1
 # would reach the neighbouring cells' pins.
-set margin [expr {round(0.7 * [$block getDbUnitsPerMicron])}]
-set column_width [expr {50 * [$block getDbUnitsPerMicron]}]
-set windows {}
+# A pin within 1 um of a met4 supply stripe cannot be reached from met4
+# over itself: the trunk comes down beside the stripe and runs to the pin on
+# met3. On route run 8 the 19 markers left by one trial all lay on such a
+# run, 15 um long, to a tap's input under a VPWR stripe, through other nets'
+# met3. So for such a pin the window on met3 and met4 reaches 2 um past both
+# edges of the stripe; 132 of the 348 trunk pins there lie within 1 um of
+# one.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(0.7 * $dbu)}]
+set stripe_reach [expr {round(1.0 * $dbu)}]
+set stripe_margin [expr {round(2.0 * $dbu)}]
+set column_width [expr {50 * $dbu}]
+set stripes {}
+foreach supply {VPWR VGND} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "met4"} continue
+            if {[$box getDY] < 100 * $dbu} continue
+            lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+if {[llength $stripes] == 0} { error "trunk_clear: no met4 supply stripes found" }
+proc add_window {kind window} {
+    lappend ::windows($kind) $window
+    for {set column [expr {[lindex $window 0] / $::column_width}]} {$column <= [lindex $window 2] / $::column_width} {incr column} {
+        dict lappend ::columns($kind) $column $window
+    }
+}
+array set windows {pin {} stripe {}}
+array set columns {pin {} stripe {}}
 set pin_boxes {}
-set columns {}
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
         set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        lappend windows $window
+        add_window pin $window
         lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        for {set column [expr {[lindex $window 0] / $column_width}]} {$column <= [lindex $window 2] / $column_width} {incr column} {
-            dict lappend columns $column $window
+        foreach stripe $stripes {
+            lassign $stripe x0 y0 x1 y1
+            if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                add_window stripe [list [expr {min([lindex $window 0], $x0 - $stripe_margin)}] [lindex $window 1] \
+                    [expr {max([lindex $window 2], $x1 + $stripe_margin)}] [lindex $window 3]]
+                break
+            }
         }
     }
 }
-puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows] pin windows"
+puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows(pin)] pin windows, [llength $windows(stripe)] of them widened past a supply stripe"
 
-# Find the other nets with met2 or met3 in a window, or met1 over a pin
+# Find the other nets with met2 or met3 in a pin window, met3 or met4 in a
+# widened one, or met1 over a pin
 # The windows are sorted into columns 50 um wide to keep the search short.
-proc in_window {box} {
+proc in_window {kind box} {
     for {set column [expr {[$box xMin] / $::column_width}]} {$column <= [$box xMax] / $::column_width} {incr column} {
-        if {![dict exists $::columns $column]} continue
-        foreach window [dict get $::columns $column] {
+        if {![dict exists $::columns($kind) $column]} continue
+        foreach window [dict get $::columns($kind) $column] {
             lassign $window x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
         }
@@ -78,8 +111,9 @@ proc touches_window {net} {
             } else {
                 set layers [list [[odb::dbWirePathShape_layer_get $path_shape] getName]]
             }
-            if {("met2" in $layers || "met3" in $layers) && [in_window $shape]} { return 1 }
-            if {"met1" in $layers && [in_window $shape] && [over_pin $shape]} { return 1 }
+            if {("met2" in $layers || "met3" in $layers) && [in_window pin $shape]} { return 1 }
+            if {("met3" in $layers || "met4" in $layers) && [in_window stripe $shape]} { return 1 }
+            if {"met1" in $layers && [in_window pin $shape] && [over_pin $shape]} { return 1 }
         }
     }
     return 0
@@ -107,10 +141,16 @@ foreach net $trunk_nets {
     $net setSpecial
 }
 
-# Block met2 and met3 over the windows and met1 over the pins
+# Block met2 and met3 over the windows, met3 and met4 past the stripes, and
+# met1 over the pins
 set blockages {}
-foreach window $windows {
+foreach window $windows(pin) {
     foreach layer_name {met2 met3} {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$window]
+    }
+}
+foreach window $windows(stripe) {
+    foreach layer_name {met3 met4} {
         lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$window]
     }
 }
