@@ -517,9 +517,9 @@ it.
      - 55 of release 1.0's 88 slew pins were antenna diodes added after the
        last repair, and a larger repair needed two antenna rounds.
      - high
-     - Fixed. With the wire-length bound the global-route antenna repair
-       inserted 51 diodes in route run 8 (2,524 in release 1.0), and no pin
-       is over its limit at sign-off. The ECO now repairs, repairs the
+     - Fixed. The global-route antenna repair still inserts about as many
+       diodes (2,353 in route run 8 against 2,524 in release 1.0), but no
+       pin is over its limit at sign-off. The ECO now repairs, repairs the
        antennas and repairs again on a fresh extraction with the diodes in
        place. This OpenROAD inserts jumpers only before any net has a
        detailed route, so the ECO uses diodes.

@@ -46,9 +46,11 @@ buffers ahead of 58 early port registers of the averager's readout (up to
 0.28 ns early). Global routing had no overflow (met1 34%, met2 30%, met3
 8%, met4 5%); its repair split 302 wires over the bound, and it left
 -0.159 ns of setup and +0.047 ns of hold. The antenna repair at global
-route inserted 51 diodes, against 2,524 in release 1.0: the bound keeps
-long nets from collecting antenna area in the first place. Detailed
-routing converged to 0 markers in 39 min.
+route inserted 2,353 diodes in five rounds (1,763, 422, 117, 43 and 8),
+against 2,524 in release 1.0 (2,010, 343, 131, 36 and 4). An earlier
+version of this record gave 51, the sum of the last two rounds only; the
+bound took 7% of the diodes away, not nearly all. Detailed routing
+converged to 0 markers in 39 min.
 
 Clock tree on the routed block
 ------------------------------

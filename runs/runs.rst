@@ -217,7 +217,7 @@ derate, so every slack that involves a macro is an estimate.
      - +0.084 (sign-off, ff); +0.047 at global route
      - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
      - 0 router markers, 0 DRC markers, LVS clean
-     - 667,170 um² of cells; 0 slew pins; 11 clock pins at up to 150.29 ps at tt; ``clk_core`` 2.841 ns, skew 0.547 ns; 51 diodes at global route; SIGNOFF FAIL (clocks, and the stale electrical row)
+     - 667,170 um² of cells; 0 slew pins; 11 clock pins at up to 150.29 ps at tt; ``clk_core`` 2.841 ns, skew 0.547 ns; 2,353 diodes at global route; SIGNOFF FAIL (clocks, and the stale electrical row)
    * - Route run 8 with the ECO of c58ad10 (:doc:`route_run8`), on a copy of its filled route
      - ECO, GDS and sign-off's parasitics, slack, clocks, electrical, antenna and routing checks
      - +0.279 (sign-off, ``func`` at ss)

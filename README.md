@@ -171,9 +171,8 @@ Closed since release 1.0 (each in `doc/design_review.rst`, sections
   for every group of sinks, six cells to every `clk_core` sink, no delay
   cell. Insertion delay and skew meet their targets for both clocks.
 - Electrical: no pin over a limit. The `trig_done` register stands at its
-  pin, every repair bounds wire length at 900 um (51 diodes at global route
-  against 2,524), and the ECO extracts with the kit's rules and repairs
-  again after its antenna diodes. `signoff/pending` is empty.
+  pin, every repair bounds wire length at 900 um, and the ECO extracts with
+  the kit's rules and repairs again after its antenna diodes. `signoff/pending` is empty.
 - The Liberty view check passes at every corner, its bad case clears both
   setup constraints, the SRAM view copies follow the flow's folder, and the
   SRAM reach holds after the ECO's repairs.
