@@ -104,8 +104,13 @@ foreach net $trunk_nets {
 }
 puts "trunk_route: $flagged trunk segments off the rule, $markers router markers, [llength $trunk_antennas] trunk antenna nets ([elapsed])"
 
-# Refuse markers, trunk antennas and trunk wire off the rule
+# Refuse markers, any antenna violation and trunk wire off the rule
+# The first session leaves no antenna violation, so any found here is new.
+# The router also takes up and routes again other nets in a marker's way:
+# in one trial on route run 8 it rerouted the signal net net22176 (met2
+# 13.2 to 7.0 um, met4 0 to 5.1 um) and left it over its met3 side-area
+# ratio.
 if {$markers > 0} { error "trunk_route: $markers router markers in $drc_report" }
-if {[llength $trunk_antennas] > 0} { error "trunk_route: antenna violations on $trunk_antennas" }
+if {[llength $antenna_nets] > 0} { error "trunk_route: antenna violations on $antenna_nets, of them trunk nets: $trunk_antennas" }
 if {$flagged > 0} { error "trunk_route: $flagged trunk segments off met3 and met4 at twice the default width" }
 if {![design_is_routed]} { error "trunk_route: the design has unrouted nets" }
