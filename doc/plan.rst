@@ -693,15 +693,18 @@ and met4 through routing and the ECO, and no delay cell is used.
 Trunk route. On sky130hd's tracks the router puts a met1-to-met2 via on a
 met1 track (y = 0.17 + 0.34k um) and a met2-to-met3 via on a met3 track
 (y = 0.34 + 0.68k um), which never meet, so a trunk routed from met1 leaves
-a piece of met2 at every pin. The last routing step therefore routes the
-trunk again from met3 up (``flow/trunk_clear.tcl``, ``flow/trunk_route.tcl``,
-after the ECO): it first routes every other net that holds met2 or met3
-within 0.7 um of a trunk pin, or met1 over the pin itself, again around
-those windows and repairs their antennas, then routes the trunk nets alone
-with met3 as the lowest layer, so that the vias stack over each pin. That
-last route uses twice the default width and the default spacing: at twice
-the spacing too, the via stacks of the buffers that stand together at a
-quarter's centre and the supply grid's met3 pads left no legal path.
+a piece of met2 at every pin. A trunk route step (``make trunk-route``,
+``flow/trunk_clear.tcl`` and ``flow/trunk_route.tcl``, after the ECO) routes
+the trunk again from met3 up; its trials still end with router markers, so
+it is not yet in the chain to the GDS. It first routes every other net that
+holds met2 or met3 within 0.7 um of a trunk pin, met3 or met4 within 2 um
+past a supply stripe that such a pin lies within 1 um of, or met1 over the
+pin itself, again around those windows and repairs their antennas. Then it
+routes the trunk nets alone with met3 as the lowest layer, so that the vias
+stack over each pin. That last route uses twice the default width and the
+default spacing: at twice the spacing too, the via stacks of the buffers
+that stand together at a quarter's centre and the supply grid's met3 pads
+left no legal path.
 
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
 109 um. At each branch point a buffer for each of its four grid cells

@@ -139,3 +139,51 @@ it is kept out of the chain to the GDS, which is still made from the ECO's
 result. A wider keep-out that also
 covers met1 and the cells around each quarter centre, and an antenna
 repair round after the first session, are the next changes to try.
+
+Trials of the stage in the chain
+--------------------------------
+
+The stage was then changed in three ways and tried again on copies of
+route run 8's result, each in a trial folder of its own, with 3 to 6
+threads beside the release run. Trials 1 and 4 start from the result of the
+ECO of c58ad10 on route run 8 (the ECO in the chain); trial 2 runs only the
+second session on the first session's result above; trial 3 runs only the
+second session on trial 1's first session.
+
+- The first session also takes other nets' met1 off each trunk pin's own
+  shape (not beyond it, since a margin would reach the neighbouring cells'
+  pins), for the three met1 shorts at via-stack landings, and repairs the
+  antennas of the nets it routes again, in up to three rounds with the
+  fillers out.
+- The second session routes the trunks at twice the default width and the
+  default spacing. The requirements ask for the width only, and at twice the
+  spacing the via stacks of the buffers that stand together at a quarter's
+  centre left no legal path (11 of the 25 markers).
+- The second session stops after the router's iteration index 4: its
+  stubborn-tile iteration, index 5, stalled over 20 minutes at 10% three
+  times. Markers left after that stop the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Trial
+     - Change
+     - First session
+     - Second session
+   * - 1
+     - met1 off the pins, antenna rounds, default spacing
+     - 627 nets routed again, 0 markers; 17 antenna nets, 1 after one
+       round, 0 after two (58 min on 4 threads)
+     - 331, then 34, 20, 19 and 19 markers; stopped in the stubborn-tile
+       iteration
+   * - 2
+     - default spacing only (first session of the first version)
+     - as above: 485 nets, 0 markers
+     - 335, 18, 10, 4 and 4 markers (3 met1 shorts, 1 met3 spacing);
+       stopped in the stubborn-tile iteration, twice
+   * - 3
+     - trial 1's first session, with the iteration stop
+     - (trial 1)
+     - 19 markers, every one on ``clock_trunk_clk_core_branch_5_0_out``;
+       1 antenna net, ``net22176``, not a trunk (22 min on 3 threads)

@@ -233,12 +233,12 @@ the placed database.
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
-| `make trunk-route` | the last routing step, in the chain to the GDS: the other nets moved off the clock trunks' pins with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb`, stopping on any router marker, trunk antenna or trunk wire off the rule, then the kit-rule extraction and the slew and capacitance count at ss in `5_5_trunk_electrical.rpt`, which `make signoff` judges |
+| `make trunk-route` | a trial outside the chain to the GDS: the other nets moved off the clock trunks' pins with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb`, stopping on any router marker, antenna violation or trunk wire off the rule, then the kit-rule extraction and the slew and capacitance count at ss in `5_5_trunk_electrical.rpt` |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the last routing step's slew and capacitance count and fails while that count is not zero |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the ECO's slew and capacitance count and fails while that count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
