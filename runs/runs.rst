@@ -234,3 +234,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (trunk nets only)
      - 25 router markers; 0 of the trunk segments off met3 and met4 at double width (596 before)
      - 16 antenna nets, none on a trunk
+   * - Trunk route trials 1 to 4 on route run 8 (:doc:`trunk_route_run8`), the stage with met1 cleared over the pins, antenna rounds, the default spacing and the windows widened past the supply stripes
+     - Trunk route; GDS not run
+     - not run
+     - not run
+     - not run
+     - 0 (trunk nets only)
+     - 19 markers (trial 3), 15 markers (trial 4); 0 trunk segments off the rule
+     - 0 antenna nets after trial 4's second session

@@ -187,3 +187,39 @@ second session on trial 1's first session.
      - (trial 1)
      - 19 markers, every one on ``clock_trunk_clk_core_branch_5_0_out``;
        1 antenna net, ``net22176``, not a trunk (22 min on 3 threads)
+   * - 4
+     - trial 1's changes, and met3 and met4 cleared and blocked from 2 um
+       past both edges of a met4 supply stripe within 1 um of a trunk pin
+       (132 of 348 pin windows)
+     - 633 nets routed again, 0 markers; 16 antenna nets, 1 after one
+       round, 0 after two (48 min on 6 threads)
+     - 306, 29, 23 and then 15 markers, 0 antenna nets, 0 trunk segments
+       off the rule (11 min on 6 threads)
+
+Trial 3's 19 markers all lie on one run of the trunk, 15 um of met3 at
+y = 561 um from x = 1916 to the input of ``clock_tap_clk_core_5_0_1`` at
+x = 1930.7 um, through another net's met3 (``net22005``) and beside the tap's
+own output net. That input lies under a VPWR stripe on met4, so the trunk
+cannot come down over it. Trial 3's antenna net was rerouted by that
+session's router (its met2 went from 13.2 to 7.0 um, and 5.1 um of met4 was
+added), so the stage now refuses any antenna violation, not only a trunk's.
+
+Trial 4's 15 markers:
+
+.. code-block:: text
+
+   Metal Spacing  clock_tap_clk_core_5_0_2_out, clock_trunk_clk_core_branch_5_0_out   (1997.48, 564.89) met3
+   Metal Spacing  u_aligner.trigger_count[21], clock_trunk_clk_ring_centre_out        (947.67, 1273.60) met3  x2
+   Metal Spacing  clock_branch_clk_ring_1_out, clock_trunk_clk_ring_centre_out        (947.07, 1272.09) met3  x2
+   Metal Spacing  VGND, clock_trunk_clk_core_branch_5_0_out                           (1946.82, 560.49) met3
+   Metal Spacing  net22005, clock_trunk_clk_core_branch_5_0_out                       (1947.48, 560.53) met3  x6
+   Short          net22005, clock_trunk_clk_core_branch_5_0_out                       (1947.72, 560.53) met3  x3
+
+The widened window moved the same run to the east side of the next stripe
+(VGND at x = 1945.2 um), where the trunk again comes down beside it and
+runs on met3 through ``net22005``. The router follows the session's global
+route, which took the met4-to-met3 turn outside the window. The stage stays
+out of the chain. The next change to try is to keep the trunk cells' pins
+clear of the met4 stripes when the tree step places them, so that every
+trunk pin can be reached from met4 above it; that is a change to the tree
+step, and it was not tried.
