@@ -192,7 +192,9 @@ Closure review
 A reading of the run records, scripts and pictures of route run 5 gave eight
 more findings (CR-1 to CR-8), and the work on them four more (CR-9 to
 CR-12). The outcome column says what was done, and the last column names the
-run or test that shows it.
+run or test that shows it. In this section "the release run" is release
+run 1.0; the rows were closed or left open at that release, and the
+"Release 1.0 review" below takes up what stayed open.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +485,13 @@ it.
      - Fixed by a new tree designed top down with a stage budget from the
        kit's Liberty (the plan's section "Clock structure"): a four-way
        H-tree trunk to 64 grid-cell taps and leaf gate copies, six cells to
-       every sink, no delay cell.
-     - Clock tree trials, route run 8, ``make clock-report``.
+       every sink, no delay cell. Release run 1.1: ``clk_core`` 2.829 ns
+       and 0.563 ns of skew at ss, ``clk_ring`` 1.842 and 0.247 ns, and no
+       clock pin over 150 ps at tt with the leaf and tap limits at 0.036
+       and 0.14 pF (route run 8, at 0.042 and 0.16 pF: 11 pins up to
+       150.29 ps).
+     - Clock tree trials, route run 8, release run 1.1 (``make
+       clock-report``, sign-off ``clocks``).
    * - LR-2
      - The trunk leaves 634 um of met1 and met2 in 356 pin stubs.
      - medium
@@ -492,11 +499,18 @@ it.
        met1-to-met2 vias on met1 tracks and its met2-to-met3 vias on met3
        tracks, which never coincide, so no trunk pin gets a plain via stack
        (0 of 207 pins in release 1.0), and it prefers met2 for short hops.
-       Route run 8 has 596 flagged segments. ``make trunk-route`` routes the
-       trunks again from met3 up after moving the other nets off the trunk
-       pins: no flagged segment, but 25 router markers and 16 new antenna
-       nets, so it is not yet in the chain.
-     - ``make clock-report``, trunk route on route run 8.
+       Route run 8 has 596 flagged segments and release run 1.1 645 of
+       4,802. ``make trunk-route`` routes the trunks again from met3 up
+       after moving the other nets off the trunk pins and leaves no flagged
+       segment. Its first trial left 25 router markers and 16 new antenna
+       nets; with met1 cleared over the pins, antenna rounds, the default
+       spacing for the trunk route and wider windows beside the supply
+       stripes, its fourth left 15 markers and no antenna net, at a tap
+       whose input lies under a met4 stripe and at the ``clk_ring`` centre.
+       It is not in the chain. Keeping the trunk cells' pins clear of the
+       met4 stripes in the tree step is the next change, not tried.
+     - ``make clock-report``, trunk route trials 1 to 4 on route run 8,
+       release run 1.1.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).

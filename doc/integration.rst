@@ -79,12 +79,12 @@ database for the sign-off configuration (``signoff/ir_sources.toml``), and
 ``make ir-sources`` fails when the committed list differs from the routed
 block. The list holds 7,038 ``VPWR`` points (4,377 on met4, 2,661 on met5)
 and 7,004 ``VGND`` points (4,379 and 2,625); it matched route run 5's block
-and the release run's (``make ir-sources``).
+and release runs 1.0's and 1.1's (``make ir-sources``).
 
 The drop inside the block is judged against 2% of each rail at
 ``tt_025C_1v80`` on the workload's activity, with each SRAM charged 6 mW on top
-of its Liberty power. The release run gave 0.059% (1.06 mV) on 132.5 mW, of
-which the SRAMs drew 79.4 mW (route run 5: 0.059% on 135.7 mW). Both figures are estimates, because the SRAMs' power
+of its Liberty power. Release run 1.1 gave 0.06% (1.06 mV) on 132.16 mW
+(release run 1.0: 0.059% on 132.5 mW, of which the SRAMs drew 79.4 mW). Both figures are estimates, because the SRAMs' power
 rests on their typical-only view. The drops of the block and of your grid
 add, so the drop of your grid from the supply pads to the feed points must
 stay within the 2% less the block's own drop.
@@ -111,21 +111,21 @@ early and late insertion delay at each corner with the grade applied
 balances to these. The release run's clock report gives the delays without
 derates. Take both from the release run that the README names.
 
-The figures below are the release run's clock report (run record "Clock
+The figures below are release run 1.1's clock report (run record "Clock
 report of the release run"), extracted with the kit's rules and without
 derates; the SRAM clock pins are included.
 
-.. table:: Clock arrival at the registers and SRAM clock pins, release run
+.. table:: Clock arrival at the registers and SRAM clock pins, release run 1.1
 
    ============  ============  ============  ==========  =========
    Clock         Corner        Earliest, ns  Latest, ns  Skew, ns
    ============  ============  ============  ==========  =========
-   ``clk_core``  ss_100C_1v60  3.509         4.682       1.173
-   ``clk_core``  tt_025C_1v80  1.985         2.638       0.653
-   ``clk_core``  ff_n40C_1v95  1.329         1.774       0.445
-   ``clk_ring``  ss_100C_1v60  1.948         2.034       0.086
-   ``clk_ring``  tt_025C_1v80  1.101         1.140       0.039
-   ``clk_ring``  ff_n40C_1v95  0.742         0.767       0.025
+   ``clk_core``  ss_100C_1v60  2.267         2.829       0.563
+   ``clk_core``  tt_025C_1v80  1.282         1.622       0.340
+   ``clk_core``  ff_n40C_1v95  0.862         1.092       0.230
+   ``clk_ring``  ss_100C_1v60  1.595         1.842       0.247
+   ``clk_ring``  tt_025C_1v80  0.886         1.025       0.139
+   ``clk_ring``  ff_n40C_1v95  0.595         0.690       0.095
    ============  ============  ============  ==========  =========
 
 The block is timed with a clock uncertainty of 0.36 ns for setup and 0.05 ns
@@ -244,7 +244,7 @@ Views
 ``make views`` builds the hand-off views of the routed block into
 ``build/views/``. With ``RESULTS=...`` it builds them from another run's
 results folder without running the flow. The LEF, Liberty, netlist and
-constraint files give their version, 1.0, in their headers.
+constraint files give their version, 1.1, in their headers.
 
 ==============================  ==========================================================
 File                            Content
@@ -318,7 +318,7 @@ the hand-off clocks, ``buf_2`` drivers, 20 fF loads and zero port delays. For
 every port and clock the worst setup and hold slack, the late and early
 output slack and each clock's insertion delay must agree within 20 ps.
 
-.. table:: Model against the block, views of the release database rebuilt with the corrected driver delay (run record "Liberty model: the driver's delay at the input pins")
+.. table:: Model against the block, views of the release 1.0 database rebuilt with the corrected driver delay (run record "Liberty model: the driver's delay at the input pins")
 
    ============  ====================  ==============  ==============================
    Corner        Largest difference    Early clock-    Largest difference
@@ -330,7 +330,11 @@ output slack and each clock's insertion delay must agree within 20 ps.
    ff_n40C_1v95  below 0.05 ps         up to 0.341 ns  34 ps, ``iq_valid`` setup
    ============  ====================  ==============  ==============================
 
-The views delivered with release 1.0 were made before this correction. They
+Release 1.1's own views, from its release run, have the correction: with
+driven ports the model is within 0.05 ps of the block at every corner, and
+with ideal inputs up to 111 ps (``iq_valid`` setup at ss, listed and not
+judged). The views delivered with release 1.0 were made before this
+correction. They
 kept the port nets' wire delay as an ideal port sees it, and left the grade
 off the driver's delay, so at ss their ``trig_frac[1]`` hold arc is 22.3 ps
 from the block, 2.3 ps outside the tolerance, and every input reads 3.5 to
@@ -423,9 +427,11 @@ The report fails, with a ``FAIL`` line for each fault and exit status 1, when
 a trunk net has no non-default rule or is not routed, when a trunk segment
 lies outside met3 and met4 or is not twice the layer's default width, and
 when a clock's insertion delay exceeds 3.5 ns or its skew 0.6 ns at
-ss_100C_1v60. Vias are counted and not judged, and the stage count is set
-against the plan's five but not judged. ``make clock-report-bad`` takes the
-rule off the ``clk_core`` root net in a copy and must fail.
+ss_100C_1v60, and when a sink's count of clock cells from the port differs
+from the plan's (six for ``clk_core``, four for ``clk_ring``; the port
+registers' delay buffers are listed apart). Vias are counted and not
+judged. ``make clock-report-bad`` adds a trunk buffer without the rule and
+a stage in a copy and must fail on both.
 
 Open at this release
 --------------------
@@ -435,20 +441,16 @@ pending list (``signoff/pending``) are the authority on what is open, each
 item with its figure and the run that gave it. The run records under
 ``runs/`` give the detail.
 
-At release 1.0 the open items are slew (88 pins at ss and one at tt, the
-``trig_done`` output among them), the plan's clock insertion-delay, skew
-and trunk-layer targets, the Liberty model's tolerance on one hold arc at
-ss, and one SRAM input driven from 55.6 um. Setup and hold pass at every
-corner in both modes at sign-off. Three of the open items bear on your
-side:
+At release 1.1 sign-off passes at every corner in both modes with the
+grade applied, and the plan's insertion-delay and skew targets are met.
+Beside sign-off's count of two surviving mutants (README, section Status),
+the open item is the trunk layer rule: 645 of the trunk's 4,802 segments are
+pin stubs and short hops on met1 and met2. They bear on your side only as
+wire: the clock arrivals above and in the Liberty views are extracted with
+them. Balance your tree to the views' insertion delays, or to the table in
+section Clocks.
 
-- ``trig_done`` reaches its pin with 0.945 ns of transition at ss and
-  0.644 ns at tt, over the 0.6 ns limit. Give the receiving cell a
-  transition budget to match, or place it close to the pin.
-- The insertion delay and skew targets are missed, so balance your tree to
-  the release's views (the Liberty models' insertion delays, or the table
-  in section Clocks), not to the plan.
-- In the release's views, the Liberty model's hold on ``trig_frac[1]`` at
-  ss is 22.3 ps from the block's own timing, 2.3 ps more than the stated
-  tolerance. Views built again with the corrected driver delay agree with
-  the block at every corner (section Timing views).
+At release 1.0 the open items were slew (88 pins at ss and one at tt, the
+``trig_done`` output among them), the plan's clock targets, the Liberty
+model's tolerance on one hold arc at ss and one SRAM input driven from
+55.6 um; each is closed at 1.1 (release note, section Release 1.1).

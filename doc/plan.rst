@@ -583,7 +583,7 @@ and ``flow/eco.tcl``). The bound exists because a
 driver cannot meet the 0.6 ns transition limit at ss_100C_1v60 through an
 arbitrary length of wire, and the resizer's own split length rests on the
 platform's wire resistance, about half that of the kit's maximum extraction
-rules. On met1 and met2 those rules give 1.665 ohm/um, and the release run's
+rules. On met1 and met2 those rules give 1.665 ohm/um, and release run 1.0's
 sign-off extraction carried 0.165 fF/um on the same layers at the block's
 routing density. A wire of length L then has R = 1.665 L ohm and
 C = 0.165 L fF, and its Elmore delay to a buf_8 input (6.9 fF) at the far
@@ -641,7 +641,7 @@ driver's input.
 The bound is the length over which a buf_8, the middle of the kit's buffer
 range, still reaches its load within 0.48 ns, which is the limit less the
 ECO's slew margin of 20%. That length is 950 um of routed wire. On the
-release run's routed block, 90% of the two-pin nets with pins over 150 um
+release run 1.0's routed block, 90% of the two-pin nets with pins over 150 um
 apart were routed within 1.05 times their pin distance, so the bound on the
 Steiner distance is 950 / 1.05, rounded down to 900 um. The resizer sizes
 each new repeater to its load, so a segment at the bound gets a buf_8 or a
@@ -716,7 +716,8 @@ pin. The two leaf cells have nearly the same delay at the same load, so
 every sink is six cells from the port. A tap drives at most 0.14 pF, so a
 dense grid cell has several taps side by side. Both limits keep the clock
 pins within 150 ps at ``tt_025C_1v80`` with margin: with 0.042 and 0.16 pF,
-route run 8 left 11 of 6,263 clock pins at up to 150.32 ps.
+route run 8 left 11 of 6,263 clock pins at up to 150.29 ps, and release run
+1.1, with these limits, none.
 
 Outer channels. The read registers and the ``clk1`` pins beyond the macro
 rows hang from an outer tap in the outer channel of their macro. A buffer

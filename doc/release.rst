@@ -1,5 +1,120 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with a new clock tree, designed top
+down, and the electrical misses of 1.0 fixed at their causes. It hands the
+same items to chip integration as 1.0 (below), with version 1.1 in the
+views' headers. Sign-off passes: SIGNOFF PASS at ``zfft`` in ``func`` and
+``shift`` with the long-life grade applied. The block is not yet accepted,
+since the requirements also ask the trunk report to show every trunk
+segment on met3 or met4 at double width, and 645 segments are pin stubs on
+met1 and met2.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Release 1.1 comes from one ``make signoff`` in a clean clone with an empty
+``build/`` folder on 8 threads (run record "Release run 1.1"). The clone
+was moved forward twice between stages, with no earlier stage's inputs
+changed, so every stage ran once on the inputs of commit 348757f, the
+release commit. The README's target table and status,
+``runs/layout.png``, ``runs/clock_report.rst`` and ``runs/signoff.csv`` come
+from that run. The commits after 348757f change only documents and run
+records.
+
+Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
+levels, faults and record had nothing to judge (record wrote
+``runs/signoff.csv``). ``make signoff`` ended with one own check failing,
+the clock report, on trunk segments only; every other own check and every
+bad case passed, and the ECO's slew and capacitance count was zero.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree (the plan's section "Clock structure", with its stage
+  budget from the kit's Liberty): a four-way H-tree trunk from each clock
+  pin to 64 grid-cell taps, then a leaf gate copy or ``clkbuf_4`` for each
+  group of at most 12 sinks; six cells to every ``clk_core`` sink and four
+  to every ``clk_ring`` sink, no delay cell. The flow's tree builder is not
+  used. The clock report counts each sink's stages against the plan.
+- The output register of ``trig_done`` stands beside its pin.
+- Every ``repair_design`` bounds wire length at 900 um (the plan's section
+  "Wire length").
+- The ECO extracts with the kit's maximum and minimum rules, as sign-off
+  does, repairs, repairs the antennas, and repairs again on a fresh
+  extraction with the diodes in place; it keeps the SRAM input reach, and
+  ends with its slew and capacitance count, which ``make signoff`` judges.
+- The Liberty views model each input's port net; the flow's SRAM view
+  copies follow its work folder.
+- The bench checks every FFT delay-line macro's ports against the plan's
+  write and read rule in every run, and ``make window-rounding`` shows the
+  window multiplier's surviving mutant to change no product.
+- ``make trunk-route`` is a trial stage outside the chain (below).
+
+The RTL, the testbench's stimulus and the locked limits did not change.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Sign-off: every check passes, in both modes at every corner, with the
+  grade applied: setup +0.284 ns and hold +0.081 ns; no slew or
+  capacitance pin over its limit (release 1.0: 88); no clock pin over
+  150 ps at tt and every port register within its window; 0 router
+  markers, 0 DRC markers of the kit deck (density not checked), LVS clean
+  with the SRAMs as black boxes, no antenna violation; 0.06% IR drop and
+  132.16 mW (estimates).
+- The plan's clock targets: ``clk_core`` 2.829 ns insertion and 0.563 ns
+  skew at ss on extracted parasitics without derates, SRAM clock pins
+  included (release 1.0: 4.682 and 1.173 ns); ``clk_ring`` 1.842 and
+  0.247 ns; every sink at the plan's stage count.
+- Every own check but the clock report's trunk layers, with every bad case:
+  the views (the Liberty model within 0.0001 ns of the block at every
+  corner), SRAM reach after routing (0 inputs over 50 um), scan flush,
+  reset X-check, IR feed points.
+- Placement setup within the specification's -0.6 ns at that stage.
+
+What is open, with its reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Trunk segments on met1 and met2 (own clock report)
+     - 645 of 4,802 segments, 1,240.7 um, two over 20 um (the longest
+       29.44 um). On sky130hd's tracks the router puts a met1-to-met2 via
+       on a met1 track and a met2-to-met3 via on a met3 track, and the two
+       never meet, so every trunk pin gets a stub. ``make trunk-route``
+       routes the trunks again from met3 up after the ECO and leaves no
+       segment off the rule, but its trials still end with router markers
+       (15 in the last, at one tap whose input lies under a met4 supply
+       stripe and at the ``clk_ring`` centre), so it is not in the chain.
+       Keeping the trunk cells' pins clear of the met4 stripes in the tree
+       step is the next change, not yet tried. Design review, LR-2.
+   * - Mutants in sign-off's count
+     - 28 of 30: the two survivors change no output. The project's bench
+       catches the first with its delay-line checks, and
+       ``make window-rounding`` shows the second to change no product;
+       sign-off's mutant runs use a netlist without the wrappers and their
+       assertions. Design review, section Surviving mutants.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's target table holds every figure with its check. In short:
+84,390 cells mapped; die 2,797.72 x 1,868.64 um; 670,668 um\ :sup:`2` of
+cells; 0 global-route overflow; 0 router markers; setup +0.284 ns, hold
++0.081 ns; 0 slew pins; 132.16 mW; ``clk_core`` insertion 2.829 ns and skew
+0.563 ns at ss without derates. The SRAM timing and power rest on their
+typical-only views, so those figures are estimates.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``zfft`` to chip integration as a hard block: the RTL, the
 constraints, the flow that builds it, its views, the grade script, the
@@ -8,7 +123,7 @@ block is not signed off at this release: the sign-off command's verdict and
 every item that is open are listed below with their reasons.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +162,19 @@ What 1.0 contains
        in ``runs/``
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.0 comes from one ``make signoff`` in a clean clone of commit
 72367ae with an empty ``build/`` folder and an empty home folder, on 8
 threads (run record "Release run 1.0"): every flow stage from synthesis to
 GDS with the ECO in the chain, the views, the project's own checks with
-their bad cases, and the whole ``signoff run --record``. The README's target
-table and status, ``runs/layout.png``, ``runs/clock_report.rst`` and
-``runs/signoff.csv`` come from that run. The commits after 72367ae change
-only documents, run records and the pending list.
+their bad cases, and the whole ``signoff run --record``. At release 1.0 the
+README's target table and status, ``runs/layout.png``,
+``runs/clock_report.rst`` and ``runs/signoff.csv`` came from that run; since
+release 1.1 they come from release run 1.1, and the 1.0 run's clock report
+is kept in the run record "Clock report of the release run", section
+Release 1.0. The commits after 72367ae up to the 1.0 records changed only
+documents, run records and the pending list.
 
 Sign-off's verdict on the release run: SIGNOFF OPEN, with 27 checks
 passed and electrical open under its pending row. Three of the project's
@@ -65,7 +183,7 @@ reach after routing); every bad case fails as it must. The block is not
 signed off at 1.0.
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 - Timing: setup and hold pass at every corner in both modes (sign-off
   ``slack``, setup +0.160 ns at ss, hold +0.088 ns at ff).
@@ -85,7 +203,7 @@ What is closed
   an incremental stage in the chain to the GDS.
 
 What is open, with its reason
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +237,7 @@ What is open, with its reason
        Status).
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The README's target table holds every figure with its check. In short:
 84,390 cells mapped; die 2,797.72 x 1,868.64 um; 0 global-route overflow;

@@ -1,12 +1,67 @@
 Clock report of the release run
 ===============================
 
-``scripts/clock_report.tcl`` read the routed block of the release run
-(``make signoff`` in a clean clone of commit 72367ae, :doc:`release_1_0`),
-extracted it at each corner with the kit's rules and judged it against the
-plan's targets at ``ss_100C_1v60``. It fails on insertion delay and skew,
-and on trunk segments outside met3 and met4. ``make clock-report-bad``, which
-takes the rule off the ``clk_core`` root net in a copy, fails as it must.
+``scripts/clock_report.tcl`` read the routed block of release run 1.1
+(:doc:`release_1_1`), extracted it at each corner with the kit's rules and
+judged it against the plan's targets at ``ss_100C_1v60``. It passes on
+insertion delay, skew and stage counts and fails on 645 trunk segments
+outside met3 and met4. ``make clock-report-bad``, which takes the rule off a
+trunk net and adds a stage in a copy, fails as it must.
+
+.. code-block:: text
+
+   4802 trunk segments, 645 flagged, 1313 vias
+
+   Clock insertion delay and skew (extracted parasitics, no derates)
+   clock      corner         earliest_ns  latest_ns    skew_ns  latest sink
+   clk_core   ss_100C_1v60        2.267      2.829      0.563  u_averager.u_aq_ram.rd_data[24]$_DFFE_PP_/CLK
+   clk_core   tt_025C_1v80        1.282      1.622      0.340  u_averager.u_aq_ram.rd_data[24]$_DFFE_PP_/CLK
+   clk_core   ff_n40C_1v95        0.862      1.092      0.230  u_averager.u_aq_ram.rd_data[24]$_DFFE_PP_/CLK
+   clk_ring   ss_100C_1v60        1.595      1.842      0.247  u_config.shift_data[56]$_DFF_PN0_/CLK
+   clk_ring   tt_025C_1v80        0.886      1.025      0.139  u_config.shift_data[56]$_DFF_PN0_/CLK
+   clk_ring   ff_n40C_1v95        0.595      0.690      0.095  u_config.shift_data[56]$_DFF_PN0_/CLK
+
+   Clock stages from the port
+   clk_core    6 to  6 stages (plan 6), deepest u_fft.u_rotator32.ahead\[2\]$_DFF_PN0_/CLK, 5 port-register delay buffers
+   clk_ring    4 to  4 stages (plan 4), deepest u_config.held\[8\]$_DFF_P_/CLK, 0 port-register delay buffers
+   clock_report: FAIL, 645 failures
+
+Trunk segments by layer (summed from the report's segment list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Segments
+     - Length (um)
+     - Width (um)
+   * - met3
+     - 3,935
+     - 28,817.6
+     - 0.60
+   * - met4
+     - 222
+     - 14,642.3
+     - 0.60
+   * - met2 (flagged)
+     - 354
+     - 693.5
+     - 0.14
+   * - met1 (flagged)
+     - 291
+     - 547.2
+     - 0.14
+
+Two flagged segments are longer than 20 um; the longest is 29.44 um of
+``clock_trunk_clk_core_branch_7_5_out`` on met1. The rest are pin stubs and
+short hops between trunk pins of one net (run record "Trunk route on route
+run 8" gives the cause). The new tree has 105 trunk nets, against release
+1.0's 40, so it has more pins and more stubs.
+
+Release 1.0
+-----------
+
+The report of release run 1.0 (:doc:`release_1_0`), kept for comparison:
 
 .. code-block:: text
 

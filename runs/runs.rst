@@ -242,3 +242,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (trunk nets only)
      - 19 markers (trial 3), 15 markers (trial 4); 0 trunk segments off the rule
      - 0 antenna nets after trial 4's second session
+   * - Release run 1.1 (:doc:`release_1_1`), ``make signoff`` in a clean clone, every stage on the inputs of 348757f
+     - GDS with the ECO in the chain, the views, the project's own checks and the whole ``signoff run --record``
+     - +0.284 (sign-off); +0.287 after the ECO (kit-rule extraction); -0.118 at global route
+     - 0.000 (sign-off)
+     - +0.081 (sign-off, ff); +0.054 at global route
+     - 0 (met1 to met4 at 0.3 / 0.25 / 0.0 / 0.0)
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 670,668 um² of cells; 0 slew pins; 0 clock pins over 150 ps at tt; ``clk_core`` 2.829 ns, skew 0.563 ns; 645 trunk segments off met3 and met4; SIGNOFF PASS

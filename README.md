@@ -14,9 +14,10 @@ Version: 1.1 (`doc/release.rst`).
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of the release run: `make signoff` in a
-clean clone of commit 72367ae (`runs/release_1_0.rst`), as the flow's
-finishing step draws it. The placement picture is in `runs/placement.png`.
+The picture is the routed block of release run 1.1: one `make signoff` in a
+clean clone, every stage on the inputs of commit 348757f
+(`runs/release_1_1.rst`), as the flow's finishing step draws it. The
+placement picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -53,147 +54,87 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The release run is one `make signoff` in a clean clone of commit 72367ae
-with an empty `build/` (`runs/release_1_0.rst`): every stage from synthesis
-to GDS with the ECO in the chain, the hand-off views, the project's own
-checks and the whole `signoff run --record`. Its sign-off record is
-`runs/signoff.csv`. Placement figures come from route run 7, whose
-placement inputs are the release's (commit 0178ee4; the release commit
-changed only the tree step's port-register delay and later stages).
+The release run is release run 1.1 (`runs/release_1_1.rst`): one
+`make signoff` in a clean clone with an empty `build/`, on 8 threads, every
+flow stage from synthesis to GDS with the ECO in the chain, the hand-off
+views, the project's own checks and the whole `signoff run --record`. The
+clone started at 38bb7e3 and was moved forward on main twice between
+stages, with no input of an earlier stage changed, so every stage ran once
+on the inputs of commit 348757f. Its sign-off record is `runs/signoff.csv`.
+The placement figures were read from the same run's placed database with
+`flow/check_stage.tcl`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.755 ns worst setup in `func`, clocks ideal, one fan-out in `u_rotator128`; not met (route run 6: +0.579 ns) | route run 7, 0178ee4 |
-| Hold after placement | at `ff_n40C_1v95` | +0.106 ns, clocks ideal | route run 7 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run |
-| Bench | every run passes | 10 of 10 runs, with the SRAM port assertion | sign-off `bench`, release run |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off `coverage`, release run |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | sign-off `mutants`, release run |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 0.481 mm² of cells | release run (synthesis); eighth placement |
-| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run |
-| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 1 input at 55.6 um (a wire buffer of the global route's repair), 0 `dout1` pins over, 0 logic cells in the outer channels; placement: 0, 0 and 0 | `make sram-reach`, release run; `make sram-reach-place`, route run 7 |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.088 ns, hold +0.036 ns (global-route parasitics) | release run |
-| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.160 ns in `func` at ss (worst of both modes and every corner), hold +0.088 ns at ff (route run 7: setup -0.014 ns) | sign-off `slack`, release run |
-| Routing | no router marker | 0 markers | sign-off `routing`, release run |
-| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run |
-| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run |
-| Power, IR drop | IR drop 2% per rail | 132.5 mW on the workload at tt, of which the SRAMs 79.4 mW; 0.059% (1.06 mV) drop on `VPWR`; estimates | sign-off `power`, `ir`, release run |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | 88 pins over at ss, 1 at tt (`trig_done`: 0.945 and 0.644 ns); no SRAM `dout1` over its load; not met (route run 7: 176 pins; route run 5: 350) | sign-off `electrical`, release run |
-| Clock-pin transition | 150 ps at tt | met | sign-off `clocks`, release run |
-| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run |
-| Antennas | none | none | sign-off `antenna`, release run |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | 4.682 ns insertion, 1.173 ns skew at ss (`clk_core`, extracted, latest at `u_aq_ram` `clk0`); 634 um of trunk on met1/met2 in 356 pin stubs, none over 20 um; not met (route run 5: 4.952, 1.457 ns, 0.74 mm) | `make clock-report`, release run (`runs/clock_report.rst`) |
-| Liberty model | within 20 ps of the block at each corner | met with the corrected driver delay: below 0.05 ps at every corner; the release's own views: tt 12.4 ps, ff 9.0 ps, ss 22.3 ps on `trig_frac[1]` hold, not met | `make check-views-liberty`, views run on the release database (run record "Liberty model: the driver's delay at the input pins"); release run |
+| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.501 ns worst setup in `func`, clocks ideal (one fan-out in `u_rotator128`) | release run 1.1, 348757f |
+| Hold after placement | at `ff_n40C_1v95` | +0.100 ns, clocks ideal | release run 1.1 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run 1.1 |
+| Bench | every run passes | 14 of 14 sign-off bench items, with the SRAM port assertion and the delay-line checks | sign-off `bench`, release run 1.1 |
+| Coverage | 90% of lines and branches | pass | sign-off `coverage`, release run 1.1 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule) | sign-off `mutants`, release run 1.1 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 670,668 um² of cells | release run 1.1 |
+| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run 1.1 |
+| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.1 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.1 |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.118 ns, hold +0.054 ns (global-route parasitics) | release run 1.1 |
+| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.284 ns, hold +0.081 ns (worst of both modes and every corner) | sign-off `slack`, release run 1.1 |
+| Routing | no router marker | 0 markers | sign-off `routing`, release run 1.1 |
+| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run 1.1 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run 1.1 |
+| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run 1.1 |
+| Power, IR drop | IR drop 2% per rail | 132.16 mW on the workload at tt; 0.06% (1.06 mV) drop on each rail; estimates | sign-off `power`, `ir`, release run 1.1 |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over at any corner (release 1.0: 88 at ss); the ECO's own kit-rule count 0 slew and 0 capacitance pins | sign-off `electrical`, release run 1.1 |
+| Clock-pin transition | 150 ps at tt | met (route run 8: 11 pins up to 150.29 ps) | sign-off `clocks`, release run 1.1 |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run 1.1 |
+| Antennas | none | none | sign-off `antenna`, release run 1.1 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.829 ns, skew 0.563 ns; `clk_ring` 1.842 ns, 0.247 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 645 of 4,802 trunk segments on met1/met2 (1,240.7 um of pin stubs and short hops, two over 20 um); trunk layers not met | `make clock-report`, release run 1.1 (`runs/clock_report.rst`) |
+| Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.1 |
 
-## Status of release 1.0
+## Status of release 1.1
 
-Release 1.0 is not signed off: the release run's verdict is SIGNOFF OPEN:
-27 checks passed, electrical is open under its pending row, and lock,
-frozen, rebuilt, levels, faults and record had nothing to judge (record
-wrote `runs/signoff.csv`). The release run's `make signoff` ended with
-three of the project's own checks failing: `check-views-liberty` (at ss),
-`clock-report` and `sram-reach`; every bad case failed as it must.
+Sign-off passes: the release run's verdict is SIGNOFF PASS, with 28 checks
+passed, and lock, frozen, rebuilt, levels, faults and record had nothing to
+judge (record wrote `runs/signoff.csv`). `signoff/pending` is empty. The
+block is not yet accepted: the requirements also ask the trunk report to
+show every trunk segment on met3 or met4 at double width, and the release
+run's `make signoff` ended with one own check failing, `clock-report`, on
+trunk segments alone. Every other own check and every bad case passed.
 
-Closed at this release (each in `doc/design_review.rst`):
-
-- The floorplan: the SRAM rows are turned so that the write ports face the
-  spine, the read data registers and a buffer or tie cell for every SRAM
-  input stand at their pins, and no logic is placed in the outer channels.
-- Slack: setup and hold pass at every corner in both modes at sign-off. The
-  plan derives the trigger inputs' wire budget, and the ECO gives their
-  capture registers a later clock where the input has less than 0.3 ns.
-- Clocks at sign-off: no clock pin over 150 ps at tt and every port register
-  within its window, after the tree step's port-register delay was made to
-  work (it read latencies under a key that was never set) and the ECO
-  upsizes small clock buffers that leave a pin slow.
-- The ECO is in the chain to the GDS and routes again only the nets it
-  changes (642 of about 98,000 in the release run, 0 router markers).
-- Antennas, routing, LVS, DRC, IR drop, power and every function check pass.
-- The SRAMs are timed at every corner by the kit cells' delay ratio, and
-  every SRAM wrapper flags a same-address read and write in every bench run.
-- The hand-off views, the grade script and the clock-trunk report are
-  delivered with their checks (`doc/integration.rst`).
-
-Open at release 1.0 (then in `signoff/pending` where sign-off judged it):
-
-- Electrical: 88 slew pins at ss and one at tt. The `trig_done` output net
-  runs 1.7 mm from one driver; long nets inside the block that the resizer
-  does not split without a wire-length bound carry most of the antenna
-  diode pins over the limit; and the `clk_core` trunk nets into the branch
-  and outer buffers reach 0.657 ns. A trial ECO that extracts with the
-  kit's rules, as sign-off does, saw exactly sign-off's figures but left
-  more pins (123), since its larger repair needed two antenna rounds.
-- The plan's clock targets (own clock report): insertion 4.682 ns and skew
-  1.173 ns at ss against 3.5 and 0.6 ns; 634 um of trunk pin stubs on met1
-  and met2. Three tree changes were tried (repeater spacing, cluster size,
-  outer taps fed straight up their channels); the trunk nets carry 0.22 to
-  0.32 pF and take 0.5 to 0.8 ns a stage, so the target needs a new trunk
-  of fewer, lighter stages.
-- SRAM reach after routing: one input at 55.6 um, behind a wire buffer of
-  the global route's repair.
-- Placement setup came out at -0.755 ns with ideal clocks, over the
-  specification's -0.6 ns for that stage, on one fan-out that the tree
-  step's repair then met.
-- Survivors among the mutants: a chip select of F128's write port stuck
-  active, which rewrites a word while the FFT stalls and changes no output,
-  and one bit of the window multiplier's low partial product, which cannot
-  reach the product's 16 bits. The project's bench catches the first with
-  its delay-line checks, which sign-off's bench may not contain, and
-  `make window-rounding` checks the second over every sample and
-  coefficient (design review, section Surviving mutants).
-
-## After release 1.0
-
-The work toward release 1.1 is on main but not released: no clean
-`make signoff` of one commit has yet passed. Its figures come from route
-run 8 (`runs/route_run8.rst`): one `make signoff` in a clean clone of
-8ee6624, moved to 6c4138b before its tree step (whose changes touch no
-earlier stage's input), and release 1.0's ECO; and the ECO of c58ad10 run
-on a copy of that run's filled route, with sign-off's timing, electrical,
-antenna and routing checks.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Clock after placement | no worse than -0.6 ns, clocks ideal | -0.501 ns (`u_rotator128` fan-out) | route run 8, 8ee6624 |
-| Timing after routing | setup and hold met in both modes at every corner | setup +0.144 ns, hold +0.084 ns; +0.279 and +0.083 ns with the new ECO | sign-off `slack`, route run 8; c58ad10 ECO |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over, with either ECO | sign-off `electrical`, route run 8 |
-| Clock-pin transition | 150 ps at tt | 11 of 6,263 pins over, at most 150.29 ps; not met | sign-off `clocks`, route run 8 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.841 ns, skew 0.547 ns; `clk_ring` 1.952 ns, 0.240 ns; every sink at the plan's depth (6 and 4 cells); 596 of 4,552 trunk segments on met1/met2 (pin stubs); stubs not met | `make clock-report`, route run 8 |
-| DRC, LVS, IR, power | clean; 2% drop | clean, clean, 0.059%, 131.3 mW (estimate) | sign-off, route run 8 |
-
-Closed since release 1.0 (each in `doc/design_review.rst`, sections
+Closed at this release (each in `doc/design_review.rst`, sections
 "Release 1.0 review" and "Clock plan review"):
 
 - The clock tree is built top down to the plan's stage budget: a four-way
   H-tree trunk to 64 grid-cell taps and a leaf gate copy or `clkbuf_4`
   for every group of sinks, six cells to every `clk_core` sink, no delay
-  cell. Insertion delay and skew meet their targets for both clocks.
+  cell. Insertion delay and skew meet their targets for both clocks, and no
+  clock pin is over 150 ps at tt.
 - Electrical: no pin over a limit. The `trig_done` register stands at its
   pin, every repair bounds wire length at 900 um, and the ECO extracts with
-  the kit's rules and repairs again after its antenna diodes. `signoff/pending` is empty.
-- The Liberty view check passes at every corner, its bad case clears both
-  setup constraints, the SRAM view copies follow the flow's folder, and the
+  the kit's rules and repairs again after its antenna diodes.
+- The Liberty view check passes at every corner and its bad case clears
+  both setup constraints; the SRAM view copies follow the flow's folder; the
   SRAM reach holds after the ECO's repairs.
 - Placement setup is within -0.6 ns.
 - The bench checks every FFT delay-line macro's ports against the plan's
   rule in every run (`make delay-line-bad`), and the window rounding
   survivor is shown to change no product (`make window-rounding`).
 
-Open:
+Open at release 1.1:
 
-- Clock pins at tt: 11 pins at up to 150.29 ps in route run 8. The leaf and
-  tap load limits were lowered to 0.036 and 0.14 pF in 1abf2f1, tried on
-  route run 8's placement only.
-- Trunk pin stubs on met1 and met2. The router cannot stack a met1-to-met2
-  via on a met2-to-met3 via on sky130hd's tracks, so every trunk pin gets a
-  stub. `make trunk-route` routes the trunks again from met3 up on the
-  ECO's result: on route run 8 it left no trunk segment off met3 and met4
-  (596 before) but 25 router markers and 16 new antenna nets
-  (`runs/trunk_route_run8.rst`), so it is not yet in the chain to the GDS.
-- Sign-off's mutant check still counts the two survivors, because its runs
-  use a netlist without the wrappers and without assertions.
+- Trunk pin stubs on met1 and met2: 645 segments. The router cannot stack a
+  met1-to-met2 via on a met2-to-met3 via on sky130hd's tracks, so every
+  trunk pin gets a stub. `make trunk-route` routes the trunks again from
+  met3 up on the ECO's result and leaves no segment off the rule, but its
+  four trials on route run 8 ended with router markers (15 in the last, at
+  a tap whose input lies under a met4 supply stripe and at the `clk_ring`
+  centre; `runs/trunk_route_run8.rst`), so it is not in the chain to the
+  GDS. Keeping the trunk cells' pins clear of the met4 stripes when the tree
+  step places them is the next change; it has not been tried.
+- Sign-off's mutant check counts the two survivors, because its runs use a
+  netlist without the wrappers and without assertions.
+
+Release 1.0 (commit 72367ae) and what was open at it are in
+`doc/release.rst`.
 
 ## Use
 
