@@ -1,22 +1,14 @@
 # Clock trunk pin clearing
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] trunk_common.tcl]
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]
 proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
 
-# Find the trunk nets as the clock report does
-set trunk_nets {}
-foreach clock {clk_core clk_ring} {
-    lappend trunk_nets [[$block findBTerm $clock] getNet]
-}
-foreach inst [$block getInsts] {
-    if {![string match clock_trunk_* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL"} { lappend trunk_nets $net }
-}
+set trunk_nets [trunk_nets $block]
 
 # Mark a window over every trunk pin
 # The trunk route climbs from each pin by a via stack and turns on met3, so
@@ -173,16 +165,6 @@ puts "trunk_clear: [llength $crossing] nets routed around the trunk pins ([elaps
 # 8, and 1 after one round in the second. The rounds place diodes, since
 # repair_antennas makes jumpers only on a block without detailed routes, as
 # in the ECO.
-proc antenna_nets {report} {
-    check_antennas -report_file $report
-    set nets {}
-    set handle [open $report]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^Net: (\S+)} $line -> net]} { lappend nets $net }
-    }
-    close $handle
-    return $nets
-}
 set antenna_report $::env(REPORTS_DIR)/5_5_trunk_clear_antennas.log
 set antennas [antenna_nets $antenna_report]
 if {[llength $antennas] > 0} {
@@ -198,12 +180,7 @@ if {[llength $antennas] > 0} {
     global_connect
     check_placement -verbose
 }
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set markers [router_markers $drc_report]
 puts "trunk_clear: [llength $antennas] antenna nets, $markers router markers ([elapsed])"
 if {[llength $antennas] > 0} { error "trunk_clear: antenna violations on $antennas" }
 if {$markers > 0} { error "trunk_clear: $markers router markers in $drc_report" }

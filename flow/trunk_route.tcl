@@ -1,22 +1,14 @@
 # Clock trunk route
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] trunk_common.tcl]
 load_design 5_5_trunk_clear.odb 5_5_trunk_clear.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]
 proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
 
-# Find the trunk nets as the clock report does
-set trunk_nets {}
-foreach clock {clk_core clk_ring} {
-    lappend trunk_nets [[$block findBTerm $clock] getNet]
-}
-foreach inst [$block getInsts] {
-    if {![string match clock_trunk_* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL"} { lappend trunk_nets $net }
-}
+set trunk_nets [trunk_nets $block]
 puts "trunk_route: [llength $trunk_nets] trunk nets"
 
 # Route the trunks at the default spacing
@@ -65,22 +57,11 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc
 
 # Check the antennas
 set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
-check_antennas -report_file $antenna_report
-set antenna_nets {}
-set handle [open $antenna_report]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net]} { lappend antenna_nets $net }
-}
-close $handle
+set antenna_nets [antenna_nets $antenna_report]
 puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
 
 # Count the router markers and the trunk wire off the rule
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set markers [router_markers $drc_report]
 set flagged 0
 foreach net $trunk_nets {
     if {[$net getWire] eq "NULL"} continue
