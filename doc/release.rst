@@ -22,8 +22,9 @@ was moved forward twice between stages, with no earlier stage's inputs
 changed, so every stage ran once on the inputs of commit 348757f, the
 release commit. The README's target table and status,
 ``runs/layout.png``, ``runs/clock_report.rst`` and ``runs/signoff.csv`` come
-from that run. The commits after 348757f change only documents and run
-records.
+from that run. The commits after 348757f change only documents, run
+records and the scripts of the trunk route trial (``make trunk-route``),
+which the chain to the GDS does not use.
 
 Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
 levels, faults and record had nothing to judge (record wrote
