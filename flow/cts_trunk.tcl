@@ -59,8 +59,124 @@ foreach inst [$block getInsts] {
 set ::spine_middle [expr {($::spine_low + $::spine_high) / 2}]
 puts [format "cts_trunk: spine from y = %.1f to %.1f um" $::spine_low $::spine_high]
 
+# Find the met4 supply stripes and the fixed cells
+# With ZFFT_TRUNK_STRIPE_CLEARANCE above zero, every trunk buffer stands
+# where its signal pins are that far clear of each met4 supply stripe, so
+# that a via stack can rise from each pin to met4 beside the stripe, and it
+# is fixed there. Fixed cells are kept by row for the search.
+set ::stripe_clearance [expr {[info exists ::env(ZFFT_TRUNK_STRIPE_CLEARANCE)] ? $::env(ZFFT_TRUNK_STRIPE_CLEARANCE) : 0}]
+set ::stripes {}
+set ::fixed_spans {}
+if {$::stripe_clearance > 0} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met4"} continue
+                if {[$sbox getDY] < 10 * [$sbox getDX]} continue
+                lappend ::stripes [list [microns [$sbox xMin]] [microns [$sbox xMax]]]
+            }
+        }
+    }
+    set ::stripes [lsort -unique -real -index 0 $::stripes]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        dict lappend ::fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    # The signal pins' extent of the trunk buffer, from its left edge
+    set low 1e9
+    set high -1e9
+    foreach mterm [$::buffer_master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set low [expr {min($low, [microns [$shape xMin]])}]
+                set high [expr {max($high, [microns [$shape xMax]])}]
+            }
+        }
+    }
+    set ::buffer_pins [list $low $high]
+    puts [format "cts_trunk: %d met4 supply stripes, trunk buffer pins from %.3f to %.3f um, clearance %.2f um" \
+        [llength $::stripes] $low $high $::stripe_clearance]
+}
+
+# Tell whether a trunk buffer at a left edge keeps its pins clear of the stripes
+proc clear_of_stripes {left} {
+    set low [expr {$left + [lindex $::buffer_pins 0] - $::stripe_clearance}]
+    set high [expr {$left + [lindex $::buffer_pins 1] + $::stripe_clearance}]
+    foreach stripe $::stripes {
+        if {$low < [lindex $stripe 1] && $high > [lindex $stripe 0]} { return 0 }
+    }
+    return 1
+}
+
+# Place a trunk buffer at the nearest site clear of the stripes and fixed cells
+# Rows are tried outwards from the nearest, and each row's sites outwards
+# from the nearest, up to 40 um away. The cell is then fixed, so that the
+# legalizer moves its neighbours and not it.
+proc place_trunk_cell {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set target [expr {($x - [microns $width] / 2) * $::dbu}]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu)}]
+        if {$dy > 40 * $::dbu} continue
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set column [expr {round(($target - $origin) / double($site))}]
+        for {set step 0} {$step * $site <= 40 * $::dbu} {incr step} {
+            set found 0
+            foreach direction {1 -1} {
+                set low [expr {$origin + ($column + $direction * $step) * $site}]
+                set high [expr {$low + $width}]
+                if {$low < [$box xMin] || $high > [$box xMax]} continue
+                if {![clear_of_stripes [microns $low]]} continue
+                set free 1
+                if {[dict exists $::fixed_spans [$box yMin]]} {
+                    foreach span [dict get $::fixed_spans [$box yMin]] {
+                        if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+                            set free 0
+                            break
+                        }
+                    }
+                }
+                if {!$free} continue
+                set cost [expr {abs($low - $target) + $dy}]
+                if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $row $low $high] }
+                set found 1
+            }
+            if {$found} break
+        }
+    }
+    if {![llength $best]} { utl::error FLW 944 "no site clear of the stripes for [$inst getName] near ($x, $y)" }
+    lassign $best cost row low high
+    $inst setOrient [$row getOrient]
+    $inst setLocation $low [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    # A buffer placed again gives up its earlier site
+    if {[dict exists $::trunk_sites $inst]} {
+        lassign [dict get $::trunk_sites $inst] row_y span
+        dict set ::fixed_spans $row_y [lsearch -all -inline -not -exact [dict get $::fixed_spans $row_y] $span]
+    } else {
+        incr ::trunk_moved
+    }
+    dict set ::trunk_sites $inst [list [[$row getBBox] yMin] [list $low $high]]
+    dict lappend ::fixed_spans [[$row getBBox] yMin] [list $low $high]
+    set ::trunk_displacement [expr {max($::trunk_displacement, $cost / $::dbu)}]
+}
+set ::trunk_moved 0
+set ::trunk_displacement 0.0
+set ::trunk_sites {}
+
 # Place a cell on the nearest row and site
 proc place_on_row {inst x y} {
+    if {$::stripe_clearance > 0 && [$inst getMaster] eq $::buffer_master} {
+        place_trunk_cell $inst $x $y
+        return
+    }
     set block [ord::get_db_block]
     set width [[$inst getMaster] getWidth]
     set x [expr {$x - [microns $width] / 2}]
@@ -500,6 +616,10 @@ foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "cts_trunk: [llength $::clock_trunk_nets] trunk nets on rule clock_trunk"
+if {$::stripe_clearance > 0} {
+    puts [format "cts_trunk: %d trunk buffers fixed clear of the stripes, %.1f um at most from their centres" \
+        $::trunk_moved $::trunk_displacement]
+}
 global_connect
 
 # Skip the tree builder

@@ -13,6 +13,10 @@ export ZFFT_FLOW_SDC = $(abspath constraints/zfft_flow.sdc)
 export PRE_CTS_TCL = $(abspath flow/cts_trunk.tcl)
 export POST_CTS_TCL = $(abspath flow/post_cts.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Trunk buffers with every signal pin this far (um) clear of the met4 supply
+# stripes, fixed there before legalization, so that each pin can rise to
+# met4 beside the stripe. 0 keeps the placement of release 1.1.
+export ZFFT_TRUNK_STRIPE_CLEARANCE ?= 0
 # Sign-off holds clock pins to 150 ps of transition at the typical corner,
 # and a clkbuf_16 reaches that at about 0.12 pF. With clusters of 40 sinks
 # within 120 um and no limit on wire length, leaf and upper nets carried
