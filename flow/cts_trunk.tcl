@@ -123,7 +123,7 @@ proc place_trunk_cell {inst x y} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu)}]
-        if {$dy > 40 * $::dbu} continue
+        if {$dy > 40 * $::dbu || ([llength $best] && $dy >= [lindex $best 0])} continue
         set site [[$row getSite] getWidth]
         set origin [lindex [$row getOrigin] 0]
         set column [expr {round(($target - $origin) / double($site))}]
