@@ -153,6 +153,7 @@ proc place_trunk_cell {inst x y} {
     }
     if {![llength $best]} { utl::error FLW 944 "no site clear of the stripes for [$inst getName] near ($x, $y)" }
     lassign $best cost row low high
+    $inst setPlacementStatus PLACED
     $inst setOrient [$row getOrient]
     $inst setLocation $low [lindex [$row getOrigin] 1]
     $inst setPlacementStatus FIRM
