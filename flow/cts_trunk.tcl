@@ -113,7 +113,8 @@ proc clear_of_stripes {left} {
 
 # Place a trunk buffer at the nearest site clear of the stripes and fixed cells
 # Rows are tried outwards from the nearest, and each row's sites outwards
-# from the nearest, up to 40 um away. The cell is then fixed, so that the
+# from the nearest, up to 40 um away, two sites clear of every fixed cell
+# for the legalizer's padding. The cell is then fixed, so that the
 # legalizer moves its neighbours and not it.
 proc place_trunk_cell {inst x y} {
     set block [ord::get_db_block]
@@ -125,6 +126,7 @@ proc place_trunk_cell {inst x y} {
         set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu)}]
         if {$dy > 40 * $::dbu || ([llength $best] && $dy >= [lindex $best 0])} continue
         set site [[$row getSite] getWidth]
+        set pad [expr {2 * $site}]
         set origin [lindex [$row getOrigin] 0]
         set column [expr {round(($target - $origin) / double($site))}]
         for {set step 0} {$step * $site <= 40 * $::dbu} {incr step} {
@@ -137,7 +139,7 @@ proc place_trunk_cell {inst x y} {
                 set free 1
                 if {[dict exists $::fixed_spans [$box yMin]]} {
                     foreach span [dict get $::fixed_spans [$box yMin]] {
-                        if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+                        if {$low < [lindex $span 1] + $pad && $high + $pad > [lindex $span 0]} {
                             set free 0
                             break
                         }
