@@ -507,10 +507,15 @@ it.
        spacing for the trunk route and wider windows beside the supply
        stripes, its fourth left 15 markers and no antenna net, at a tap
        whose input lies under a met4 stripe and at the ``clk_ring`` centre.
-       It is not in the chain. Keeping the trunk cells' pins clear of the
-       met4 stripes in the tree step is the next change, not tried.
+       It is not in the chain. The tree step can now keep the trunk
+       buffers' pins clear of the met4 stripes
+       (``ZFFT_TRUNK_STRIPE_CLEARANCE``, 0 by default); a run with 1 um
+       kept the clock figures at the tree step and global route, routed
+       with 0 violations, and left 23 of 357 trunk pin windows near a
+       stripe against 132 of 348. Its trunk route result is not yet
+       recorded.
      - ``make clock-report``, trunk route trials 1 to 4 on route run 8,
-       release run 1.1.
+       release run 1.1, the trunk stripe trial.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).

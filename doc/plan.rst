@@ -704,7 +704,11 @@ routes the trunk nets alone with met3 as the lowest layer, so that the vias
 stack over each pin. That last route uses twice the default width and the
 default spacing: at twice the spacing too, the via stacks of the buffers
 that stand together at a quarter's centre and the supply grid's met3 pads
-left no legal path.
+left no legal path. A pin under a met4 supply stripe has no via stack to
+met4 at all, so ``ZFFT_TRUNK_STRIPE_CLEARANCE`` (0 by default) makes the
+tree step place each trunk and tap ``clkbuf_16`` where its signal pins
+stand that far from every met4 stripe, and fix it there; its first run
+with 1 um is recorded with the trunk stripe trial in the run records.
 
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
 109 um. At each branch point a buffer for each of its four grid cells

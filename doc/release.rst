@@ -22,9 +22,13 @@ was moved forward twice between stages, with no earlier stage's inputs
 changed, so every stage ran once on the inputs of commit 348757f, the
 release commit. The README's target table and status,
 ``runs/layout.png``, ``runs/clock_report.rst`` and ``runs/signoff.csv`` come
-from that run. The commits after 348757f change only documents, run
-records and the scripts of the trunk route trial (``make trunk-route``),
-which the chain to the GDS does not use.
+from that run. The commits after 348757f change documents, run records,
+the scripts of the trunk route trial (``make trunk-route``), which the
+chain to the GDS does not use, and the tree step, which gains the setting
+``ZFFT_TRUNK_STRIPE_CLEARANCE``. At its default of 0 the tree step takes the
+same path as at the release (read from the script, not run: the tree
+step's stamp changes with the script, so ``make`` at a later commit builds
+the tree and every later stage again).
 
 Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
 levels, faults and record had nothing to judge (record wrote
@@ -96,7 +100,10 @@ What is open, with its reason
        (15 in the last, at one tap whose input lies under a met4 supply
        stripe and at the ``clk_ring`` centre), so it is not in the chain.
        Keeping the trunk cells' pins clear of the met4 stripes in the tree
-       step is the next change, not yet tried. Design review, LR-2.
+       step was added after the release as a setting that is off by default
+       (``ZFFT_TRUNK_STRIPE_CLEARANCE``); its first run is in the trunk
+       stripe trial record, and its trunk route result is not yet recorded.
+       Design review, LR-2.
    * - Mutants in sign-off's count
      - 28 of 30: the two survivors change no output. The project's bench
        catches the first with its delay-line checks, and

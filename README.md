@@ -128,8 +128,13 @@ Open at release 1.1:
   four trials on route run 8 ended with router markers (15 in the last, at
   a tap whose input lies under a met4 supply stripe and at the `clk_ring`
   centre; `runs/trunk_route_run8.rst`), so it is not in the chain to the
-  GDS. Keeping the trunk cells' pins clear of the met4 stripes when the tree
-  step places them is the next change; it has not been tried.
+  GDS. Since the release the tree step can keep the trunk buffers' pins
+  clear of the met4 stripes (`ZFFT_TRUNK_STRIPE_CLEARANCE`, 0 by default,
+  so `make` still builds release 1.1's tree). A run with 1 um at commit
+  df02e73 (`runs/trunk_stripe_trial.rst`) kept the tree step's clock
+  figures and global route's slack, routed with 0 violations and left 23
+  of 357 trunk pin windows near a stripe (132 of 348 before); its trunk
+  route result is not yet recorded, so this item stays open.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
