@@ -512,8 +512,9 @@ it.
        (``ZFFT_TRUNK_STRIPE_CLEARANCE``, 0 by default); a run with 1 um
        kept the clock figures at the tree step and global route, routed
        with 0 violations, and left 23 of 357 trunk pin windows near a
-       stripe against 132 of 348. Its trunk route result is not yet
-       recorded.
+       stripe against 132 of 348; the trunk route stage on its detailed
+       route result left 47 markers, at the quarter centres where several
+       trunk buffers stand together.
      - ``make clock-report``, trunk route trials 1 to 4 on route run 8,
        release run 1.1, the trunk stripe trial.
    * - LR-3

@@ -102,7 +102,8 @@ What is open, with its reason
        Keeping the trunk cells' pins clear of the met4 stripes in the tree
        step was added after the release as a setting that is off by default
        (``ZFFT_TRUNK_STRIPE_CLEARANCE``); its first run is in the trunk
-       stripe trial record, and its trunk route result is not yet recorded.
+       stripe trial record: the trunk route stage on it still left router
+       markers (47, at the quarter centres).
        Design review, LR-2.
    * - Mutants in sign-off's count
      - 28 of 30: the two survivors change no output. The project's bench

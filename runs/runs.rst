@@ -251,10 +251,10 @@ derate, so every slack that involves a macro is an estimate.
      - 0 router markers, 0 DRC markers, LVS clean
      - 670,668 um² of cells; 0 slew pins; 0 clock pins over 150 ps at tt; ``clk_core`` 2.829 ns, skew 0.563 ns; 645 trunk segments off met3 and met4; SIGNOFF PASS
    * - Trunk stripe trial (:doc:`trunk_stripe_trial`), trunk buffers fixed with their pins 1 um clear of the met4 supply stripes, df02e73
-     - Detailed routing; ECO and trunk route not yet recorded
+     - Detailed routing, then the trunk route stage on the detailed route result; ECO not recorded
      - -0.114 at global route; +0.015 after the tree step
      - -0.551 at global route
      - +0.052 at global route
      - 0 (met1 to met4 at 33.6 / 30.1 / 8.3 / 6.0%)
-     - 0 router markers after detailed routing
+     - 0 router markers after detailed routing; 47 after the trunk route stage, 0 trunk segments off the rule
      - ``clk_core`` 2.525 to 3.094 ns (skew 0.569 ns) at the tree step; 23 of 357 trunk pin windows near a stripe

@@ -87,12 +87,56 @@ and 188, 3 and 0 of 550 in the other's), and a smaller cell keeps its
 origin, so its pins no longer stand where the search
 put the ``clkbuf_16``'s; that is the likely cause, not yet checked.
 
-Status
-------
+Trunk route on the detailed route result
+----------------------------------------
 
-At the time of this record the run's ECO and, beside it on 6 threads, the
-trunk route stage on a copy of the detailed route result (``5_3_fillcell``
-taken in place of the ECO's result) were still running; their results are
-not in this record. Whether the change leaves the trunk route stage with
-no router marker is therefore not known yet, the trunk route stays out of
-the chain, and the setting stays at 0.
+The trunk route stage's two sessions ran on 6 threads on a copy of the
+detailed route result (``5_3_fillcell``, taken in place of the ECO's
+result), beside the run's own ECO:
+
+.. code-block:: text
+
+   trunk_clear: 105 trunk nets, 357 pin windows, 23 of them widened past a supply stripe
+   trunk_clear: 777 nets routed around the trunk pins (494 s)
+   trunk_clear: antenna round 1 on 11 nets
+   trunk_clear: antenna round 2 on 1 nets
+   trunk_clear: 0 antenna nets, 0 router markers (966 s)
+   trunk_route: 4 antenna nets: net22034 clock_trunk_clk_core_branch_4_4_out clock_trunk_clk_core_quarter_2_2_out clock_trunk_clk_core_quarter_3_2_out
+   trunk_route: 0 trunk segments off the rule, 47 router markers, 3 trunk antenna nets (461 s)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Trial 4 on route run 8, after its ECO
+     - This run, before its ECO
+   * - First session
+     - 633 nets routed again, 0 markers, 48 min on 6 threads
+     - 777 nets routed again, 0 markers, 16 min on 6 threads
+   * - Second session: markers
+     - 15 (12 at a tap under a stripe, 3 at the ``clk_ring`` centre)
+     - 47 (30 spacing, 17 shorts; 43 on met3, 3 on met4, 1 on met2)
+   * - Antenna nets after the second session
+     - 0
+     - 4, 3 of them trunk nets
+   * - Trunk segments off met3 and met4
+     - 0
+     - 0
+
+Counted by net, the markers gather at the quarter centres, where four or
+five trunk buffers stand together: ``clock_trunk_clk_core_centre_1_1_out``
+is in 13, ``quarter_3_2`` in 12, ``quarter_1_1`` in 9, ``quarter_2_0`` in
+6 and ``quarter_3_3`` in 5; the rest are signal nets beside them. None is
+at a tap under a stripe. The stripe rule leaves only a few sites in each
+gap, so the buffers of one quarter centre stand in fewer columns and their
+output via stacks come closer on met3; that reading comes from the marker
+list alone, and the layout around them was not looked at. The two runs
+also differ in the ECO (trial 4 started from the ECO's result), so the
+figures are not a like-for-like comparison.
+
+Result: the change removes the markers at pins under a stripe, and with it
+as it stands the trunk route stage still ends with markers, more than
+before. The setting stays at 0 and the trunk route stays out of the chain.
+Spreading one quarter centre's buffers over several stripe gaps, and a run
+of the stage on this run's ECO result, are the next changes to try.

@@ -133,8 +133,10 @@ Open at release 1.1:
   so `make` still builds release 1.1's tree). A run with 1 um at commit
   df02e73 (`runs/trunk_stripe_trial.rst`) kept the tree step's clock
   figures and global route's slack, routed with 0 violations and left 23
-  of 357 trunk pin windows near a stripe (132 of 348 before); its trunk
-  route result is not yet recorded, so this item stays open.
+  of 357 trunk pin windows near a stripe (132 of 348 before). The trunk
+  route stage on its detailed route result then left 47 router markers,
+  gathered at the quarter centres where several trunk buffers stand
+  together, so this item stays open.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
