@@ -162,7 +162,7 @@ layout-picture: $(STAMPS)/gds.done
 # The tree, routing and GDS steps start from the placed database. Each stamp
 # hashes the hooks that its stage sources, so a changed hook redoes the stage.
 $(STAMPS)/cts.inputs: FORCE $(STAMPS)/place.done
-	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl flow/clock_tree_report.tcl flow/port_clock.tcl flow/repair_bound.tcl,$(ZFFT_TRUNK_STRIPE_CLEARANCE))
+	$(call hash_inputs,$(STAMPS)/place.inputs flow/config.mk flow/late.mk constraints/zfft_flow.sdc flow/cts_trunk.tcl flow/post_cts.tcl flow/clock_tree_report.tcl flow/port_clock.tcl flow/repair_bound.tcl,$(ZFFT_TRUNK_STRIPE_CLEARANCE) $(ZFFT_TRUNK_SPREAD))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts

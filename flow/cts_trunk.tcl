@@ -174,6 +174,27 @@ set ::trunk_moved 0
 set ::trunk_displacement 0.0
 set ::trunk_sites {}
 
+# Spread the buffers that share a branch point
+# The buffers of a quarter's centre, of the spine's centre and of the
+# clk_ring centre all stand at one point. With ZFFT_TRUNK_SPREAD above zero,
+# each stands that far (um) along both axes from the point towards the loads
+# it drives, or half-way where they are nearer, so that the buffers of one
+# point fall in different gaps between the met4 supply stripes and their
+# pins' via stacks stand apart. In an H-tree the moves are mirror images, so
+# the wire added before each buffer and taken from after it is the same for
+# every branch.
+set ::trunk_spread [expr {[info exists ::env(ZFFT_TRUNK_SPREAD)] ? $::env(ZFFT_TRUNK_SPREAD) : 0}]
+proc spread_point {x y iterms} {
+    if {$::trunk_spread <= 0 || ![llength $iterms]} { return [list $x $y] }
+    lassign [centroid [pin_points $iterms]] target_x target_y
+    set moved {}
+    foreach from [list $x $y] to [list $target_x $target_y] {
+        set step [expr {min($::trunk_spread, abs($to - $from) / 2)}]
+        lappend moved [expr {$from + ($to >= $from ? $step : -$step)}]
+    }
+    return $moved
+}
+
 # Place a cell on the nearest row and site
 proc place_on_row {inst x y} {
     if {$::stripe_clearance > 0 && [$inst getMaster] eq $::buffer_master} {
@@ -565,7 +586,7 @@ dict for {quarter entries} $level2_loads {
         dict lappend branches $name {*}$pins
     }
     dict for {name pins} $branches {
-        set buffer [add_cell $::buffer_master "clock_trunk_${clock}_quarter_$name" $x $y]
+        set buffer [add_cell $::buffer_master "clock_trunk_${clock}_quarter_$name" {*}[spread_point $x $y $pins]]
         move_pins $pins [[$buffer findITerm X] getNet]
         lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
         dict lappend level1_loads $quarter [$buffer findITerm A]
@@ -579,7 +600,8 @@ set root [add_cell $::buffer_master "clock_trunk_${clock}_root" $pin_x [expr {$:
 [$root findITerm A] connect $port_net
 lappend ::clock_trunk_nets $port_net [[$root findITerm X] getNet]
 dict for {quarter pins} $level1_loads {
-    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_centre_[join $quarter _]" $centre_x $::spine_middle]
+    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_centre_[join $quarter _]" \
+        {*}[spread_point $centre_x $::spine_middle $pins]]
     move_pins $pins [[$buffer findITerm X] getNet]
     [$buffer findITerm A] connect [[$root findITerm X] getNet]
     lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
@@ -604,7 +626,11 @@ set centres [drive_groups "clock_trunk_${clock}_centre" $centre_groups]
 set members {}
 foreach point $centres {
     set centre [[lindex $point 0] getInst]
-    place_on_row $centre $pin_x $::spine_middle
+    set tap_inputs {}
+    foreach iterm [[[$centre findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend tap_inputs $iterm }
+    }
+    place_on_row $centre {*}[spread_point $pin_x $::spine_middle $tap_inputs]
     lappend members [lindex $point 0]
     lappend ::clock_trunk_nets [[$centre findITerm X] getNet]
 }
@@ -619,6 +645,9 @@ foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "cts_trunk: [llength $::clock_trunk_nets] trunk nets on rule clock_trunk"
+if {$::trunk_spread > 0} {
+    puts [format "cts_trunk: buffers at a branch point spread by up to %.1f um towards their loads" $::trunk_spread]
+}
 if {$::stripe_clearance > 0} {
     puts [format "cts_trunk: %d trunk buffers fixed clear of the stripes, %.1f um at most from their centres" \
         $::trunk_moved $::trunk_displacement]

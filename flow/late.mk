@@ -17,6 +17,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # stripes, fixed there before legalization, so that each pin can rise to
 # met4 beside the stripe. 0 keeps the placement of release 1.1.
 export ZFFT_TRUNK_STRIPE_CLEARANCE ?= 0
+# Trunk buffers that share a branch point stand up to this far (um) along
+# each axis from it towards their loads. 0 keeps release 1.1's placement.
+export ZFFT_TRUNK_SPREAD ?= 0
 # Sign-off holds clock pins to 150 ps of transition at the typical corner,
 # and a clkbuf_16 reaches that at about 0.12 pF. With clusters of 40 sinks
 # within 120 um and no limit on wire length, leaf and upper nets carried

@@ -50,6 +50,8 @@ proc add_window {kind window} {
 array set windows {pin {} stripe {}}
 array set columns {pin {} stripe {}}
 set pin_boxes {}
+set near_masters {}
+set near_pins {}
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -62,12 +64,20 @@ foreach net $trunk_nets {
             if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} {
                 add_window stripe [list [expr {min([lindex $window 0], $x0 - $stripe_margin)}] [lindex $window 1] \
                     [expr {max([lindex $window 2], $x1 + $stripe_margin)}] [lindex $window 3]]
+                dict incr near_masters [[[$iterm getInst] getMaster] getName]
+                lappend near_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 break
             }
         }
     }
 }
 puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows(pin)] pin windows, [llength $windows(stripe)] of them widened past a supply stripe"
+dict for {master count} $near_masters {
+    puts "trunk_clear: $count pins near a stripe on $master"
+}
+foreach pin $near_pins {
+    puts "trunk_clear: near a stripe: $pin"
+}
 
 # Find the other nets with met2 or met3 in a pin window, met3 or met4 in a
 # widened one, or met1 over a pin
@@ -162,24 +172,8 @@ puts "trunk_clear: [llength $crossing] nets routed around the trunk pins ([elaps
 # Repair the antennas of the new wires
 # The ECO's result has no antenna violation, so any that check_antennas now
 # finds is on a net routed again here: 16 and 17 in two trials on route run
-# 8, and 1 after one round in the second. The rounds place diodes, since
-# repair_antennas makes jumpers only on a block without detailed routes, as
-# in the ECO.
-set antenna_report $::env(REPORTS_DIR)/5_5_trunk_clear_antennas.log
-set antennas [antenna_nets $antenna_report]
-if {[llength $antennas] > 0} {
-    remove_fillers
-    for {set round 1} {$round <= 3 && [llength $antennas] > 0} {incr round} {
-        puts "trunk_clear: antenna round $round on [llength $antennas] nets"
-        repair_antennas -iterations 1
-        detailed_route {*}$route_args
-        set antennas [antenna_nets $antenna_report]
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-}
+# 8, and 1 after one round in the second.
+set antennas [antenna_rounds trunk_clear $::env(REPORTS_DIR)/5_5_trunk_clear_antennas.log $route_args]
 set markers [router_markers $drc_report]
 puts "trunk_clear: [llength $antennas] antenna nets, $markers router markers ([elapsed])"
 if {[llength $antennas] > 0} { error "trunk_clear: antenna violations on $antennas" }

@@ -35,3 +35,25 @@ proc router_markers {report} {
     close $handle
     return $markers
 }
+
+# Repair antenna violations by diodes, routing again after each round, for
+# up to three rounds; return the nets still in violation
+# repair_antennas makes jumpers only on a block without detailed routes, so
+# on a routed block the rounds place diodes, and the fillers make way for
+# them first and are put back after.
+proc antenna_rounds {tag report route_args} {
+    set antennas [antenna_nets $report]
+    if {![llength $antennas]} { return {} }
+    remove_fillers
+    for {set round 1} {$round <= 3 && [llength $antennas] > 0} {incr round} {
+        puts "$tag: antenna round $round on [llength $antennas] nets"
+        repair_antennas -iterations 1
+        detailed_route {*}$route_args
+        set antennas [antenna_nets $report]
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    return $antennas
+}

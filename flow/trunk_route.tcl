@@ -48,16 +48,21 @@ set_routing_layers -signal met3-met4 -clock met3-met4
 # times, while the first five took 8 minutes; so the session ends after
 # index 4, and the markers, if any, stop the stage.
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 4
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 4]
+detailed_route {*}$route_args
 puts "trunk_route: routed ([elapsed])"
+
+# Repair the antennas of the new trunk wires
+# The trunk's met3 at twice the width can pass a gate's ratio before the
+# route climbs to met4: on the stripe trial 3 trunk nets and 1 other net
+# were left over it.
+set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
+set antenna_nets [antenna_rounds trunk_route $antenna_report $route_args]
 
 # Write the result before the checks, so that a refused route can be read
 orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc
 
-# Check the antennas
-set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
-set antenna_nets [antenna_nets $antenna_report]
 puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
 
 # Count the router markers and the trunk wire off the rule
