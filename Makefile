@@ -193,30 +193,46 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	ECO_STEP=recheck $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_recheck
 	@touch $@
 
-# Clock trunk route on the ECO's result, a trial outside the chain
+# Clock trunk route on the ECO's result
 # The first session moves the other nets' met2, met3 and met1 off the trunk
 # pins, routes them again around the pins and repairs their antennas. The
-# second routes only the trunks again, from met3 up, into 5_5_trunk.odb, and
-# stops on any router marker, antenna violation or trunk wire on met1 or
-# met2. Then the result is extracted with the kit's rules in a session of
-# its own and its slew and capacitance pins at ss are counted into
-# 5_5_trunk_electrical.rpt. Its trials on route run 8 still ended with
-# router markers (runs/trunk_route_run8.rst), so the GDS is made from the
-# ECO's result.
-trunk-route: $(STAMPS)/eco.done
+# second routes only the trunks again, from met3 up, into 5_5_trunk.odb,
+# repairs the antennas of its new wires, and stops on any router marker,
+# antenna violation or trunk wire on met1 or met2. Then the result is
+# extracted with the kit's rules in a session of its own and its slew and
+# capacitance pins at ss are counted into 5_5_trunk_electrical.rpt, which
+# make signoff then reads in place of the ECO's count. With ZFFT_TRUNK_ROUTE
+# at 0 the stage stays out of the chain, as in release 1.1, and the GDS is
+# made from the ECO's result; make trunk-route still runs it.
+ZFFT_TRUNK_ROUTE ?= 1
+TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_common.tcl flow/eco.tcl
+$(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
+	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
+
+$(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 	ECO_STEP=extract ECO_DATABASE=5_5_trunk.odb ECO_PARASITICS=5_5_trunk $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_trunk_extract
 	ECO_STEP=count ECO_DATABASE=5_5_trunk.odb ECO_PARASITICS=5_5_trunk $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_trunk_count
+	@touch $@
+
+trunk-route: $(STAMPS)/trunk.done
 
 # The finishing steps read 5_route.odb and 5_route.sdc, which the route stage
-# copies from the filled route, so the ECO's result takes their place.
-$(STAMPS)/gds.inputs: FORCE $(STAMPS)/eco.done
-	$(call hash_inputs,$(STAMPS)/eco.inputs,)
+# copies from the filled route, so the last routed result takes their place.
+ifeq ($(ZFFT_TRUNK_ROUTE),1)
+ROUTED_STAGE := trunk
+ROUTED := 5_5_trunk
+else
+ROUTED_STAGE := eco
+ROUTED := 5_4_eco
+endif
+$(STAMPS)/gds.inputs: FORCE $(STAMPS)/$(ROUTED_STAGE).done
+	$(call hash_inputs,$(STAMPS)/$(ROUTED_STAGE).inputs,$(ROUTED))
 
 $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/$(ROUTED).odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/$(ROUTED).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -285,12 +301,13 @@ ir-sources-bad: ir-sources
 # Whole sign-off from a clean checkout: the command and the project's own checks
 # The sign-off command runs on 8 cores beside the own checks on 4, writes its
 # figures to runs/signoff.csv and its output to build/signoff-run.log, which
-# is printed when it ends, with the ECO's slew and capacitance count. Every
-# check runs even when an earlier one fails, and the target fails if any
-# did, or if the ECO's count is not zero.
+# is printed when it ends, with the slew and capacitance count of the last
+# routed stage (the trunk route, or the ECO without it). Every check runs
+# even when an earlier one fails, and the target fails if any did, or if
+# that count is not zero.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
-ECO_ELECTRICAL := $(REPORTS)/5_4_eco_electrical.rpt
+ECO_ELECTRICAL := $(REPORTS)/$(ROUTED)_electrical.rpt
 signoff: $(STAMPS)/gds.done
 	@failed=""; \
 	signoff run signoff/zfft.toml -D results=$(RESULTS) -j 8 --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \

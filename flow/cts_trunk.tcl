@@ -175,8 +175,8 @@ set ::trunk_displacement 0.0
 set ::trunk_sites {}
 
 # Spread the buffers that share a branch point
-# The buffers of a quarter's centre, of the spine's centre and of the
-# clk_ring centre all stand at one point. With ZFFT_TRUNK_SPREAD above zero,
+# The buffers of a quarter of a quarter's centre, of a quarter's centre, of
+# the spine's centre and of the clk_ring centre each stand at one point. With ZFFT_TRUNK_SPREAD above zero,
 # each stands that far (um) along both axes from the point towards the loads
 # it drives, or half-way where they are nearer, so that the buffers of one
 # point fall in different gaps between the met4 supply stripes and their
@@ -567,7 +567,7 @@ dict for {key pins} $level3_loads {
     lassign $key column row
     set x [expr {$::core_x0 + (($column / 2) * 2 + 1) * $width / 8}]
     set y [expr {$::spine_low + (($row / 2) * 2 + 1) * $height / 8}]
-    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_branch_${column}_$row" $x $y]
+    set buffer [add_cell $::buffer_master "clock_trunk_${clock}_branch_${column}_$row" {*}[spread_point $x $y $pins]]
     move_pins $pins [[$buffer findITerm X] getNet]
     lappend ::clock_trunk_nets [[$buffer findITerm X] getNet]
     dict lappend level2_loads [list [expr {$column / 4}] [expr {$row / 4}]] \

@@ -16,10 +16,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Trunk buffers with every signal pin this far (um) clear of the met4 supply
 # stripes, fixed there before legalization, so that each pin can rise to
 # met4 beside the stripe. 0 keeps the placement of release 1.1.
-export ZFFT_TRUNK_STRIPE_CLEARANCE ?= 0
+export ZFFT_TRUNK_STRIPE_CLEARANCE ?= 1.0
 # Trunk buffers that share a branch point stand up to this far (um) along
-# each axis from it towards their loads. 0 keeps release 1.1's placement.
-export ZFFT_TRUNK_SPREAD ?= 0
+# each axis from it towards their loads, so that two of them are at least
+# one stripe pitch (13.57 um) apart across the stripes. 0 keeps release
+# 1.1's placement.
+export ZFFT_TRUNK_SPREAD ?= 12
 # Sign-off holds clock pins to 150 ps of transition at the typical corner,
 # and a clkbuf_16 reaches that at about 0.12 pF. With clusters of 40 sinks
 # within 120 um and no limit on wire length, leaf and upper nets carried
