@@ -196,24 +196,28 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # Clock trunk route on the ECO's result
 # The first session moves the other nets' met2, met3 and met1 off the trunk
 # pins, routes them again around the pins and repairs their antennas. The
-# second routes only the trunks again, from met3 up, into 5_5_trunk.odb,
-# repairs the antennas of its new wires, and stops on any router marker,
-# antenna violation or trunk wire on met1 or met2. Then the result is
-# extracted with the kit's rules in a session of its own and its slew and
-# capacitance pins at ss are counted into 5_5_trunk_electrical.rpt, which
-# make signoff then reads in place of the ECO's count. With ZFFT_TRUNK_ROUTE
-# at 0 the stage stays out of the chain, as in release 1.1, and the GDS is
-# made from the ECO's result; make trunk-route still runs it.
+# second routes only the trunks again, from met3 up, into 5_5_trunk.odb, and
+# stops on a trunk net's antenna violation or trunk wire on met1 or met2.
+# The third routes the other nets of the second's router markers and
+# antenna violations again on every layer, around the trunks, repairs their
+# antennas, and stops on any marker, antenna violation or trunk wire off the
+# rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
+# kit's rules in a session of its own and its slew and capacitance pins at
+# ss are counted into 5_6_trunk_mend_electrical.rpt, which make signoff then
+# reads in place of the ECO's count. With ZFFT_TRUNK_ROUTE at 0 the stage
+# stays out of the chain, as in release 1.1, and the GDS is made from the
+# ECO's result; make trunk-route still runs it.
 ZFFT_TRUNK_ROUTE ?= 1
-TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_common.tcl flow/eco.tcl
+TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
 
 $(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
-	ECO_STEP=extract ECO_DATABASE=5_5_trunk.odb ECO_PARASITICS=5_5_trunk $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_trunk_extract
-	ECO_STEP=count ECO_DATABASE=5_5_trunk.odb ECO_PARASITICS=5_5_trunk $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_trunk_count
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_6_trunk_mend
+	ECO_STEP=extract ECO_DATABASE=5_6_trunk_mend.odb ECO_PARASITICS=5_6_trunk_mend $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_extract
+	ECO_STEP=count ECO_DATABASE=5_6_trunk_mend.odb ECO_PARASITICS=5_6_trunk_mend $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_count
 	@touch $@
 
 trunk-route: $(STAMPS)/trunk.done
@@ -222,7 +226,7 @@ trunk-route: $(STAMPS)/trunk.done
 # copies from the filled route, so the last routed result takes their place.
 ifeq ($(ZFFT_TRUNK_ROUTE),1)
 ROUTED_STAGE := trunk
-ROUTED := 5_5_trunk
+ROUTED := 5_6_trunk_mend
 else
 ROUTED_STAGE := eco
 ROUTED := 5_4_eco

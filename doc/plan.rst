@@ -693,22 +693,44 @@ and met4 through routing and the ECO, and no delay cell is used.
 Trunk route. On sky130hd's tracks the router puts a met1-to-met2 via on a
 met1 track (y = 0.17 + 0.34k um) and a met2-to-met3 via on a met3 track
 (y = 0.34 + 0.68k um), which never meet, so a trunk routed from met1 leaves
-a piece of met2 at every pin. A trunk route step (``make trunk-route``,
-``flow/trunk_clear.tcl`` and ``flow/trunk_route.tcl``, after the ECO) routes
-the trunk again from met3 up; its trials still end with router markers, so
-it is not yet in the chain to the GDS. It first routes every other net that
+a piece of met2 at every pin. The trunk route stage (``flow/trunk_clear.tcl``
+and ``flow/trunk_route.tcl``) therefore routes the trunk again from met3 up
+after the ECO, and the GDS is made from its result (``ZFFT_TRUNK_ROUTE=0``
+leaves it out, as in release 1.1). It first routes every other net that
 holds met2 or met3 within 0.7 um of a trunk pin, met3 or met4 within 2 um
 past a supply stripe that such a pin lies within 1 um of, or met1 over the
 pin itself, again around those windows and repairs their antennas. Then it
 routes the trunk nets alone with met3 as the lowest layer, so that the vias
-stack over each pin. That last route uses twice the default width and the
+stack over each pin. That route uses twice the default width and the
 default spacing: at twice the spacing too, the via stacks of the buffers
-that stand together at a quarter's centre and the supply grid's met3 pads
-left no legal path. A pin under a met4 supply stripe has no via stack to
-met4 at all, so ``ZFFT_TRUNK_STRIPE_CLEARANCE`` (0 by default) makes the
-tree step place each trunk and tap ``clkbuf_16`` where its signal pins
-stand that far from every met4 stripe, and fix it there; its first run
-with 1 um is recorded with the trunk stripe trial in the run records.
+that stood together at a quarter's centre and the supply grid's met3 pads
+left no legal path. Global routing's antenna diodes on the trunk nets whose
+pins lie within 1 um of a stripe are replaced by fillers first, since a via
+stack from such a pin meets the supply via under the stripe; the trunk's
+antennas are checked again after its new route. In that session every net
+is held to met3 and met4, so the router cannot move another net out of a
+trunk's way. A third session therefore keeps the trunks as they are,
+hidden from the router behind blockages of their own shapes, and routes
+the other nets of the remaining markers and antenna violations again on
+every layer. Any router marker, antenna violation or trunk wire off met3
+and met4 stops the stage, and its result is extracted and counted for slew
+and capacitance as the ECO's is.
+
+Trunk buffer sites. A pin under a met4 supply stripe has no via stack to
+met4 at all, so the tree step places each trunk and tap ``clkbuf_16``
+where its signal pins stand 1 um clear of every met4 stripe
+(``ZFFT_TRUNK_STRIPE_CLEARANCE``), at the nearest such site within 40 um,
+and fixes it there. The stripes are 1.6 um wide at a pitch of 13.57 um, so
+only a few sites in each gap qualify, and buffers that share a branch
+point would stand in the same few columns, their via stacks close on met3:
+on the trunk stripe trial the trunk route's 47 markers gathered at the
+quarters' centres. So the buffers at each branch point (the spine's centre,
+a quarter's centre, a quarter of a quarter's centre, and the ``clk_ring``
+centre) stand 12 um along each axis from it towards the loads they drive,
+or half-way where those are nearer (``ZFFT_TRUNK_SPREAD``). Two buffers of
+one point then lie 24 um apart across the stripes, in different gaps. The
+moves of one point's buffers are mirror images, so each branch gains as
+much wire before its buffer as it loses after it.
 
 Taps and leaves. The spine is divided into an 8 x 8 grid of cells, 348 by
 109 um. At each branch point a buffer for each of its four grid cells

@@ -47,6 +47,41 @@ proc add_window {kind window} {
         dict lappend ::columns($kind) $column $window
     }
 }
+# Take away the antenna diodes of the trunks that lie near a stripe
+# Global routing's antenna repair places diodes on the trunk nets for their
+# first route; on release run 1.2's first start 26 of them had their pin
+# within 1 um of a met4 supply stripe, and the trunk route left a marker
+# beside the supply via under the stripe at one of them, in every attempt.
+# The trunk route gives the trunk new wires from met3 up and checks each
+# trunk net's antennas. Each diode is replaced by a filler of its width.
+set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
+set removed 0
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set near 0
+        foreach stripe $stripes {
+            lassign $stripe x0 y0 x1 y1
+            if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1 }
+        }
+        if {!$near} continue
+        if {[[$inst getMaster] getWidth] != [$filler_master getWidth]} { error "trunk_clear: [$inst getName] is not as wide as a fill_2" }
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        set filler [odb::dbInst_create $block $filler_master "FILLER_trunk_$name"]
+        $filler setOrient $orient
+        $filler setLocation $x $y
+        $filler setPlacementStatus PLACED
+        incr removed
+    }
+}
+puts "trunk_clear: $removed trunk antenna diodes near a stripe replaced by fillers"
+global_connect
+
 array set windows {pin {} stripe {}}
 array set columns {pin {} stripe {}}
 set pin_boxes {}

@@ -57,3 +57,63 @@ proc antenna_rounds {tag report route_args} {
     check_placement -verbose
     return $antennas
 }
+
+# Return the nets named in a router report's markers, supply nets left out
+# The report escapes the brackets of a bus bit as the database names it.
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} { return $nets }
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "marker_nets: no net $name in $report" }
+            if {[$net isSpecial] || $net in $nets} continue
+            lappend nets $net
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# Return the shapes of a net's wire as {is_via layers x0 y0 x1 y1}, where
+# layers holds a wire's layer, or a via's bottom and top layers
+proc wire_shapes {net} {
+    set shapes {}
+    if {[$net getWire] eq "NULL"} { return $shapes }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [odb::dbWirePathShape_layer_get $path_shape]]
+            }
+            lappend shapes [list [$shape isVia] $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+# Count the trunk wire segments off met3 and met4 at twice the default width
+proc trunk_off_rule {trunk_nets} {
+    set flagged 0
+    foreach net $trunk_nets {
+        foreach shape [wire_shapes $net] {
+            lassign $shape is_via layers x0 y0 x1 y1
+            if {$is_via} continue
+            set layer [lindex $layers 0]
+            set width [expr {min($x1 - $x0, $y1 - $y0)}]
+            if {[$layer getName] ni {met3 met4} || $width != 2 * [$layer getWidth]} { incr flagged }
+        }
+    }
+    return $flagged
+}

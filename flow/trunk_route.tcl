@@ -46,18 +46,19 @@ set_routing_layers -signal met3-met4 -clock met3-met4
 # The router's sixth iteration (its index 5), the first on stubborn tiles,
 # ran over 20 minutes at 10% with four markers left on route run 8, three
 # times, while the first five took 8 minutes; so the session ends after
-# index 4, and the markers, if any, stop the stage.
+# index 4, and the markers, if any, go to the mending session.
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 4]
 detailed_route {*}$route_args
 puts "trunk_route: routed ([elapsed])"
 
-# Repair the antennas of the new trunk wires
-# The trunk's met3 at twice the width can pass a gate's ratio before the
-# route climbs to met4: on the stripe trial 3 trunk nets and 1 other net
-# were left over it.
+# Check the antennas
+# A trunk net over a ratio stops the stage, since a diode's connection would
+# be routed on met1 and met2 in the mending session. Other nets over a ratio
+# (the router here routes again a few nets in a trunk's way) are routed
+# again in that session.
 set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
-set antenna_nets [antenna_rounds trunk_route $antenna_report $route_args]
+set antenna_nets [antenna_nets $antenna_report]
 
 # Write the result before the checks, so that a refused route can be read
 orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
@@ -67,36 +68,20 @@ puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
 
 # Count the router markers and the trunk wire off the rule
 set markers [router_markers $drc_report]
-set flagged 0
-foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} continue
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} continue
-            set layer [odb::dbWirePathShape_layer_get $path_shape]
-            set width [expr {min([$shape getDX], [$shape getDY])}]
-            if {[$layer getName] ni {met3 met4} || $width != 2 * [$layer getWidth]} { incr flagged }
-        }
-    }
-}
+set flagged [trunk_off_rule $trunk_nets]
 set trunk_antennas {}
 foreach net $trunk_nets {
     if {[$net getName] in $antenna_nets} { lappend trunk_antennas [$net getName] }
 }
 puts "trunk_route: $flagged trunk segments off the rule, $markers router markers, [llength $trunk_antennas] trunk antenna nets ([elapsed])"
 
-# Refuse markers, any antenna violation and trunk wire off the rule
-# The first session leaves no antenna violation, so any found here is new.
-# The router also takes up and routes again other nets in a marker's way:
-# in one trial on route run 8 it rerouted the signal net net22176 (met2
-# 13.2 to 7.0 um, met4 0 to 5.1 um) and left it over its met3 side-area
-# ratio.
-if {$markers > 0} { error "trunk_route: $markers router markers in $drc_report" }
-if {[llength $antenna_nets] > 0} { error "trunk_route: antenna violations on $antenna_nets, of them trunk nets: $trunk_antennas" }
+# Refuse trunk antennas and trunk wire off the rule
+# Markers and the other nets' antenna violations are left to the mending
+# session (flow/trunk_mend.tcl), which routes the other nets in them again
+# on every layer. On release run 1.2's first start this session left 10
+# markers at 5 places, 3 of them where a trunk wire met another net's met3,
+# and 12 iterations of the router left 8; routing the nets of the markers
+# again in this session raised them to 42. The likely cause is that here
+# another net, too, is routed on met3 and met4 alone.
+if {[llength $trunk_antennas] > 0} { error "trunk_route: antenna violations on the trunk nets $trunk_antennas" }
 if {$flagged > 0} { error "trunk_route: $flagged trunk segments off met3 and met4 at twice the default width" }
-if {![design_is_routed]} { error "trunk_route: the design has unrouted nets" }

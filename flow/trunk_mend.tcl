@@ -1,0 +1,100 @@
+# Clock trunk mending
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] trunk_common.tcl]
+load_design 5_5_trunk.odb 5_5_trunk.sdc
+set block [ord::get_db_block]
+set started [clock seconds]
+proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
+
+set trunk_nets [trunk_nets $block]
+
+# Take away the other nets of the trunk route's markers and antenna
+# violations
+# These nets are routed again here on every layer, around the trunks,
+# which stay as the trunk route left them.
+set mended {}
+foreach net [marker_nets $::env(REPORTS_DIR)/5_5_trunk_drc.rpt] {
+    if {$net ni $trunk_nets && $net ni $mended} { lappend mended $net }
+}
+foreach name [antenna_nets $::env(REPORTS_DIR)/5_5_trunk_mend_antennas_before.log] {
+    set net [$block findNet $name]
+    if {$net ni $trunk_nets && $net ni $mended} { lappend mended $net }
+}
+set names {}
+foreach net $mended {
+    lappend names [$net getName]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "trunk_mend: [llength $mended] other nets routed again: $names"
+
+# Hide the trunks behind blockages of their own shapes
+# Read back from the database, a trunk wire is taken by the router for a
+# violation and routed again on met1 and met2: 302 trunk segments came off
+# the rule in a trial. So the trunks are marked special, which the router
+# neither routes nor rips up, and every shape of their wires becomes a
+# blockage on its layer (a via's on both of its metal layers), so that the
+# other nets keep their distance. With their guides left, the router
+# stopped on them (DRT-0218), as in the clearing session.
+set blockages {}
+foreach net $trunk_nets {
+    foreach shape [wire_shapes $net] {
+        lassign $shape is_via layers x0 y0 x1 y1
+        foreach layer $layers {
+            if {[$layer getType] ne "ROUTING"} continue
+            lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    $net clearGuides
+    $net setSpecial
+}
+puts "trunk_mend: [llength $blockages] blockages over the trunk wires"
+
+# Route them and repair their antennas
+set drc_report $::env(REPORTS_DIR)/5_5_trunk_mend_drc.rpt
+if {[llength $mended]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -congestion_iterations 30 -verbose
+    set route_args [list -output_drc $drc_report -verbose 1]
+    detailed_route {*}$route_args
+    set antennas [antenna_rounds trunk_mend $::env(REPORTS_DIR)/5_5_trunk_mend_antennas.log $route_args]
+    set markers [router_markers $drc_report]
+} else {
+    set antennas {}
+    set markers 0
+}
+
+# Count the trunk route's markers that lie between a trunk and a supply net
+# or another trunk, which this session does not route again
+set kept 0
+set handle [open $::env(REPORTS_DIR)/5_5_trunk_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    set other 0
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net in $mended} { set other 1 }
+    }
+    if {!$other} { incr kept }
+}
+close $handle
+incr markers $kept
+
+# Lift the blockages and show the trunks again
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+foreach net $trunk_nets {
+    $net clearSpecial
+}
+orfs_write_db $::env(RESULTS_DIR)/5_6_trunk_mend.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_trunk_mend.sdc
+
+# Refuse markers, any antenna violation and trunk wire off the rule
+set flagged [trunk_off_rule $trunk_nets]
+puts "trunk_mend: $flagged trunk segments off the rule, $markers router markers ($kept of them left from the trunk route), [llength $antennas] antenna nets ([elapsed])"
+if {$markers > 0} { error "trunk_mend: $markers router markers, $kept of them from the trunk route, the rest in $drc_report" }
+if {[llength $antennas] > 0} { error "trunk_mend: antenna violations on $antennas" }
+if {$flagged > 0} { error "trunk_mend: $flagged trunk segments off met3 and met4 at twice the default width" }
+if {![design_is_routed]} { error "trunk_mend: the design has unrouted nets" }
