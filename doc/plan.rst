@@ -705,7 +705,7 @@ stack over each pin. That route uses twice the default width and the
 default spacing: at twice the spacing too, the via stacks of the buffers
 that stood together at a quarter's centre and the supply grid's met3 pads
 left no legal path. Global routing's antenna diodes on the trunk nets whose
-pins lie within 1 um of a stripe are replaced by fillers first, since a via
+pins lie within 1 um of a stripe are taken away first, since a via
 stack from such a pin meets the supply via under the stripe; the trunk's
 antennas are checked again after its new route. In that session every net
 is held to met3 and met4, so the router cannot move another net out of a

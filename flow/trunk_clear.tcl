@@ -53,8 +53,9 @@ proc add_window {kind window} {
 # within 1 um of a met4 supply stripe, and the trunk route left a marker
 # beside the supply via under the stripe at one of them, in every attempt.
 # The trunk route gives the trunk new wires from met3 up and checks each
-# trunk net's antennas. Each diode is replaced by a filler of its width.
-set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
+# trunk net's antennas. The rows are filled again in their place before
+# any routing; fillers made one by one here stopped the antenna repair
+# (signal 11 in its diode placement).
 set removed 0
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
@@ -67,20 +68,18 @@ foreach net $trunk_nets {
             if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1 }
         }
         if {!$near} continue
-        if {[[$inst getMaster] getWidth] != [$filler_master getWidth]} { error "trunk_clear: [$inst getName] is not as wide as a fill_2" }
-        lassign [$inst getLocation] x y
-        set orient [$inst getOrient]
-        set name [$inst getName]
         odb::dbInst_destroy $inst
-        set filler [odb::dbInst_create $block $filler_master "FILLER_trunk_$name"]
-        $filler setOrient $orient
-        $filler setLocation $x $y
-        $filler setPlacementStatus PLACED
         incr removed
     }
 }
-puts "trunk_clear: $removed trunk antenna diodes near a stripe replaced by fillers"
-global_connect
+if {$removed} {
+    remove_fillers
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+puts "trunk_clear: $removed trunk antenna diodes near a stripe taken away"
 
 array set windows {pin {} stripe {}}
 array set columns {pin {} stripe {}}
