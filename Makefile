@@ -194,11 +194,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@touch $@
 
 # Clock trunk route on the ECO's result
-# The first session moves the other nets' met2, met3 and met1 off the trunk
+# A first session takes away the trunks' antenna diodes near a supply
+# stripe and fills their rows again. The next moves the other nets' met2, met3 and met1 off the trunk
 # pins, routes them again around the pins and repairs their antennas. The
-# second routes only the trunks again, from met3 up, into 5_5_trunk.odb, and
+# one after routes only the trunks again, from met3 up, into 5_5_trunk.odb, and
 # stops on a trunk net's antenna violation or trunk wire on met1 or met2.
-# The third routes the other nets of the second's router markers and
+# The last routes the other nets of that one's router markers and
 # antenna violations again on every layer, around the trunks, repairs their
 # antennas, and stops on any marker, antenna violation or trunk wire off the
 # rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
@@ -208,11 +209,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # stays out of the chain, as in release 1.1, and the GDS is made from the
 # ECO's result; make trunk-route still runs it.
 ZFFT_TRUNK_ROUTE ?= 1
-TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
+TRUNK_ROUTE_FILES := flow/trunk_diodes.tcl flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
 
 $(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_diodes.tcl RUN_LOG_NAME_STEM=5_5_trunk_diodes
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_6_trunk_mend

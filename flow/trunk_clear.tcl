@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_common.tcl]
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design 5_5_trunk_diodes.odb 5_5_trunk_diodes.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]
@@ -47,40 +47,6 @@ proc add_window {kind window} {
         dict lappend ::columns($kind) $column $window
     }
 }
-# Take away the antenna diodes of the trunks that lie near a stripe
-# Global routing's antenna repair places diodes on the trunk nets for their
-# first route; on release run 1.2's first start 26 of them had their pin
-# within 1 um of a met4 supply stripe, and the trunk route left a marker
-# beside the supply via under the stripe at one of them, in every attempt.
-# The trunk route gives the trunk new wires from met3 up and checks each
-# trunk net's antennas. The rows are filled again in their place before
-# any routing; fillers made one by one here stopped the antenna repair
-# (signal 11 in its diode placement).
-set removed 0
-foreach net $trunk_nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} continue
-        set box [$iterm getBBox]
-        set near 0
-        foreach stripe $stripes {
-            lassign $stripe x0 y0 x1 y1
-            if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1 }
-        }
-        if {!$near} continue
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-if {$removed} {
-    remove_fillers
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-}
-puts "trunk_clear: $removed trunk antenna diodes near a stripe taken away"
-
 array set windows {pin {} stripe {}}
 array set columns {pin {} stripe {}}
 set pin_boxes {}
