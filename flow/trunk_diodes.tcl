@@ -45,6 +45,28 @@ foreach net [trunk_nets $block] {
 foreach inst $removed {
     odb::dbInst_destroy $inst
 }
+
+# Close the gaps in the diodes' names
+# The antenna repair names a new diode ANTENNA_<n+1>, where n is the number
+# of diodes; with gaps in the names that name may be taken, and the repair
+# stopped with signal 11 in its diode placement. The release run's diodes
+# are named ANTENNA_1 to ANTENNA_2687, so the highest names move into the
+# gaps.
+set taken {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} { dict set taken $index $inst }
+}
+set count [dict size $taken]
+set free {}
+for {set index 1} {$index <= $count} {incr index} {
+    if {![dict exists $taken $index]} { lappend free $index }
+}
+foreach index [lsort -integer -decreasing [dict keys $taken]] {
+    if {$index <= $count} break
+    set slot [lindex $free 0]
+    set free [lrange $free 1 end]
+    if {![[dict get $taken $index] rename "ANTENNA_$slot"]} { error "trunk_diodes: ANTENNA_$index cannot take the name ANTENNA_$slot" }
+}
 if {[llength $removed]} {
     remove_fillers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
