@@ -205,10 +205,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
 # kit's rules in a session of its own and its slew and capacitance pins at
 # ss are counted into 5_6_trunk_mend_electrical.rpt, which make signoff then
-# reads in place of the ECO's count. With ZFFT_TRUNK_ROUTE at 0 the stage
-# stays out of the chain, as in release 1.1, and the GDS is made from the
-# ECO's result; make trunk-route still runs it.
-ZFFT_TRUNK_ROUTE ?= 1
+# reads in place of the ECO's count. ZFFT_TRUNK_ROUTE=1 puts the stage in
+# the chain to the GDS. It is 0 by default, as in release 1.1, so the GDS
+# is made from the ECO's result, because the stage still stops: on the
+# release 1.2 attempt its trunk route left markers, and with the diodes
+# near a stripe taken away, trunk antenna violations
+# (runs/release_1_2_attempt.rst). make trunk-route runs it alone.
+ZFFT_TRUNK_ROUTE ?= 0
 TRUNK_ROUTE_FILES := flow/trunk_diodes.tcl flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
