@@ -194,12 +194,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@touch $@
 
 # Clock trunk route on the ECO's result
-# A first session takes away the trunks' antenna diodes near a supply
-# stripe and fills their rows again. The next moves the other nets' met2, met3 and met1 off the trunk
+# The first session moves the other nets' met2, met3 and met1 off the trunk
 # pins, routes them again around the pins and repairs their antennas. The
-# one after routes only the trunks again, from met3 up, into 5_5_trunk.odb, and
-# stops on a trunk net's antenna violation or trunk wire on met1 or met2.
-# The last routes the other nets of that one's router markers and
+# second routes only the trunks again, from met3 up, into 5_5_trunk.odb,
+# and stops on a trunk net's antenna violation or trunk wire on met1 or
+# met2. The third routes the other nets of the second's router markers and
 # antenna violations again on every layer, around the trunks, repairs their
 # antennas, and stops on any marker, antenna violation or trunk wire off the
 # rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
@@ -208,16 +207,15 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # reads in place of the ECO's count. ZFFT_TRUNK_ROUTE=1 puts the stage in
 # the chain to the GDS. It is 0 by default, as in release 1.1, so the GDS
 # is made from the ECO's result, because the stage still stops: on the
-# release 1.2 attempt its trunk route left markers, and with the diodes
-# near a stripe taken away, trunk antenna violations
-# (runs/release_1_2_attempt.rst). make trunk-route runs it alone.
+# release 1.2 attempt one marker between a trunk and a supply via stayed
+# after the third session (runs/release_1_2_attempt.rst). make trunk-route
+# runs the stage alone.
 ZFFT_TRUNK_ROUTE ?= 0
-TRUNK_ROUTE_FILES := flow/trunk_diodes.tcl flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
+TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
 
 $(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_diodes.tcl RUN_LOG_NAME_STEM=5_5_trunk_diodes
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_6_trunk_mend

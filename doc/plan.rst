@@ -693,10 +693,11 @@ and met4 through routing and the ECO, and no delay cell is used.
 Trunk route. On sky130hd's tracks the router puts a met1-to-met2 via on a
 met1 track (y = 0.17 + 0.34k um) and a met2-to-met3 via on a met3 track
 (y = 0.34 + 0.68k um), which never meet, so a trunk routed from met1 leaves
-a piece of met2 at every pin. The trunk route stage (``flow/trunk_clear.tcl``
-and ``flow/trunk_route.tcl``) therefore routes the trunk again from met3 up
-after the ECO, and the GDS is made from its result (``ZFFT_TRUNK_ROUTE=0``
-leaves it out, as in release 1.1). It first routes every other net that
+a piece of met2 at every pin. The trunk route stage (``flow/trunk_clear.tcl``,
+``flow/trunk_route.tcl`` and ``flow/trunk_mend.tcl``) therefore routes the
+trunk again from met3 up after the ECO. ``ZFFT_TRUNK_ROUTE=1`` makes the
+GDS from its result; it is 0 by default, as in release 1.1, while the
+stage still ends with a marker (run record "Release 1.2 attempt"). It first routes every other net that
 holds met2 or met3 within 0.7 um of a trunk pin, met3 or met4 within 2 um
 past a supply stripe that such a pin lies within 1 um of, or met1 over the
 pin itself, again around those windows and repairs their antennas. Then it
@@ -704,10 +705,7 @@ routes the trunk nets alone with met3 as the lowest layer, so that the vias
 stack over each pin. That route uses twice the default width and the
 default spacing: at twice the spacing too, the via stacks of the buffers
 that stood together at a quarter's centre and the supply grid's met3 pads
-left no legal path. Global routing's antenna diodes on the trunk nets whose
-pins lie within 1 um of a stripe are taken away first, since a via
-stack from such a pin meets the supply via under the stripe; the trunk's
-antennas are checked again after its new route. In that session every net
+left no legal path. In that session every net
 is held to met3 and met4, so the router cannot move another net out of a
 trunk's way. A third session therefore keeps the trunks as they are,
 hidden from the router behind blockages of their own shapes, and routes

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_common.tcl]
-load_design 5_5_trunk_diodes.odb 5_5_trunk_diodes.sdc
+load_design 5_4_eco.odb 5_4_eco.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]

@@ -78,9 +78,9 @@ puts "trunk_route: $flagged trunk segments off the rule, $markers router markers
 # Refuse trunk antennas and trunk wire off the rule
 # Markers and the other nets' antenna violations are left to the mending
 # session (flow/trunk_mend.tcl), which routes the other nets in them again
-# on every layer. On release run 1.2's first start this session left 10
+# on every layer. On the release 1.2 attempt's first start this session left 10
 # markers at 5 places, 3 of them where a trunk wire met another net's met3,
-# and 12 iterations of the router left 8; routing the nets of the markers
+# and seven iterations of the router left 8; routing the nets of the markers
 # again in this session raised them to 42. The likely cause is that here
 # another net, too, is routed on met3 and met4 alone.
 if {[llength $trunk_antennas] > 0} { error "trunk_route: antenna violations on the trunk nets $trunk_antennas" }
