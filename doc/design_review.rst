@@ -514,9 +514,18 @@ it.
        with 0 violations, and left 23 of 357 trunk pin windows near a
        stripe against 132 of 348; the trunk route stage on its detailed
        route result left 47 markers, at the quarter centres where several
-       trunk buffers stand together.
+       trunk buffers stand together. The release 1.2 attempt spread the
+       buffers of each branch point 12 um towards their loads
+       (``ZFFT_TRUNK_SPREAD``, now on by default with the stripe
+       clearance) and put the stage in the chain: no marker was left at a
+       branch point, but the trunk route left 10 at 5 places. A third
+       session (``flow/trunk_mend.tcl``) that routes the other nets of the
+       markers again around the hidden trunks cleared all but one, between
+       a trunk and a supply via beside a branch buffer's output pin, which
+       stayed in every attempt. The stage is out of the chain again
+       (``ZFFT_TRUNK_ROUTE=0``).
      - ``make clock-report``, trunk route trials 1 to 4 on route run 8,
-       release run 1.1, the trunk stripe trial.
+       release run 1.1, the trunk stripe trial, the release 1.2 attempt.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).

@@ -23,12 +23,14 @@ changed, so every stage ran once on the inputs of commit 348757f, the
 release commit. The README's target table and status,
 ``runs/layout.png``, ``runs/clock_report.rst`` and ``runs/signoff.csv`` come
 from that run. The commits after 348757f change documents, run records,
-the scripts of the trunk route trial (``make trunk-route``), which the
-chain to the GDS does not use, and the tree step, which gains the setting
-``ZFFT_TRUNK_STRIPE_CLEARANCE``. At its default of 0 the tree step takes the
-same path as at the release (read from the script, not run: the tree
-step's stamp changes with the script, so ``make`` at a later commit builds
-the tree and every later stage again).
+the scripts of the trunk route stage (``make trunk-route``), which the
+chain to the GDS does not use by default (``ZFFT_TRUNK_ROUTE=0``), and the
+tree step, which gains the settings ``ZFFT_TRUNK_STRIPE_CLEARANCE`` and
+``ZFFT_TRUNK_SPREAD``. Both are on by default since commit 8778830, so
+``make`` at a later commit builds another placement of the trunk buffers
+than release 1.1's; release 1.1 is rebuilt from its own commit. The
+release 1.2 attempt (run record "Release 1.2 attempt") ran the chain with
+them; it did not close the trunk layers, so there is no release 1.2.
 
 Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
 levels, faults and record had nothing to judge (record wrote
@@ -99,11 +101,14 @@ What is open, with its reason
        segment off the rule, but its trials still end with router markers
        (15 in the last, at one tap whose input lies under a met4 supply
        stripe and at the ``clk_ring`` centre), so it is not in the chain.
-       Keeping the trunk cells' pins clear of the met4 stripes in the tree
-       step was added after the release as a setting that is off by default
-       (``ZFFT_TRUNK_STRIPE_CLEARANCE``); its first run is in the trunk
-       stripe trial record: the trunk route stage on it still left router
-       markers (47, at the quarter centres).
+       Keeping the trunk cells' pins clear of the met4 stripes and
+       spreading the buffers of each branch point were added after the
+       release (``ZFFT_TRUNK_STRIPE_CLEARANCE``, ``ZFFT_TRUNK_SPREAD``), and
+       the stage gained a session that routes the other nets of its
+       markers again around the hidden trunks. On the release 1.2 attempt
+       one marker still stayed, between a trunk and a supply via beside a
+       branch buffer's output pin (run records "Trunk stripe trial" and
+       "Release 1.2 attempt").
        Design review, LR-2.
    * - Mutants in sign-off's count
      - 28 of 30: the two survivors change no output. The project's bench

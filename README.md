@@ -124,19 +124,21 @@ Open at release 1.1:
 - Trunk pin stubs on met1 and met2: 645 segments. The router cannot stack a
   met1-to-met2 via on a met2-to-met3 via on sky130hd's tracks, so every
   trunk pin gets a stub. `make trunk-route` routes the trunks again from
-  met3 up on the ECO's result and leaves no segment off the rule, but its
-  four trials on route run 8 ended with router markers (15 in the last, at
-  a tap whose input lies under a met4 supply stripe and at the `clk_ring`
-  centre; `runs/trunk_route_run8.rst`), so it is not in the chain to the
-  GDS. Since the release the tree step can keep the trunk buffers' pins
-  clear of the met4 stripes (`ZFFT_TRUNK_STRIPE_CLEARANCE`, 0 by default,
-  so `make` still builds release 1.1's tree). A run with 1 um at commit
-  df02e73 (`runs/trunk_stripe_trial.rst`) kept the tree step's clock
-  figures and global route's slack, routed with 0 violations and left 23
-  of 357 trunk pin windows near a stripe (132 of 348 before). The trunk
-  route stage on its detailed route result then left 47 router markers,
-  gathered at the quarter centres where several trunk buffers stand
-  together, so this item stays open.
+  met3 up on the ECO's result and leaves no segment off the rule, but it
+  still ends with a router marker, so it is not in the chain to the GDS
+  (`ZFFT_TRUNK_ROUTE=0` by default). Since the release the tree step keeps
+  the trunk buffers' pins 1 um clear of the met4 stripes
+  (`ZFFT_TRUNK_STRIPE_CLEARANCE`) and spreads the buffers of each branch
+  point 12 um towards their loads (`ZFFT_TRUNK_SPREAD`), both on by
+  default, and the stage has a third session that routes the other nets of
+  its markers again around the hidden trunks (`flow/trunk_mend.tcl`). The
+  release 1.2 attempt (`runs/release_1_2_attempt.rst`, clean clone started
+  at 8778830) put the stage in the chain: the trunk route left 10 markers
+  at 5 places, none at a branch point (47 at the quarters' centres in
+  `runs/trunk_stripe_trial.rst`); in trials on that run's result the third
+  session cleared all but one, between a trunk and a supply via beside a
+  branch buffer's output pin, which stayed in every attempt. So no release
+  1.2 was made, and this item stays open.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
@@ -181,12 +183,12 @@ the placed database.
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
-| `make trunk-route` | a trial outside the chain to the GDS: the other nets moved off the clock trunks' pins with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb`, stopping on any router marker, antenna violation or trunk wire off the rule, then the kit-rule extraction and the slew and capacitance count at ss in `5_5_trunk_electrical.rpt` |
+| `make trunk-route` | the trunk route stage, in the chain to the GDS only with `ZFFT_TRUNK_ROUTE=1`: the other nets moved off the clock trunks' pins with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb` (stopping on a trunk antenna violation or trunk wire off the rule), the other nets of its markers and antenna violations routed again around the hidden trunks into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation or trunk wire off the rule), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the ECO's slew and capacitance count and fails while that count is not zero |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage (the ECO's, or the trunk route's with `ZFFT_TRUNK_ROUTE=1`) and fails while that count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
