@@ -178,14 +178,54 @@ The trial with ``ZFFT_TRUNK_SPREAD=24`` (second clone, 6 threads, at
 markers after the first route and 42 after the antenna round, against 10
 and 22 at 12 um.
 
+Sign-off of the attempt's chain without the trunk route
+--------------------------------------------------------
+
+The clone then went on at commit 19cd907 (``ZFFT_TRUNK_ROUTE=0``; no input
+of an earlier stage changed) from the ECO's result through the finishing
+steps, the GDS, the views, the own checks and ``signoff run --record``
+(``make signoff``, 22:12 to 22:42 UTC, with a CI run beside it):
+
+.. code-block:: text
+
+   SIGNOFF PASS zfft: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=6.7131e+05 wire_length_um=3.5074e+06 power_mw=132.14 period_ns=12
+            setup_slack_ns=0.30353 hold_slack_ns=0.082131 ...
+   signoff: FAIL: clock-report
+
+The clock report (``make clock-report``, extracted with the kit's rules, no
+derates):
+
+.. code-block:: text
+
+   4503 trunk segments, 547 flagged, 1475 vias
+   clock      corner         earliest_ns  latest_ns    skew_ns
+   clk_core   ss_100C_1v60        2.261      2.789      0.529
+   clk_core   tt_025C_1v80        1.283      1.599      0.317
+   clk_core   ff_n40C_1v95        0.864      1.076      0.213
+   clk_ring   ss_100C_1v60        1.601      1.844      0.243
+   clk_ring   tt_025C_1v80        0.893      1.026      0.133
+   clk_ring   ff_n40C_1v95        0.600      0.689      0.089
+   clk_core    6 to  6 stages (plan 6); clk_ring 4 to 4 stages (plan 4)
+   clock_report: FAIL, 547 failures
+
+Every other own check and every bad case passed, and the ECO's count was 0
+slew and 0 capacitance pins. So with the stripe clearance and the spread on,
+the block signs off as release 1.1 did (setup +0.304 ns against +0.284 ns,
+hold +0.082 ns against +0.081 ns, ``clk_core`` 2.789 ns and 0.529 ns of
+skew against 2.829 and 0.563 ns), and the trunk segments off met3 and met4
+fall from 645 of 4,802 to 547 of 4,503, which still fails the trunk rule.
+This sign-off is not a release: its clone's stages ran at 8778830 and
+19cd907, and the trunk layers are not closed. Its ``runs/signoff.csv`` was
+not copied into the repository, which keeps release run 1.1's.
+
 Result
 ------
 
 No release 1.2. The trunk route stage stays out of the chain by default
 (``ZFFT_TRUNK_ROUTE=0``), with its third session (``flow/trunk_mend.tcl``)
-kept for the next attempt; the tree settings stay on. The attempt's clone
-went on from the ECO's result to the GDS and sign-off at commit 19cd907
-(below).
+kept for the next attempt; the tree settings stay on, backed by the
+sign-off above.
 
 Left open for the next attempt: the marker beside ``branch_2_2``'s output
 pin, by a trunk pin clearance from the supply vias at the rails that the

@@ -258,3 +258,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 33.6 / 30.1 / 8.3 / 6.0%)
      - 0 router markers after detailed routing; 47 after the trunk route stage, 0 trunk segments off the rule
      - ``clk_core`` 2.525 to 3.094 ns (skew 0.569 ns) at the tree step; 23 of 357 trunk pin windows near a stripe
+   * - Release 1.2 attempt (:doc:`release_1_2_attempt`), clean clone at 8778830 with the stripe clearance, the spread of 12 um and the trunk route stage in the chain
+     - Trunk route stage stopped five times; then GDS from the ECO's result, the views, own checks and ``signoff run --record`` at 19cd907
+     - +0.304 (sign-off); +0.291 after the ECO; -0.131 at global route
+     - 0.000 (sign-off); -0.358 at global route
+     - +0.082 (sign-off, ff); +0.052 at global route
+     - 0 (met1 to met4 at 33.7 / 30.2 / 8.3 / 5.7%)
+     - 0 router markers after detailed routing; 10 after the trunk route's first session; SIGNOFF PASS without the trunk route
+     - 671,314 um² of cells; ``clk_core`` 2.789 ns, skew 0.529 ns; 547 of 4,503 trunk segments off met3 and met4

@@ -138,7 +138,13 @@ Open at release 1.1:
   `runs/trunk_stripe_trial.rst`); in trials on that run's result the third
   session cleared all but one, between a trunk and a supply via beside a
   branch buffer's output pin, which stayed in every attempt. So no release
-  1.2 was made, and this item stays open.
+  1.2 was made, and this item stays open. The attempt's clone then went on
+  from the ECO's result without the trunk route, at 19cd907: SIGNOFF PASS
+  (setup +0.304 ns, hold +0.082 ns), `clk_core` 2.789 ns and 0.529 ns of
+  skew, and 547 of 4,503 trunk segments still off met3 and met4, so
+  `make signoff` at main fails on the clock report's trunk layers alone,
+  as at release 1.1. The figures in the target table stay release run
+  1.1's.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
