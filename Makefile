@@ -195,7 +195,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 
 # Clock trunk route on the ECO's result
 # The first session moves the other nets' met2, met3 and met1 off the trunk
-# pins, routes them again around the pins and repairs their antennas. The
+# pins, and their met3 and met4 off corridors over the trunk cells, routes
+# them again around those and repairs their antennas. The
 # second routes only the trunks again, from met3 up, into 5_5_trunk.odb,
 # and stops on a trunk net's antenna violation or trunk wire on met1 or
 # met2. The third routes the other nets of the second's router markers and
@@ -204,13 +205,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
 # kit's rules in a session of its own and its slew and capacitance pins at
 # ss are counted into 5_6_trunk_mend_electrical.rpt, which make signoff then
-# reads in place of the ECO's count. ZFFT_TRUNK_ROUTE=1 puts the stage in
-# the chain to the GDS. It is 0 by default, as in release 1.1, so the GDS
-# is made from the ECO's result, because the stage still stops: on the
-# release 1.2 attempt one marker between a trunk and a supply via stayed
-# after the third session (runs/release_1_2_attempt.rst). make trunk-route
-# runs the stage alone.
-ZFFT_TRUNK_ROUTE ?= 0
+# reads in place of the ECO's count. ZFFT_TRUNK_ROUTE=1, the default since
+# release 1.2, puts the stage in the chain to the GDS; 0 makes the GDS from
+# the ECO's result, as in release 1.1, whose trunk wire left met1 and met2
+# stubs at the pins. make trunk-route runs the stage alone.
+ZFFT_TRUNK_ROUTE ?= 1
 TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)

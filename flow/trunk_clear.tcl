@@ -18,69 +18,61 @@ set trunk_nets [trunk_nets $block]
 # the pin's own shape, which lies inside the trunk cell: on route run 8 three
 # signal wires on met1 there shorted the stack's landing. A margin on met1
 # would reach the neighbouring cells' pins.
-# A pin within 1 um of a met4 supply stripe cannot be reached from met4
-# over itself: the trunk comes down beside the stripe and runs to the pin on
-# met3. On route run 8 the 19 markers left by one trial all lay on such a
-# run, 15 um long, to a tap's input under a VPWR stripe, through other nets'
-# met3. So for such a pin the window on met3 and met4 reaches 2 um past both
-# edges of the stripe; 132 of the 348 trunk pins there lie within 1 um of
-# one.
+# Over every cell on a trunk, met3 is kept free of other nets in a corridor
+# along its row, 6 um past the cell on both sides and half a row above and
+# below, and met4 over the cell itself with the pins' margin. The tree step
+# keeps each trunk buffer's pins 1 um clear of the met4 supply stripes, and
+# the stripes stand 13.57 um apart, so each pin of a clkbuf_16 lies 1.0 to
+# 2.03 um from the nearest stripe on its side, and a trunk leaving a buffer
+# crosses a stripe within a few um of its pin. It can cross only on met3,
+# between the supply vias' met3 pads at the rails, which stand two rows
+# apart on each stripe (the corridor spans that gap), so it may have to
+# turn on met3 beside the pin, or on met4 over its own cell. Windows of
+# 0.7 um around the pins left no room for that: on the release 1.2 attempt
+# the one marker that the mending session could not remove lay where
+# branch_2_2's output trunk crossed the stripe beside its own input pin,
+# 0.045 um from a supply via's met3 pad (runs/release_1_2_attempt.rst).
+# 6 um past the cell reaches 2 um past a stripe that is within 2.4 um of
+# the cell, as the stripe windows of release 1.1's clearing session did for
+# pins within 1 um of a stripe. With met4 blocked over the whole corridor
+# too, the corridors of the buffers at the spine's centre, 4 um apart, left
+# no met4 between them, and global routing overflowed there (60 of 66
+# overflows on met4).
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round(0.7 * $dbu)}]
-set stripe_reach [expr {round(1.0 * $dbu)}]
-set stripe_margin [expr {round(2.0 * $dbu)}]
+set corridor_side [expr {round(6.0 * $dbu)}]
 set column_width [expr {50 * $dbu}]
-set stripes {}
-foreach supply {VPWR VGND} {
-    foreach swire [[$block findNet $supply] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "met4"} continue
-            if {[$box getDY] < 100 * $dbu} continue
-            lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-}
-if {[llength $stripes] == 0} { error "trunk_clear: no met4 supply stripes found" }
+set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
 proc add_window {kind window} {
     lappend ::windows($kind) $window
     for {set column [expr {[lindex $window 0] / $::column_width}]} {$column <= [lindex $window 2] / $::column_width} {incr column} {
         dict lappend ::columns($kind) $column $window
     }
 }
-array set windows {pin {} stripe {}}
-array set columns {pin {} stripe {}}
+array set windows {pin {} corridor {} cell {}}
+array set columns {pin {} corridor {} cell {}}
 set pin_boxes {}
-set near_masters {}
-set near_pins {}
+set corridor_insts {}
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
-        set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        add_window pin [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        add_window pin $window
         lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        foreach stripe $stripes {
-            lassign $stripe x0 y0 x1 y1
-            if {[$box xMax] > $x0 - $stripe_reach && [$box xMin] < $x1 + $stripe_reach && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                add_window stripe [list [expr {min([lindex $window 0], $x0 - $stripe_margin)}] [lindex $window 1] \
-                    [expr {max([lindex $window 2], $x1 + $stripe_margin)}] [lindex $window 3]]
-                dict incr near_masters [[[$iterm getInst] getMaster] getName]
-                lappend near_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                break
-            }
-        }
+        set inst [$iterm getInst]
+        if {$inst in $corridor_insts} continue
+        lappend corridor_insts $inst
+        set cell [$inst getBBox]
+        add_window corridor [list [expr {[$cell xMin] - $corridor_side}] [expr {[$cell yMin] - $half_row}] \
+            [expr {[$cell xMax] + $corridor_side}] [expr {[$cell yMax] + $half_row}]]
+        add_window cell [list [expr {[$cell xMin] - $margin}] [expr {[$cell yMin] - $margin}] \
+            [expr {[$cell xMax] + $margin}] [expr {[$cell yMax] + $margin}]]
     }
 }
-puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows(pin)] pin windows, [llength $windows(stripe)] of them widened past a supply stripe"
-dict for {master count} $near_masters {
-    puts "trunk_clear: $count pins near a stripe on $master"
-}
-foreach pin $near_pins {
-    puts "trunk_clear: near a stripe: $pin"
-}
+puts "trunk_clear: [llength $trunk_nets] trunk nets, [llength $windows(pin)] pin windows, [llength $windows(corridor)] cell corridors"
 
-# Find the other nets with met2 or met3 in a pin window, met3 or met4 in a
-# widened one, or met1 over a pin
+# Find the other nets with met2 or met3 in a pin window, met3 in a corridor,
+# met4 over a cell, or met1 over a pin
 # The windows are sorted into columns 50 um wide to keep the search short.
 proc in_window {kind box} {
     for {set column [expr {[$box xMin] / $::column_width}]} {$column <= [$box xMax] / $::column_width} {incr column} {
@@ -114,7 +106,8 @@ proc touches_window {net} {
                 set layers [list [[odb::dbWirePathShape_layer_get $path_shape] getName]]
             }
             if {("met2" in $layers || "met3" in $layers) && [in_window pin $shape]} { return 1 }
-            if {("met3" in $layers || "met4" in $layers) && [in_window stripe $shape]} { return 1 }
+            if {"met3" in $layers && [in_window corridor $shape]} { return 1 }
+            if {"met4" in $layers && [in_window cell $shape]} { return 1 }
             if {"met1" in $layers && [in_window pin $shape] && [over_pin $shape]} { return 1 }
         }
     }
@@ -143,18 +136,19 @@ foreach net $trunk_nets {
     $net setSpecial
 }
 
-# Block met2 and met3 over the windows, met3 and met4 past the stripes, and
-# met1 over the pins
+# Block met2 and met3 over the windows, met3 over the corridors, met4 over
+# the cells, and met1 over the pins
 set blockages {}
 foreach window $windows(pin) {
     foreach layer_name {met2 met3} {
         lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$window]
     }
 }
-foreach window $windows(stripe) {
-    foreach layer_name {met3 met4} {
-        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$window]
-    }
+foreach window $windows(corridor) {
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer met3] {*}$window]
+}
+foreach window $windows(cell) {
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer met4] {*}$window]
 }
 foreach pin $pin_boxes {
     lappend blockages [odb::dbObstruction_create $block [$tech findLayer met1] {*}$pin]
@@ -163,7 +157,8 @@ puts "trunk_clear: [llength $blockages] blockages"
 
 # Route the other nets around the blockages
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/5_5_trunk_clear_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_clear_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
