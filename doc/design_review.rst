@@ -259,9 +259,10 @@ run 1.0; the rows were closed or left open at that release, and the
        route run 7, two segments over 20 um (47.4 um the longest), the rest
        pin stubs; in the release run 634 um in 356 pin stubs, none over
        20 um (16.9 um the longest). The report states the rule and fails on
-       every such segment.
-     - ``make clock-report``, bad case ``clock-report-bad``; route run 7
-       and the release run.
+       every such segment. Closed at release 1.2 (LR-2): 0 of 1,537 trunk
+       segments off met3 and met4.
+     - ``make clock-report``, bad case ``clock-report-bad``; route run 7,
+       the release run, release run 1.2.
    * - CR-5
      - The SRAMs were timed at ss with a typical view times 1.10, the kit's
        sibling SRAM's SS-to-TT ratio at 1.8 V and 25 C, which leaves out
@@ -495,37 +496,32 @@ it.
    * - LR-2
      - The trunk leaves 634 um of met1 and met2 in 356 pin stubs.
      - medium
-     - Still open. On the track grid of sky130hd the router places its
-       met1-to-met2 vias on met1 tracks and its met2-to-met3 vias on met3
-       tracks, which never coincide, so no trunk pin gets a plain via stack
-       (0 of 207 pins in release 1.0), and it prefers met2 for short hops.
-       Route run 8 has 596 flagged segments and release run 1.1 645 of
-       4,802. ``make trunk-route`` routes the trunks again from met3 up
-       after moving the other nets off the trunk pins and leaves no flagged
-       segment. Its first trial left 25 router markers and 16 new antenna
-       nets; with met1 cleared over the pins, antenna rounds, the default
-       spacing for the trunk route and wider windows beside the supply
-       stripes, its fourth left 15 markers and no antenna net, at a tap
-       whose input lies under a met4 stripe and at the ``clk_ring`` centre.
-       It is not in the chain. The tree step can now keep the trunk
-       buffers' pins clear of the met4 stripes
-       (``ZFFT_TRUNK_STRIPE_CLEARANCE``, 0 by default); a run with 1 um
-       kept the clock figures at the tree step and global route, routed
-       with 0 violations, and left 23 of 357 trunk pin windows near a
-       stripe against 132 of 348; the trunk route stage on its detailed
-       route result left 47 markers, at the quarter centres where several
-       trunk buffers stand together. The release 1.2 attempt spread the
-       buffers of each branch point 12 um towards their loads
-       (``ZFFT_TRUNK_SPREAD``, now on by default with the stripe
-       clearance) and put the stage in the chain: no marker was left at a
-       branch point, but the trunk route left 10 at 5 places. A third
-       session (``flow/trunk_mend.tcl``) that routes the other nets of the
-       markers again around the hidden trunks cleared all but one, between
-       a trunk and a supply via beside a branch buffer's output pin, which
-       stayed in every attempt. The stage is out of the chain again
-       (``ZFFT_TRUNK_ROUTE=0``).
+     - Fixed in release 1.2. On the track grid of sky130hd the router
+       places its met1-to-met2 vias on met1 tracks and its met2-to-met3
+       vias on met3 tracks, which never coincide, so no trunk pin gets a
+       plain via stack (0 of 207 pins in release 1.0), and it prefers met2
+       for short hops. Route run 8 has 596 flagged segments and release run
+       1.1 645 of 4,802. The trunk route stage (``make trunk-route``)
+       routes the trunks again from met3 up after the ECO, after moving the
+       other nets off the trunk pins. Its trials left router markers: 25,
+       then 15 at a tap under a met4 stripe and at the ``clk_ring`` centre;
+       with the trunk buffers' pins 1 um clear of the stripes
+       (``ZFFT_TRUNK_STRIPE_CLEARANCE``) 47 at the quarters' centres; with
+       the buffers of each branch point spread 12 um towards their loads
+       (``ZFFT_TRUNK_SPREAD``) 10, and one of them, where
+       ``branch_2_2``'s output trunk crossed a stripe beside its own input
+       pin, stayed after a mending session that routes the other nets of
+       the markers again around the hidden trunks. The clearing session
+       now also clears met3 in a corridor along each trunk cell's row and
+       met4 over the cell, so that a trunk can turn beside its pin and
+       cross the stripe between the supply vias' pads: on the same ECO
+       result the trunk route then left 0 markers. The stage is in the
+       chain to the GDS by default (``ZFFT_TRUNK_ROUTE=1``), and release
+       run 1.2's clock report shows 0 of 1,537 trunk segments off met3 and
+       met4, with ``clk_core`` at 2.826 ns and 0.541 ns of skew.
      - ``make clock-report``, trunk route trials 1 to 4 on route run 8,
-       release run 1.1, the trunk stripe trial, the release 1.2 attempt.
+       release run 1.1, the trunk stripe trial, the release 1.2 attempt
+       and its corridor trial, release run 1.2.
    * - LR-3
      - ``trig_done`` was driven over 1.7 mm from a ``clkbuf_16`` beside the
        averager (0.945 ns at ss).

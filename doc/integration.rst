@@ -79,12 +79,13 @@ database for the sign-off configuration (``signoff/ir_sources.toml``), and
 ``make ir-sources`` fails when the committed list differs from the routed
 block. The list holds 7,038 ``VPWR`` points (4,377 on met4, 2,661 on met5)
 and 7,004 ``VGND`` points (4,379 and 2,625); it matched route run 5's block
-and release runs 1.0's and 1.1's (``make ir-sources``).
+and release runs 1.0's, 1.1's and 1.2's (``make ir-sources``).
 
 The drop inside the block is judged against 2% of each rail at
 ``tt_025C_1v80`` on the workload's activity, with each SRAM charged 6 mW on top
-of its Liberty power. Release run 1.1 gave 0.06% (1.06 mV) on 132.16 mW
-(release run 1.0: 0.059% on 132.5 mW, of which the SRAMs drew 79.4 mW). Both figures are estimates, because the SRAMs' power
+of its Liberty power. Release run 1.2 gave 0.06% (1.06 mV) on 132.19 mW
+(release run 1.1: 0.06% on 132.16 mW; release run 1.0: 0.059% on 132.5 mW,
+of which the SRAMs drew 79.4 mW). These figures are estimates, because the SRAMs' power
 rests on their typical-only view. The drops of the block and of your grid
 add, so the drop of your grid from the supply pads to the feed points must
 stay within the 2% less the block's own drop.
@@ -111,21 +112,21 @@ early and late insertion delay at each corner with the grade applied
 balances to these. The release run's clock report gives the delays without
 derates. Take both from the release run that the README names.
 
-The figures below are release run 1.1's clock report (run record "Clock
+The figures below are release run 1.2's clock report (run record "Clock
 report of the release run"), extracted with the kit's rules and without
 derates; the SRAM clock pins are included.
 
-.. table:: Clock arrival at the registers and SRAM clock pins, release run 1.1
+.. table:: Clock arrival at the registers and SRAM clock pins, release run 1.2
 
    ============  ============  ============  ==========  =========
    Clock         Corner        Earliest, ns  Latest, ns  Skew, ns
    ============  ============  ============  ==========  =========
-   ``clk_core``  ss_100C_1v60  2.267         2.829       0.563
-   ``clk_core``  tt_025C_1v80  1.282         1.622       0.340
-   ``clk_core``  ff_n40C_1v95  0.862         1.092       0.230
-   ``clk_ring``  ss_100C_1v60  1.595         1.842       0.247
-   ``clk_ring``  tt_025C_1v80  0.886         1.025       0.139
-   ``clk_ring``  ff_n40C_1v95  0.595         0.690       0.095
+   ``clk_core``  ss_100C_1v60  2.285         2.826       0.541
+   ``clk_core``  tt_025C_1v80  1.294         1.619       0.326
+   ``clk_core``  ff_n40C_1v95  0.867         1.084       0.218
+   ``clk_ring``  ss_100C_1v60  1.612         1.862       0.250
+   ``clk_ring``  tt_025C_1v80  0.895         1.033       0.137
+   ``clk_ring``  ff_n40C_1v95  0.601         0.692       0.091
    ============  ============  ============  ==========  =========
 
 The block is timed with a clock uncertainty of 0.36 ns for setup and 0.05 ns
@@ -244,7 +245,7 @@ Views
 ``make views`` builds the hand-off views of the routed block into
 ``build/views/``. With ``RESULTS=...`` it builds them from another run's
 results folder without running the flow. The LEF, Liberty, netlist and
-constraint files give their version, 1.1, in their headers.
+constraint files give their version, 1.2, in their headers.
 
 ==============================  ==========================================================
 File                            Content
@@ -330,10 +331,10 @@ output slack and each clock's insertion delay must agree within 20 ps.
    ff_n40C_1v95  below 0.05 ps         up to 0.341 ns  34 ps, ``iq_valid`` setup
    ============  ====================  ==============  ==============================
 
-Release 1.1's own views, from its release run, have the correction: with
-driven ports the model is within 0.05 ps of the block at every corner, and
-with ideal inputs up to 111 ps (``iq_valid`` setup at ss, listed and not
-judged). The views delivered with release 1.0 were made before this
+Release 1.1's and 1.2's own views, each from its release run, have the
+correction: with driven ports the model is within 0.05 ps of the block at
+every corner, and with ideal inputs up to 111 ps at release 1.1 and 106 ps
+at release 1.2 (``iq_valid`` setup at ss, listed and not judged). The views delivered with release 1.0 were made before this
 correction. They
 kept the port nets' wire delay as an ideal port sees it, and left the grade
 off the driver's delay, so at ss their ``trig_frac[1]`` hold arc is 22.3 ps
@@ -441,14 +442,14 @@ pending list (``signoff/pending``) are the authority on what is open, each
 item with its figure and the run that gave it. The run records under
 ``runs/`` give the detail.
 
-At release 1.1 sign-off passes at every corner in both modes with the
-grade applied, and the plan's insertion-delay and skew targets are met.
-Beside sign-off's count of two surviving mutants (README, section Status),
-the open item is the trunk layer rule: 645 of the trunk's 4,802 segments are
-pin stubs and short hops on met1 and met2. They bear on your side only as
-wire: the clock arrivals above and in the Liberty views are extracted with
-them. Balance your tree to the views' insertion delays, or to the table in
-section Clocks.
+At release 1.2 sign-off passes at every corner in both modes with the
+grade applied, the plan's insertion-delay and skew targets are met, and
+every trunk segment lies on met3 or met4 at twice the default width (0 of
+1,537 off the rule). Beside sign-off's count of two surviving mutants
+(README, section Status), no item is open. At release 1.1 the open item was
+the trunk layer rule: 645 of the trunk's 4,802 segments were pin stubs and
+short hops on met1 and met2; release 1.2 routes the trunk again from met3
+up after the ECO (release note, section Release 1.2).
 
 At release 1.0 the open items were slew (88 pins at ss and one at tt, the
 ``trig_done`` output among them), the plan's clock targets, the Liberty

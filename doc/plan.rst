@@ -695,12 +695,22 @@ met1 track (y = 0.17 + 0.34k um) and a met2-to-met3 via on a met3 track
 (y = 0.34 + 0.68k um), which never meet, so a trunk routed from met1 leaves
 a piece of met2 at every pin. The trunk route stage (``flow/trunk_clear.tcl``,
 ``flow/trunk_route.tcl`` and ``flow/trunk_mend.tcl``) therefore routes the
-trunk again from met3 up after the ECO. ``ZFFT_TRUNK_ROUTE=1`` makes the
-GDS from its result; it is 0 by default, as in release 1.1, while the
-stage still ends with a marker (run record "Release 1.2 attempt"). It first routes every other net that
-holds met2 or met3 within 0.7 um of a trunk pin, met3 or met4 within 2 um
-past a supply stripe that such a pin lies within 1 um of, or met1 over the
-pin itself, again around those windows and repairs their antennas. Then it
+trunk again from met3 up after the ECO, and the GDS is made from its
+result (``ZFFT_TRUNK_ROUTE=1``, the default since release 1.2; 0 makes it
+from the ECO's result, as in release 1.1). It first routes again every
+other net that holds met2 or met3 within 0.7 um of a trunk pin, met1 over
+the pin itself, met3 in a corridor along each trunk cell's row (6 um past
+the cell on both sides and half a row above and below) or met4 over the
+cell, around those windows, and repairs their antennas. The corridor is
+there because every trunk buffer's pins lie 1.0 to 2.03 um from the
+nearest stripe, so a trunk crosses a stripe a few um from its pin, and it
+can cross only on met3 between the supply vias' met3 pads, two rows apart
+on each stripe: it may have to turn beside the pin. With windows of
+0.7 um only, one marker at such a crossing stayed on the release 1.2
+attempt; with the corridors the trunk route left none on the same ECO
+result (run record "Release 1.2 attempt"). Corridors on met4 too left no
+met4 between the buffers at the spine's centre, and global routing
+overflowed there. Then it
 routes the trunk nets alone with met3 as the lowest layer, so that the vias
 stack over each pin. That route uses twice the default width and the
 default spacing: at twice the spacing too, the via stacks of the buffers
@@ -740,8 +750,8 @@ pin. The two leaf cells have nearly the same delay at the same load, so
 every sink is six cells from the port. A tap drives at most 0.14 pF, so a
 dense grid cell has several taps side by side. Both limits keep the clock
 pins within 150 ps at ``tt_025C_1v80`` with margin: with 0.042 and 0.16 pF,
-route run 8 left 11 of 6,263 clock pins at up to 150.29 ps, and release run
-1.1, with these limits, none.
+route run 8 left 11 of 6,263 clock pins at up to 150.29 ps, and release runs
+1.1 and 1.2, with these limits, none.
 
 Outer channels. The read registers and the ``clk1`` pins beyond the macro
 rows hang from an outer tap in the outer channel of their macro. A buffer

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block with the clock trunk routed again from
+met3 up after the ECO, so that every trunk segment lies on met3 or met4 at
+twice the default width. It hands the same items to chip integration as
+1.0 and 1.1 (below), with version 1.2 in the views' headers. Sign-off
+passes: SIGNOFF PASS at ``zfft`` in ``func`` and ``shift`` with the
+long-life grade applied, and every own check passes, the clock report
+with its trunk layer rule included.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Release 1.2 comes from one ``make signoff NUM_CORES=8`` in a clean clone
+of commit 3d0bbad, the release commit, with an empty ``build/`` folder
+(run record "Release run 1.2"). The clone was not moved, so every stage ran
+once on the release commit's inputs. The README's target table and status,
+``runs/layout.png``, ``runs/clock_report.rst`` and ``runs/signoff.csv`` come
+from that run. The commits after 3d0bbad change documents and run records
+only.
+
+Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
+levels, faults and record had nothing to judge (record wrote
+``runs/signoff.csv``). ``make signoff`` ended with ``signoff: every check
+passed``: every own check and every bad case passed, and the trunk route
+stage's slew and capacitance count was zero.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The tree step places every trunk and tap ``clkbuf_16`` where its signal
+  pins stand 1 um clear of the met4 supply stripes, and fixes it there
+  (``ZFFT_TRUNK_STRIPE_CLEARANCE``); the buffers that share a branch point
+  stand 12 um along each axis towards their loads
+  (``ZFFT_TRUNK_SPREAD``). The trunk's topology, cells and stage counts
+  are 1.1's.
+- The trunk route stage is in the chain to the GDS
+  (``ZFFT_TRUNK_ROUTE=1``): after the ECO it moves the other nets off the
+  trunk pins and out of met3 corridors along the trunk cells' rows and
+  met4 over them, routes the trunks again alone from met3 up at twice the
+  default width, routes again any other net left in a marker or over an
+  antenna ratio around the hidden trunks, and stops on any marker,
+  antenna violation or trunk wire off the rule. Its result is extracted
+  with the kit's rules and counted for slew and capacitance, and
+  ``make signoff`` judges that count.
+
+The RTL, the testbench and the locked limits did not change.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Everything closed at 1.1 stays closed: sign-off in both modes at every
+  corner with the grade applied (setup +0.304 ns, hold +0.083 ns; no slew
+  or capacitance pin over its limit; no clock pin over 150 ps at tt;
+  0 router markers, 0 DRC markers of the kit deck with density not
+  checked, LVS clean with the SRAMs as black boxes, no antenna violation;
+  0.06% IR drop and 132.19 mW, estimates).
+- The plan's clock targets: ``clk_core`` 2.826 ns insertion and 0.541 ns
+  skew at ss on extracted parasitics without derates, SRAM clock pins
+  included; ``clk_ring`` 1.862 and 0.250 ns; every sink at the plan's
+  stage count.
+- The trunk layer rule (design review, LR-2): 0 of 1,537 trunk segments off
+  met3 and met4 at twice the default width (645 of 4,802 at 1.1).
+- Every own check with every bad case.
+
+What is open, with its reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Mutants in sign-off's count
+     - 28 of 30: the two survivors change no output. The project's bench
+       catches the first with its delay-line checks, and
+       ``make window-rounding`` shows the second to change no product;
+       sign-off's mutant runs use a netlist without the wrappers and their
+       assertions. Design review, section Surviving mutants.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's target table holds every figure with its check. In short:
+84,390 cells mapped; die 2,797.72 x 1,868.64 um; 671,404 um\ :sup:`2` of
+cells; 0 global-route overflow; 0 router markers; setup +0.304 ns, hold
++0.083 ns; 0 slew pins; 132.19 mW; ``clk_core`` insertion 2.826 ns and skew
+0.541 ns at ss without derates; 0 trunk segments off met3 and met4. The
+SRAM timing and power rest on their typical-only views, so those figures
+are estimates.
+
 Release 1.1
 -----------
 
@@ -30,7 +123,7 @@ tree step, which gains the settings ``ZFFT_TRUNK_STRIPE_CLEARANCE`` and
 ``make`` at a later commit builds another placement of the trunk buffers
 than release 1.1's; release 1.1 is rebuilt from its own commit. The
 release 1.2 attempt (run record "Release 1.2 attempt") ran the chain with
-them; it did not close the trunk layers, so there is no release 1.2.
+them; it did not close the trunk layers. Release 1.2 (above) did.
 
 Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt,
 levels, faults and record had nothing to judge (record wrote

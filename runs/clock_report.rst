@@ -1,9 +1,57 @@
 Clock report of the release run
 ===============================
 
-``scripts/clock_report.tcl`` read the routed block of release run 1.1
-(:doc:`release_1_1`), extracted it at each corner with the kit's rules and
-judged it against the plan's targets at ``ss_100C_1v60``. It passes on
+``scripts/clock_report.tcl`` read the routed block of release run 1.2
+(:doc:`release_1_2`), the trunk route stage's result, extracted it at each
+corner with the kit's rules and judged it against the plan's targets at
+``ss_100C_1v60``. It passes: every trunk segment lies on met3 or met4 at
+twice the default width, and insertion delay, skew and stage counts are
+within the plan's targets. ``make clock-report-bad``, which takes the rule
+off a trunk net and adds a stage in a copy, fails as it must.
+
+.. code-block:: text
+
+   1537 trunk segments, 0 flagged, 1506 vias
+
+   Clock insertion delay and skew (extracted parasitics, no derates)
+   clock      corner         earliest_ns  latest_ns    skew_ns  latest sink
+   clk_core   ss_100C_1v60        2.285      2.826      0.541  u_averager.u_aq_ram.rd_data[7]$_DFFE_PP_/CLK
+   clk_core   tt_025C_1v80        1.294      1.619      0.326  u_averager.u_aq_ram.rd_data[16]$_DFFE_PP_/CLK
+   clk_core   ff_n40C_1v95        0.867      1.084      0.218  u_averager.u_aq_ram.rd_data[16]$_DFFE_PP_/CLK
+   clk_ring   ss_100C_1v60        1.612      1.862      0.250  u_config.shift_data[56]$_DFF_PN0_/CLK
+   clk_ring   tt_025C_1v80        0.895      1.033      0.137  u_config.shift_data[56]$_DFF_PN0_/CLK
+   clk_ring   ff_n40C_1v95        0.601      0.692      0.091  u_config.shift_data[56]$_DFF_PN0_/CLK
+
+   Clock stages from the port
+   clk_core    6 to  6 stages (plan 6), deepest u_fft.u_rotator32.ahead\[2\]$_DFF_PN0_/CLK, 5 port-register delay buffers
+   clk_ring    4 to  4 stages (plan 4), deepest u_config.held\[8\]$_DFF_P_/CLK, 0 port-register delay buffers
+   clock_report: PASS
+
+Trunk segments by layer (summed from the report's segment list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Segments
+     - Length (um)
+     - Width (um)
+   * - met3
+     - 1,287
+     - 27,911.2
+     - 0.60
+   * - met4
+     - 250
+     - 14,214.9
+     - 0.60
+
+Release 1.1
+-----------
+
+The report of release run 1.1 (:doc:`release_1_1`), kept for comparison.
+``scripts/clock_report.tcl`` read its routed block, extracted it at each
+corner with the kit's rules and judged it against the plan's targets at
+``ss_100C_1v60``. It passes on
 insertion delay, skew and stage counts and fails on 645 trunk segments
 outside met3 and met4. ``make clock-report-bad``, which takes the rule off a
 trunk net and adds a stage in a copy, fails as it must.

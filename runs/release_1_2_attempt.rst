@@ -219,13 +219,58 @@ This sign-off is not a release: its clone's stages ran at 8778830 and
 19cd907, and the trunk layers are not closed. Its ``runs/signoff.csv`` was
 not copied into the repository, which keeps release run 1.1's.
 
+Corridor trial
+--------------
+
+In a later session, the trunk route stage ran again on the same ECO result
+(the attempt's clone, 8 threads, the stage alone by ``make trunk-route``),
+with the clearing session changed. Reading the marker that stayed:
+``branch_2_2`` (a ``clkbuf_16``, 1038.68 to 1047.88 um, row at 813.28 um,
+flipped) has its input pin ``A`` 1.125 um right of the VPWR stripe at
+1036.04 to 1037.64 um, and its output pin ``X`` from 1040.96 um on. Its
+output trunk leaves to the left across that stripe, which it can cross only
+on met3 between the supply vias' met3 pads at the VPWR rails (813.28 and
+818.72 um), past the via stack of the input trunk at ``A``. The clearing
+session had cleared only 0.7 um around each pin (no trunk buffer pin is
+within 1 um of a stripe since the tree step keeps them 1 um clear, so no
+stripe window was made), and the trunk's met3 ran 0.045 um above the pad
+at 813.45 um. The changed session also clears met3 in a corridor along
+each trunk cell's row, 6 um past the cell on both sides, and met4 over the
+cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Clearing session
+     - Result
+   * - Corridors of met3 and met4, one row above and below
+     - global routing overflowed: 146 (met3 66, met4 78, met2 2); stopped
+   * - Corridors of met3 and met4, half a row above and below
+     - 66 overflows (met4 60, met3 4, met2 2); the congestion report's
+       two gcells (1373.1 to 1380.0 um, 938.4 to 952.2 um) lie between the
+       columns of buffers at the spine's centre (``centre_0_1`` and the
+       ``clk_ring`` centre's four, about 4 um apart); stopped
+   * - Corridors of met3, half a row above and below; met4 over the cells
+       with the pins' 0.7 um margin (committed, 3d0bbad)
+     - 257 corridors, 1,101 nets routed again, 0 overflow, 0 markers, one
+       antenna round on 26 nets, 0 antenna nets (1,005 s)
+
+With the committed clearing session, the trunk route's router went from
+292 violations to 0 in four iterations (167 s): 0 markers, 0 trunk
+segments off met3 and met4, 0 antenna nets. The mending session had no net
+to route. The extraction with the kit's rules and the count read: setup
++0.284 ns at slow, hold +0.043 ns at fast (one session with both corners),
+0 slew and 0 capacitance pins at ss, 0 SRAM inputs driven from over 50 um.
+The stage then went into the chain by default, for release 1.2.
+
 Result
 ------
 
-No release 1.2. The trunk route stage stays out of the chain by default
-(``ZFFT_TRUNK_ROUTE=0``), with its third session (``flow/trunk_mend.tcl``)
-kept for the next attempt; the tree settings stay on, backed by the
-sign-off above.
+The attempt itself made no release. At its end the trunk route stage was
+left out of the chain by default (``ZFFT_TRUNK_ROUTE=0`` at 19cd907), with
+its third session (``flow/trunk_mend.tcl``) kept for the next attempt; the
+tree settings stayed on, backed by the sign-off above.
 
 Left open for the next attempt: the marker beside ``branch_2_2``'s output
 pin, by a trunk pin clearance from the supply vias at the rails that the
@@ -233,3 +278,8 @@ tree step's site search would also keep, or by a blockage beside the
 supply vias in the clearing session; and a run of the stage on the ECO
 result of this tree with ``flow/trunk_mend.tcl`` in place, which was not
 made.
+
+Both were settled later: the corridor trial above removed the marker, and
+release 1.2 came from one ``make signoff`` of commit 3d0bbad, with the
+stage in the chain (:doc:`release_1_2`). Its mending session ran there but
+found no marker and no antenna violation to mend.

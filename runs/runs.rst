@@ -266,3 +266,11 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 33.7 / 30.2 / 8.3 / 5.7%)
      - 0 router markers after detailed routing; 10 after the trunk route's first session; SIGNOFF PASS without the trunk route
      - 671,314 um² of cells; ``clk_core`` 2.789 ns, skew 0.529 ns; 547 of 4,503 trunk segments off met3 and met4
+   * - Release run 1.2 (:doc:`release_1_2`), ``make signoff`` in a clean clone of 3d0bbad, the trunk route stage in the chain with cell corridors in its clearing session
+     - GDS from the trunk route stage's result, the views, the project's own checks and the whole ``signoff run --record``
+     - +0.304 (sign-off); +0.284 after the trunk route (kit-rule extraction); +0.291 after the ECO; -0.131 at global route
+     - 0.000 (sign-off); -0.358 at global route
+     - +0.083 (sign-off, ff); +0.052 at global route
+     - 0 (met1 to met4 at 33.7 / 30.2 / 8.3 / 5.7%)
+     - 0 router markers after detailed routing, the ECO and the trunk route; 0 DRC markers, LVS clean
+     - 671,404 um² of cells; 0 slew pins; ``clk_core`` 2.826 ns, skew 0.541 ns; 0 of 1,537 trunk segments off met3 and met4; SIGNOFF PASS, every own check passing

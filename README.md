@@ -10,13 +10,13 @@ is read out bin by bin to the trace detector. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-Version: 1.1 (`doc/release.rst`).
+Version: 1.2 (`doc/release.rst`).
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release run 1.1: one `make signoff` in a
-clean clone, every stage on the inputs of commit 348757f
-(`runs/release_1_1.rst`), as the flow's finishing step draws it. The
+The picture is the routed block of release run 1.2: one `make signoff` in a
+clean clone of commit 3d0bbad (`runs/release_1_2.rst`), as the flow's
+finishing step draws it. The
 placement picture is in `runs/placement.png`.
 
 ## RTL
@@ -54,102 +54,79 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The release run is release run 1.1 (`runs/release_1_1.rst`): one
-`make signoff` in a clean clone with an empty `build/`, on 8 threads, every
-flow stage from synthesis to GDS with the ECO in the chain, the hand-off
-views, the project's own checks and the whole `signoff run --record`. The
-clone started at 38bb7e3 and was moved forward on main twice between
-stages, with no input of an earlier stage changed, so every stage ran once
-on the inputs of commit 348757f. Its sign-off record is `runs/signoff.csv`.
-The placement figures were read from the same run's placed database with
-`flow/check_stage.tcl`.
+The release run is release run 1.2 (`runs/release_1_2.rst`): one
+`make signoff NUM_CORES=8` in a clean clone of commit 3d0bbad with an empty
+`build/`, every flow stage from synthesis to GDS with the ECO and the trunk
+route stage in the chain, the hand-off views, the project's own checks and
+the whole `signoff run --record`. The clone was not moved, so every stage
+ran once on the inputs of 3d0bbad. Its sign-off record is
+`runs/signoff.csv`. The placement figures were read from the same run's
+placed database with `flow/check_stage.tcl`, after the run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.501 ns worst setup in `func`, clocks ideal (one fan-out in `u_rotator128`) | release run 1.1, 348757f |
-| Hold after placement | at `ff_n40C_1v95` | +0.100 ns, clocks ideal | release run 1.1 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run 1.1 |
-| Bench | every run passes | 14 of 14 sign-off bench items, with the SRAM port assertion and the delay-line checks | sign-off `bench`, release run 1.1 |
-| Coverage | 90% of lines and branches | pass | sign-off `coverage`, release run 1.1 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule) | sign-off `mutants`, release run 1.1 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 670,668 um² of cells | release run 1.1 |
-| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run 1.1 |
-| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.1 |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.1 |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.118 ns, hold +0.054 ns (global-route parasitics) | release run 1.1 |
-| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.284 ns, hold +0.081 ns (worst of both modes and every corner) | sign-off `slack`, release run 1.1 |
-| Routing | no router marker | 0 markers | sign-off `routing`, release run 1.1 |
-| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run 1.1 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run 1.1 |
-| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run 1.1 |
-| Power, IR drop | IR drop 2% per rail | 132.16 mW on the workload at tt; 0.06% (1.06 mV) drop on each rail; estimates | sign-off `power`, `ir`, release run 1.1 |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over at any corner (release 1.0: 88 at ss); the ECO's own kit-rule count 0 slew and 0 capacitance pins | sign-off `electrical`, release run 1.1 |
-| Clock-pin transition | 150 ps at tt | met (route run 8: 11 pins up to 150.29 ps) | sign-off `clocks`, release run 1.1 |
-| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run 1.1 |
-| Antennas | none | none | sign-off `antenna`, release run 1.1 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.829 ns, skew 0.563 ns; `clk_ring` 1.842 ns, 0.247 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 645 of 4,802 trunk segments on met1/met2 (1,240.7 um of pin stubs and short hops, two over 20 um); trunk layers not met | `make clock-report`, release run 1.1 (`runs/clock_report.rst`) |
-| Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.1 |
+| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.501 ns worst setup in `func`, clocks ideal (one fan-out in `u_rotator128`) | release run 1.2, 3d0bbad |
+| Hold after placement | at `ff_n40C_1v95` | +0.100 ns, clocks ideal | release run 1.2 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run 1.2 |
+| Bench | every run passes | 14 of 14 sign-off bench items, with the SRAM port assertion and the delay-line checks | sign-off `bench`, release run 1.2 |
+| Coverage | 90% of lines and branches | pass | sign-off `coverage`, release run 1.2 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule) | sign-off `mutants`, release run 1.2 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 671,404 um² of cells | release run 1.2 |
+| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run 1.2 |
+| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.2 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.2 |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.131 ns, hold +0.052 ns (global-route parasitics) | release run 1.2 |
+| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.304 ns, hold +0.083 ns (worst of both modes and every corner) | sign-off `slack`, release run 1.2 |
+| Routing | no router marker | 0 markers | sign-off `routing`, release run 1.2 |
+| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run 1.2 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run 1.2 |
+| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run 1.2 |
+| Power, IR drop | IR drop 2% per rail | 132.19 mW on the workload at tt; 0.06% (1.06 mV) drop on each rail; estimates | sign-off `power`, `ir`, release run 1.2 |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over at any corner (release 1.0: 88 at ss); the trunk route stage's own kit-rule count 0 slew and 0 capacitance pins | sign-off `electrical`, release run 1.2 |
+| Clock-pin transition | 150 ps at tt | met (route run 8: 11 pins up to 150.29 ps) | sign-off `clocks`, release run 1.2 |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run 1.2 |
+| Antennas | none | none | sign-off `antenna`, release run 1.2 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.826 ns, skew 0.541 ns; `clk_ring` 1.862 ns, 0.250 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 0 of 1,537 trunk segments off met3 and met4 at double width (release 1.1: 645 of 4,802 on met1/met2) | `make clock-report`, release run 1.2 (`runs/clock_report.rst`) |
+| Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.2 |
 
-## Status of release 1.1
+## Status of release 1.2
 
 Sign-off passes: the release run's verdict is SIGNOFF PASS, with 28 checks
 passed, and lock, frozen, rebuilt, levels, faults and record had nothing to
 judge (record wrote `runs/signoff.csv`). `signoff/pending` is empty. The
-block is not yet accepted: the requirements also ask the trunk report to
-show every trunk segment on met3 or met4 at double width, and the release
-run's `make signoff` ended with one own check failing, `clock-report`, on
-trunk segments alone. Every other own check and every bad case passed.
+release run's `make signoff` ended with every own check and every bad case
+passing, the clock report with its trunk layer rule included: 0 of the
+trunk's 1,537 segments lie off met3 and met4 at double width.
 
 Closed at this release (each in `doc/design_review.rst`, sections
 "Release 1.0 review" and "Clock plan review"):
 
-- The clock tree is built top down to the plan's stage budget: a four-way
-  H-tree trunk to 64 grid-cell taps and a leaf gate copy or `clkbuf_4`
-  for every group of sinks, six cells to every `clk_core` sink, no delay
-  cell. Insertion delay and skew meet their targets for both clocks, and no
-  clock pin is over 150 ps at tt.
-- Electrical: no pin over a limit. The `trig_done` register stands at its
-  pin, every repair bounds wire length at 900 um, and the ECO extracts with
-  the kit's rules and repairs again after its antenna diodes.
-- The Liberty view check passes at every corner and its bad case clears
-  both setup constraints; the SRAM view copies follow the flow's folder; the
-  SRAM reach holds after the ECO's repairs.
-- Placement setup is within -0.6 ns.
-- The bench checks every FFT delay-line macro's ports against the plan's
-  rule in every run (`make delay-line-bad`), and the window rounding
-  survivor is shown to change no product (`make window-rounding`).
-
-Open at release 1.1:
-
-- Trunk pin stubs on met1 and met2: 645 segments. The router cannot stack a
-  met1-to-met2 via on a met2-to-met3 via on sky130hd's tracks, so every
-  trunk pin gets a stub. `make trunk-route` routes the trunks again from
-  met3 up on the ECO's result and leaves no segment off the rule, but it
-  still ends with a router marker, so it is not in the chain to the GDS
-  (`ZFFT_TRUNK_ROUTE=0` by default). Since the release the tree step keeps
-  the trunk buffers' pins 1 um clear of the met4 stripes
+- The trunk layer rule (LR-2). The router cannot stack a met1-to-met2 via
+  on a met2-to-met3 via on sky130hd's tracks, so routed with the other
+  nets every trunk pin got a stub (645 segments at release 1.1). The trunk
+  route stage, now in the chain to the GDS (`ZFFT_TRUNK_ROUTE=1`), routes
+  the trunks again from met3 up after the ECO. Before it, the tree step
+  keeps the trunk buffers' pins 1 um clear of the met4 stripes
   (`ZFFT_TRUNK_STRIPE_CLEARANCE`) and spreads the buffers of each branch
-  point 12 um towards their loads (`ZFFT_TRUNK_SPREAD`), both on by
-  default, and the stage has a third session that routes the other nets of
-  its markers again around the hidden trunks (`flow/trunk_mend.tcl`). The
-  release 1.2 attempt (`runs/release_1_2_attempt.rst`, clean clone started
-  at 8778830) put the stage in the chain: the trunk route left 10 markers
-  at 5 places, none at a branch point (47 at the quarters' centres in
-  `runs/trunk_stripe_trial.rst`); in trials on that run's result the third
-  session cleared all but one, between a trunk and a supply via beside a
-  branch buffer's output pin, which stayed in every attempt. So no release
-  1.2 was made, and this item stays open. The attempt's clone then went on
-  from the ECO's result without the trunk route, at 19cd907: SIGNOFF PASS
-  (setup +0.304 ns, hold +0.082 ns), `clk_core` 2.789 ns and 0.529 ns of
-  skew, and 547 of 4,503 trunk segments still off met3 and met4, so
-  `make signoff` at main fails on the clock report's trunk layers alone,
-  as at release 1.1. The figures in the target table stay release run
-  1.1's.
+  point 12 um towards their loads (`ZFFT_TRUNK_SPREAD`), and the stage's
+  clearing session moves the other nets off the trunk pins, out of met3
+  corridors along the trunk cells' rows and off met4 over them
+  (`runs/release_1_2_attempt.rst` has the trials that led there).
+- Kept from release 1.1: the clock tree built top down to the plan's stage
+  budget, with insertion delay and skew within their targets for both
+  clocks and no clock pin over 150 ps at tt; no pin over an electrical
+  limit; the Liberty view check at every corner; the SRAM reach after the
+  repairs; placement setup within -0.6 ns; the bench's delay-line port
+  checks and the window rounding argument (`make delay-line-bad`,
+  `make window-rounding`).
+
+Open at release 1.2:
+
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
-Release 1.0 (commit 72367ae) and what was open at it are in
-`doc/release.rst`.
+Release 1.1 (commit 348757f, `runs/release_1_1.rst`) and release 1.0
+(commit 72367ae) are in `doc/release.rst`, each with what was open at it.
 
 ## Use
 
@@ -189,12 +166,12 @@ the placed database.
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
-| `make trunk-route` | the trunk route stage, in the chain to the GDS only with `ZFFT_TRUNK_ROUTE=1`: the other nets moved off the clock trunks' pins with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb` (stopping on a trunk antenna violation or trunk wire off the rule), the other nets of its markers and antenna violations routed again around the hidden trunks into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation or trunk wire off the rule), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
+| `make trunk-route` | the trunk route stage, in the chain to the GDS by default (`ZFFT_TRUNK_ROUTE=1`; 0 makes the GDS from the ECO's result): the other nets moved off the clock trunks' pins, out of met3 corridors along the trunk cells' rows and off met4 over them, with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb` (stopping on a trunk antenna violation or trunk wire off the rule), the other nets of its markers and antenna violations routed again around the hidden trunks into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation or trunk wire off the rule), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage (the ECO's, or the trunk route's with `ZFFT_TRUNK_ROUTE=1`) and fails while that count is not zero |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage (the trunk route's, or the ECO's with `ZFFT_TRUNK_ROUTE=0`) and fails while that count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
