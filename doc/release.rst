@@ -82,6 +82,10 @@ What is open, with its reason
        ``make window-rounding`` shows the second to change no product;
        sign-off's mutant runs use a netlist without the wrappers and their
        assertions. Design review, section Surviving mutants.
+   * - Trunk route at other thread counts
+     - Judged at 8 threads only, the release run's count. Runs repeat
+       exactly at a fixed count; at another count the router may route
+       otherwise and leave markers, and the stage then stops.
 
 Figures of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,6 +125,15 @@ Open at release 1.2:
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
+Known limits of the flow at release 1.2:
+
+- The trunk route stage was judged at 8 threads only, the release run's
+  count. Runs repeat exactly at a fixed count; at another count the
+  router may route otherwise and leave markers, and the stage then stops.
+- The slew and capacitance count after the trunk route loads both corners
+  in one session, and its hold figure (+0.043 ns) is not sign-off's
+  (+0.083 ns); hold is judged by sign-off alone.
+
 Release 1.1 (commit 348757f, `runs/release_1_1.rst`) and release 1.0
 (commit 72367ae) are in `doc/release.rst`, each with what was open at it.
 
