@@ -707,8 +707,8 @@ and 32,768 are multiples of 256, so bits 7 to 0 of s are exactly those of
 is already 1, the mutant changes nothing. Where it is 0, bit 2 of s is 0 as
 well, so setting it adds 4 to s without a carry, and bits 15 and up, which
 form the product, stay the same. The argument needs no bound on y or w beyond
-the register widths. With |y| <= 32,768 and a coefficient byte of at most
-255, |``low``| is at most 8,355,840 and fits in its 24 bits, so the forced bit
+the register widths. With ``abs(y) <= 32,768`` and a coefficient byte of at most
+255, ``abs(low)`` is at most 8,355,840 and fits in its 24 bits, so the forced bit
 is a bit of the true partial product. The same holds for ``u_multiply_i``.
 
 ``make window-rounding`` runs ``model/check_window_rounding.py``, which
