@@ -5,10 +5,16 @@ The block ``zfft`` takes complex samples from the zoom down-converter, cuts a
 record of N = 512 samples out of its capture ring for every accepted trigger,
 resamples the record to the trigger's fractional position, windows it,
 transforms it and adds the spectrum into the averager. After the last record of
-an acquisition the averaged spectrum is read out in natural bin order. This
+an acquisition the averaged spectrum is read out in ascending frequency order,
+from the lowest frequency of the zoom span up. This
 document gives what you see at the ports, cycle by cycle, in enough detail to
 verify the block from it. The arithmetic of the data path is given in the
 plan's section "Data path arithmetic", and the reference model follows both.
+
+This document describes release 1.3. Release 1.2 read the spectrum out in
+natural bin order, from bin 0 to bin 511, and raised ``trig_armed`` after bin
+511. Release 1.3 reads it out in ascending frequency order and ends with bin
+255. Nothing else at the ports has changed.
 
 Timing words used below: an *edge* is a rising edge of the named clock, and a
 signal is *taken at edge e* when the block samples it there. An output
@@ -91,7 +97,7 @@ Ports
      - out
      - 9
      - ``clk_core``
-     - Bin number k, 0 to 511.
+     - Bin number k, 0 to 511, offered from 256 to 511 and then from 0 to 255.
    * - ``spec_ready``
      - in
      - 1
@@ -167,7 +173,8 @@ Core reset
    every later edge, the core leaves reset after edge n+1, and edge n+2 is the
    first edge that takes a sample or a trigger. A core reset clears the sample
    counter, the holdoff, the record queue, every record in flight, the
-   acquisition and any readout. It returns the core's configuration to its
+   acquisition and any readout, and the next readout starts at bin 256. It
+   returns the core's configuration to its
    defaults (below), so triggers are rejected until the next ring update sets
    ``enable``. It does not touch the ring domain. The window coefficients are
    kept in their SRAM, except that a window write not yet performed is lost.
@@ -350,7 +357,7 @@ accepted trigger, whose decision uses the configuration held at that cycle;
 record of the acquisition, so an update during an acquisition applies to the
 next one. ``trig_armed`` is high after reset as soon as ``enable`` is set. It
 falls together with ``trig_accepted`` for the acquisition's R-th record, and
-rises again after the readout has delivered bin 511 (if ``enable`` is still
+rises again after the readout has delivered bin 255, its last bin (if ``enable`` is still
 set). Clearing ``enable`` stops new triggers at once and lowers
 ``trig_armed``.
 
@@ -371,14 +378,20 @@ record's last bin has been written. The readout then starts.
 Readout
 -------
 
-The averaged spectrum is offered in natural order, bin 0 first, over
-``spec_valid`` and ``spec_ready``. A bin is transferred at each edge at which
-both are high. While ``spec_valid`` is high and ``spec_ready`` is low, the
+The averaged spectrum is offered in ascending frequency order over
+``spec_valid`` and ``spec_ready``. After the down-converter, bins 256 to 511
+are the negative frequencies, so the readout offers bin 256 first, then 257 to
+511, then 0 to 255, and ends with bin 255. ``spec_index`` gives the bin number
+k of the bin offered, and ``spec_bin`` holds that bin's sums. A bin is
+transferred at each edge at which both are high. The step from bin 511 to
+bin 0 is an ordinary step of the readout: the handshake, the stall rule and
+the gaps allowed between bins are the same there as anywhere else. While ``spec_valid`` is high and ``spec_ready`` is low, the
 outputs hold. ``spec_valid`` may stay low for some cycles between bins.
 ``spec_bin`` holds the sums of the FFT outputs of all R records for that bin,
 each sum 32 bits, which cannot overflow (R <= 65,536 and each output is a 16-bit
-value). After bin 511 is transferred, ``spec_valid`` falls and ``trig_armed``
-rises as above. The readout never meets the next acquisition's records,
+value). After bin 255 is transferred, ``spec_valid`` falls and ``trig_armed``
+rises as above. A core reset in mid-readout ends the readout (see Resets), and
+the next acquisition's readout starts again at bin 256. The readout never meets the next acquisition's records,
 because no trigger is accepted until it has ended.
 
 Where requests meet
@@ -410,8 +423,8 @@ Where requests meet
    * - Window write against a record reading the window
      - Never in one cycle; the write waits (see above).
    * - Readout against the next acquisition
-     - The next acquisition's first trigger is accepted only after bin 511
-       has been transferred.
+     - The next acquisition's first trigger is accepted only after bin 255,
+       the readout's last bin, has been transferred.
    * - Capture write against record read
      - Never one address in one cycle (see Records).
    * - ``ring_update`` while the handshake is busy or the core is in reset
