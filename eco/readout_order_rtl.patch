@@ -1,15 +1,10 @@
 --- a/rtl/coherent_averager.sv
 +++ b/rtl/coherent_averager.sv
-@@ -128,18 +128,21 @@
- 
-   // Issue readout reads while the queue, the data register and the read in
-   // flight can still take one more bin without looking at spec_ready.
-+  // The readout runs in ascending frequency, bins 256 to 511 and then 0 to
-+  // 255, so the bin counter starts at 256 and wraps through 511 to 0 and
-+  // ends after bin 255, which leaves it at 256 for the next readout.
+@@ -131,15 +131,16 @@
    assign occupancy = 3'(spec_valid) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(read_pending) + 3'(data_waiting);
    assign issue     = reading & (occupancy <= 3'd3);
  
++  // Read bins 256 to 511, then 0 to 255
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        reading      <= 1'b0;
@@ -24,7 +19,7 @@
          reading <= 1'b0;
        end
        if (issue) begin
-@@ -193,7 +196,7 @@
+@@ -193,7 +194,7 @@
    assign taken_load[0]   = data_waiting & ~queue_valid[1];
    assign taken_load[1]   = data_waiting & queue_valid[1] & ~queue_valid[2];
    assign taken_load[2]   = data_waiting & queue_valid[2];
@@ -33,7 +28,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -238,8 +241,8 @@
+@@ -238,8 +239,8 @@
    // synthesis cannot turn the select into a carry input.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
