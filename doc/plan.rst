@@ -56,7 +56,8 @@ Data flow
    * - ``coherent_averager``
      - Read-modify-write of 32-bit I and Q sums per bin in bit-reversed
        order; the first record of an acquisition writes. Reads the bins out
-       in natural order over valid/ready.
+       in ascending frequency order (256 to 511, then 0 to 255) over
+       valid/ready.
      - AI, AQ: 512 x 32
    * - ``config_ring``
      - 86-bit shift register on ``clk_ring`` (85 field bits and a status bit)
@@ -173,6 +174,13 @@ For each bin the averager keeps the sums of the FFT outputs' real and imaginary
 parts, 32-bit two's complement. The first record of an acquisition stores its
 output, each later record adds its output. With at most 65,536 records of 16-bit
 values the sums never overflow.
+
+The readout offers the bins in ascending frequency, because bins 256 to 511
+are the down-converter's negative frequencies and the trace detector has no
+buffer to reorder them. The read counter starts at bin 256 after reset and
+after every readout, wraps from 511 to 0 and stops after bin 255, and the
+readout ends when bin 255 has been transferred. Release 1.2 read the bins out
+from 0 to 511.
 
 Pipeline and latencies
 ----------------------
@@ -951,3 +959,116 @@ bench passes all ten runs), and the rtl check passes on the new netlist. At
 this RTL and the committed flow settings the flow maps 84,390 cells with
 0.481 mm² of standard cells, and 46% starting utilization gives a core of
 2,786.68 x 1,857.76 um and a die of 2,797.72 x 1,868.64 um.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the readout order (section Averager) as an ECO on the
+signed-off release 1.2. The base's RTL, constraints and flow scripts are
+unchanged, so make rebuilds release 1.2's routed database from them. The
+change is two patches, ``eco/readout_order_rtl.patch`` on the RTL and
+``eco/readout_order_bench.patch`` on the bench and the reference model, which
+make applies to a copy in ``build/eco/src``. The ECO has its own sign-off
+configuration, ``signoff/zfft_eco.toml``, with the same limits.
+
+Finding the change
+~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the base's synthesis settings, and
+``flow/eco_patch.py`` compares the two netlists register by register.
+Registers, macros and ports keep their names in both. Synthesis maps the flat
+netlist afresh for any change, so a structural comparison finds 2,535 of the
+6,295 registers different. The script therefore computes each register
+input's function from the cells' Liberty functions on 32,768 random vectors of
+the leaves (register outputs, ports and macro outputs), in both netlists and
+in the routed database. Five registers differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Register
+     - Change
+     - Form in the database
+   * - ``u_averager.read_bin[8]``
+     - Reset value 0 to 1
+     - Cell swapped
+   * - ``u_averager.spec_index[8]``
+     - Reset value 0 to 1
+     - Cell swapped
+   * - ``u_averager.spec_index_next[8]``
+     - Reset value 0 to 1
+     - Cell swapped
+   * - ``u_averager.reading``
+     - Stops after bin 255
+     - Input cone copied
+   * - ``u_averager.readout_done``
+     - Pulses after bin 255
+     - Input cone copied
+
+Random vectors can show a difference but cannot prove that two functions are
+equal. The sign-off command's equivalence check proves the patched database
+against the patched netlist register by register, so a change that the vectors
+missed fails there.
+
+Applying the patch
+~~~~~~~~~~~~~~~~~~
+
+For each changed input pin, the script copies the pin's fan-in cone from the
+patched netlist into the database, gate by gate from the register back, and
+stops at every net whose function the database already computes, taking the
+nearest such net. Gates that drive nothing afterwards are swept, with their
+antenna diodes.
+
+A register whose reset value changes needs the other kind of flip-flop,
+because sky130hd's reset and set flip-flops are different cells with
+different pins (``RESET_B`` and ``SET_B``). The register is swapped in place
+for the scan flip-flop with set at the same drive (``sdfstp`` for
+``sdfrtp``). It keeps its clock, data, scan and reset nets and its place in
+the scan chain, and takes the patched netlist's name. The other form, a reset
+flip-flop holding the inverted bit, keeps the cell but adds an inverter at the
+output and one in the scan path, and its register would not match the patched
+netlist.
+
+``flow/functional_eco.tcl`` places each new gate at the median of the pins
+that it connects to and legalizes the new and swapped cells with every base
+cell locked. Only the nets whose pins changed or moved are routed again. The
+clock trunks are held out of the router's reach: each trunk wire is detached
+from its net, its shapes stand as blockages, and it is attached again after
+routing; the stage stops if a trunk shape has changed. Antenna violations on
+the new wires get a diode beside each gate pin in violation, legalized the
+same way, because ``repair_antennas`` faults on this database. Fill,
+extraction with the kit's rules, the slew and capacitance count at ss, the
+finishing steps, the GDS and the hand-off views (version 1.3) follow.
+
+Targets
+~~~~~~~
+
+The ECO's own targets follow from the patch and stand as goals in its
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - at most 15
+     - Six copied gates and three swapped flip-flops, and at most one round of
+       diodes on the six new nets
+   * - ``cells_removed``
+     - at most 56
+     - The three swapped flip-flops, and the seven gates and 46 diodes that
+       the sweep finds on release 1.2's database
+   * - ``cells_resized``
+     - 0
+     - No repair runs
+   * - ``cells_moved``
+     - 0
+     - Every base cell is locked
+   * - ``nets_rerouted``
+     - at most 64
+     - The 32 nets whose pins change or move, and as many again for
+       neighbours that the detailed router moves to clear its markers
