@@ -68,7 +68,9 @@
       "+test=ring_reset",
       "+test=single",
       "+test=window_write",
-      "+test=workload"
+      "+test=workload",
+      "+test=readout_order",
+      "+test=readout_reset"
     ]
   },
   "spec": "doc/plan.rst",
