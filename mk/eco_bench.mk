@@ -59,7 +59,7 @@ eco-bench-bad: eco-sources
 	@status=0; BENCH_BUILD=build/armed_late $(ECO_SRC)/tests/run_bench.sh \
 	    --patch tests/cases/readout_armed_late.patch > $(ECO_BUILD)/armed_late.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/armed_late.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed still low 2 edges after,eco-bench-bad,each)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed still low 2 edges after,eco-bench-bad,all)
 	@echo "eco-bench-bad: PASS"
 
 # Both benches on both netlists: the patched pair must pass, the crossed

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 sram_models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+flop_models=tests/models/sky130_flops.v
 
 # Exit 2 when the bench cannot run, 1 when a run fails
 cannot_run() {
@@ -29,15 +30,26 @@ done
 rm -rf "$build"
 mkdir -p "$build"
 
-# Build the bench on the netlist, the kit's SRAM models and the cell models
+# Require an own model for every flip-flop cell of the netlist
+grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' "$netlist" | sort -u > "$build/cells.txt"
+awk '/^module sky130_fd_sc_hd__/ { name = $2 } /udp_dff/ && name != "" { print name }' \
+    "$cell_models/sky130_fd_sc_hd.v" | sort -u > "$build/kit_flops.txt"
+missing=$(comm -12 "$build/cells.txt" "$build/kit_flops.txt" | while read -r cell; do
+    grep -q "^module $cell " "$flop_models" || echo "$cell"; done)
+[ -z "$missing" ] || cannot_run "no model in $flop_models for $(echo $missing)"
+echo "netlist_bench: $(comm -12 "$build/cells.txt" "$build/kit_flops.txt" | wc -l) flip-flop cells from $flop_models"
+
+# Build the bench on the netlist, the kit's SRAM models and the cell models.
+# Compile the model without optimization: at -Os its C++ takes the better part
+# of an hour, far more than the short runs gain.
 echo "netlist_bench: building $bench_folder/tb/zfft_tb.sv on $netlist"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -MAKEFLAGS OPT_FAST=-O0 \
         -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module zfft_tb -Mdir "$build/obj" \
         "$bench_folder/tb/zfft_tb.sv" "$netlist" \
         "$sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
         "$sram_models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-        "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
+        "$flop_models" "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -n 20 || tail -n 20 "$build/build.log"
     cannot_run "the bench does not build on $netlist"
 fi
