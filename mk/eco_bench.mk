@@ -9,20 +9,20 @@ ECO_NETLIST_RUNS ?= single
 ECO_BASE_ORDER_ERROR := index 0 where bin 256 was due
 ECO_PATCHED_ORDER_ERROR := index 256 where bin 0 was due
 
-# Check a bench log ($1) that must end as a failed run, every run ($4 all) or
-# each failed run ($4 each) stopping first on the error $2, with $3 naming the
-# case. The bench prints a failed run's ERROR lines after its result line.
+# Check a bench log ($1) that must end as a failed run, every run stopping
+# first on the error $2, with $3 naming the case. The bench prints a failed
+# run's ERROR lines after its result line.
 define ECO_EXPECT_CAUGHT
 	@if [ "$$(cat $(1).status)" -ne 1 ]; then tail -20 $(1); \
 	  echo "$(3): FAIL, the bench ended with status $$(cat $(1).status), not as a failed run"; exit 1; fi
-	@awk -v pattern='$(2)' -v need='$(4)' -v label='$(3)' ' \
+	@awk -v pattern='$(2)' -v label='$(3)' ' \
 	  $$1 ~ /^(netlist_)?bench:$$/ && $$3 ~ /^[0-9.]+$$/ && NF >= 4 { \
 	    runs++; run = $$2; first = 1; if ($$0 ~ / FAIL \(/) failed++; next } \
 	  /^(netlist_)?bench:     ERROR/ && first { first = 0; \
 	    if (index($$0, pattern)) caught++; else print label ": " run " failed first on another error: " $$0 } \
 	  END { \
 	    printf "%s: %d of %d runs failed, %d first on \"%s\"\n", label, failed, runs, caught, pattern; \
-	    if (runs == 0 || failed == 0 || caught != failed || (need == "all" && failed != runs)) { \
+	    if (runs == 0 || failed != runs || caught != runs) { \
 	      print label ": FAIL, not caught as expected"; exit 1 } }' $(1)
 	@grep -m 1 -F '$(2)' $(1) | sed -E 's/^(netlist_)?bench: */$(3): caught: /'
 endef
@@ -44,22 +44,22 @@ eco-bench-bad: eco-sources
 	@cp -r rtl $(ECO_BUILD)/bench_on_base/rtl
 	@status=0; $(ECO_BUILD)/bench_on_base/tests/run_bench.sh > $(ECO_BUILD)/bench_on_base.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/bench_on_base.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/bench_on_base.log,$(ECO_BASE_ORDER_ERROR),eco-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/bench_on_base.log,$(ECO_BASE_ORDER_ERROR),eco-bench-bad)
 	@echo "eco-bench-bad: release 1.2's bench on the patched RTL must fail every run on the readout order"
 	@status=0; BENCH_BUILD=$(ECO_BUILD)/base_bench_on_eco tests/run_bench.sh --patch $(ECO_RTL_PATCH) \
 	    > $(ECO_BUILD)/base_bench_on_eco.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/base_bench_on_eco.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/base_bench_on_eco.log,$(ECO_PATCHED_ORDER_ERROR),eco-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/base_bench_on_eco.log,$(ECO_PATCHED_ORDER_ERROR),eco-bench-bad)
 	@echo "eco-bench-bad: trig_armed raised at bin 511 must fail on the pending readout"
 	@status=0; BENCH_BUILD=build/armed_at_bin_511 $(ECO_SRC)/tests/run_bench.sh \
 	    --patch tests/cases/readout_armed_at_bin_511.patch > $(ECO_BUILD)/armed_at_bin_511.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/armed_at_bin_511.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_at_bin_511.log,trig_armed high while a readout is pending,eco-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_at_bin_511.log,trig_armed high while a readout is pending,eco-bench-bad)
 	@echo "eco-bench-bad: trig_armed raised two edges late must fail on the wait"
 	@status=0; BENCH_BUILD=build/armed_late $(ECO_SRC)/tests/run_bench.sh \
 	    --patch tests/cases/readout_armed_late.patch > $(ECO_BUILD)/armed_late.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/armed_late.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed still low 2 edges after,eco-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed still low 2 edges after,eco-bench-bad)
 	@echo "eco-bench-bad: PASS"
 
 # Both benches on both netlists: the patched pair must pass, the crossed
@@ -77,10 +77,10 @@ eco-netlist-bench-bad: eco-sources
 	@status=0; BENCH_BUILD=$(ECO_BUILD)/netlist/eco_bench_on_base tests/run_netlist_bench.sh \
 	    $(ECO_SRC) $(ECO_BASE_NETLIST) $(ECO_NETLIST_RUNS) > $(ECO_BUILD)/netlist/eco_bench_on_base.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/netlist/eco_bench_on_base.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/netlist/eco_bench_on_base.log,$(ECO_BASE_ORDER_ERROR),eco-netlist-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/netlist/eco_bench_on_base.log,$(ECO_BASE_ORDER_ERROR),eco-netlist-bench-bad)
 	@echo "eco-netlist-bench-bad: release 1.2's bench on the patched netlist must fail on the readout order"
 	@status=0; BENCH_BUILD=$(ECO_BUILD)/netlist/base_bench_on_eco tests/run_netlist_bench.sh \
 	    . $(ECO_PATCHED_NETLIST) $(ECO_NETLIST_RUNS) > $(ECO_BUILD)/netlist/base_bench_on_eco.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/netlist/base_bench_on_eco.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/netlist/base_bench_on_eco.log,$(ECO_PATCHED_ORDER_ERROR),eco-netlist-bench-bad,all)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/netlist/base_bench_on_eco.log,$(ECO_PATCHED_ORDER_ERROR),eco-netlist-bench-bad)
 	@echo "eco-netlist-bench-bad: PASS"
