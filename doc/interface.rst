@@ -357,9 +357,12 @@ accepted trigger, whose decision uses the configuration held at that cycle;
 record of the acquisition, so an update during an acquisition applies to the
 next one. ``trig_armed`` is high after reset as soon as ``enable`` is set. It
 falls together with ``trig_accepted`` for the acquisition's R-th record, and
-rises again after the readout has delivered bin 255, its last bin (if ``enable`` is still
-set). Clearing ``enable`` stops new triggers at once and lowers
-``trig_armed``.
+rises again after the readout has delivered bin 255, its last bin (if
+``enable`` is still set): if bin 255 is transferred at edge x, ``trig_armed``
+is high after edge x+1. A trigger taken at edge x or earlier is rejected by
+rule 1, and a trigger taken at edge x+1 or later passes rule 1, although the
+environment sees ``trig_armed`` high only at edge x+2. Clearing ``enable``
+stops new triggers at once and lowers ``trig_armed``.
 
 Clearing ``enable`` while an acquisition is open (at least one and fewer than R
 records accepted) aborts it. Its records already accepted are still read and
