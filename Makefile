@@ -247,6 +247,12 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 
+# Own checks of a routed result
+# They read the base's results unless CHECK_RESULTS and CHECK_REPORTS name
+# the ECO's.
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_REPORTS ?= $(REPORTS)
+
 # Clock trunks, insertion delay and skew of the routed block
 # Clock stage budget in the plan (doc/clock_budget.rst)
 clock-budget: $(GRADE_FILES)
@@ -254,12 +260,12 @@ clock-budget: $(GRADE_FILES)
 	  --grade $(GRADE)/ss_100C_1v60.tcl --out doc/clock_budget.rst
 
 clock-report: $(STAMPS)/gds.done
-	DATABASE=$(RESULTS)/6_final.odb REPORT=$(REPORTS)/clock.rpt $(OPENROAD) scripts/clock_report.tcl
+	DATABASE=$(CHECK_RESULTS)/6_final.odb REPORT=$(CHECK_REPORTS)/clock.rpt $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-bad: $(STAMPS)/gds.done
 	@mkdir -p build/flow-scratch
 	@echo "clock-report-bad: a trunk net without its rule and a sink a stage deeper must fail"
-	DATABASE=$(RESULTS)/6_final.odb BAD=build/flow-scratch/clock_trunk_bad.odb $(OPENROAD) tests/cases/clock_trunk_bad.tcl
+	DATABASE=$(CHECK_RESULTS)/6_final.odb BAD=build/flow-scratch/clock_trunk_bad.odb $(OPENROAD) tests/cases/clock_trunk_bad.tcl
 	@if DATABASE=build/flow-scratch/clock_trunk_bad.odb REPORT=build/flow-scratch/clock_trunk_bad.rpt PARASITICS=placement $(OPENROAD) scripts/clock_report.tcl; then \
 	  echo "clock-report-bad: FAIL, the bad trunk passed"; exit 1; fi
 	@grep "FAIL trunk net .* has no non-default rule" build/flow-scratch/clock_trunk_bad.rpt
@@ -268,17 +274,18 @@ clock-report-bad: $(STAMPS)/gds.done
 
 # SRAM pin reach and outer channels, at placement and after routing
 .PHONY: sram-reach-place sram-reach sram-reach-bad
+SRAM_REACH_BAD_START ?= $(RESULTS)/3_place.odb
 SRAM_REACH = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(OPENROAD) scripts/sram_reach.tcl
 sram-reach-place: $(STAMPS)/place.done
 	DATABASE=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/sram_reach_place.rpt $(SRAM_REACH)
 
 sram-reach: $(STAMPS)/gds.done
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/sram_reach.rpt $(SRAM_REACH)
+	DATABASE=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef REPORT=$(CHECK_REPORTS)/sram_reach.rpt $(SRAM_REACH)
 
 sram-reach-bad: $(STAMPS)/place.done
 	@mkdir -p build/flow-scratch
 	@echo "sram-reach-bad: a read register moved 400 um from its SRAM must fail"
-	DATABASE=$(RESULTS)/3_place.odb BAD=build/flow-scratch/sram_reach_bad.odb $(OPENROAD) tests/cases/sram_reach_far_register.tcl
+	DATABASE=$(SRAM_REACH_BAD_START) BAD=build/flow-scratch/sram_reach_bad.odb $(OPENROAD) tests/cases/sram_reach_far_register.tcl
 	@if DATABASE=build/flow-scratch/sram_reach_bad.odb $(SRAM_REACH) > build/flow-scratch/sram_reach_bad.log 2>&1; then \
 	  cat build/flow-scratch/sram_reach_bad.log; echo "sram-reach-bad: FAIL, the moved register passed"; exit 1; fi
 	@grep "sram_reach: FAIL .* dout1 pins over their load limit" build/flow-scratch/sram_reach_bad.log || \
@@ -293,7 +300,7 @@ include mk/views.mk
 # The committed list must match the routed block's straps.
 .PHONY: ir-sources ir-sources-bad
 ir-sources: $(STAMPS)/gds.done
-	DATABASE=$(RESULTS)/6_final.odb OUT=build/flow-scratch/ir_sources.toml $(OPENROAD) scripts/ir_sources.tcl
+	DATABASE=$(CHECK_RESULTS)/6_final.odb OUT=build/flow-scratch/ir_sources.toml $(OPENROAD) scripts/ir_sources.tcl
 	@if ! cmp -s build/flow-scratch/ir_sources.toml signoff/ir_sources.toml; then \
 	  echo "ir-sources: FAIL, signoff/ir_sources.toml differs from build/flow-scratch/ir_sources.toml"; exit 1; fi
 	@echo "ir-sources: PASS"
@@ -305,27 +312,38 @@ ir-sources-bad: ir-sources
 	@echo "ir-sources-bad: PASS"
 
 # Whole sign-off from a clean checkout: the command and the project's own checks
-# The sign-off command runs on 8 cores beside the own checks on 4, writes its
-# figures to runs/signoff.csv and its output to build/signoff-run.log, which
-# is printed when it ends, with the slew and capacitance count of the last
-# routed stage (the trunk route, or the ECO without it). Every check runs
-# even when an earlier one fails, and the target fails if any did, or if
-# that count is not zero.
+# The sign-off command runs on the base on 8 cores while the ECO is built on
+# 4. The own checks of the base follow, and then the command runs on the ECO
+# on 8 cores beside the ECO's own checks on 4. Each run writes its figures
+# to runs/signoff.csv and its output to a log, which is printed when it
+# ends, with the slew and capacitance count of that result's last routed
+# stage. Every check runs even when an earlier one fails, and the target
+# fails if any did, or if either count is not zero. The two sign-off runs
+# do not overlap, because both record into runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
+ECO_SIGNOFF_LOG := build/signoff-eco-run.log
 ECO_ELECTRICAL := $(REPORTS)/$(ROUTED)_electrical.rpt
+FUNCTIONAL_ECO_ELECTRICAL := $(FLOW_DIR)/reports/sky130hd/zfft/eco/5_7_functional_eco_electrical.rpt
 signoff: $(STAMPS)/gds.done
 	@failed=""; \
 	signoff run signoff/zfft.toml -D results=$(RESULTS) -j 8 --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory NUM_CORES=4 eco-gds || failed="$$failed eco-gds"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory NUM_CORES=4 $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff-run"; \
 	cat $(SIGNOFF_LOG); \
-	if ! grep -E '^eco: [0-9]+ slew and [0-9]+ capacitance pins' $(ECO_ELECTRICAL); then \
-	  echo "signoff: no slew and capacitance count in $(ECO_ELECTRICAL)"; failed="$$failed eco-electrical"; \
-	elif ! grep -qE '^eco: 0 slew and 0 capacitance pins' $(ECO_ELECTRICAL); then \
-	  tail -n +2 $(ECO_ELECTRICAL); failed="$$failed eco-electrical"; fi; \
+	for count in $(ECO_ELECTRICAL) $(FUNCTIONAL_ECO_ELECTRICAL); do \
+	  if ! grep -E '^eco: [0-9]+ slew and [0-9]+ capacitance pins' $$count; then \
+	    echo "signoff: no slew and capacitance count in $$count"; failed="$$failed electrical:$$count"; \
+	  elif ! grep -qE '^eco: 0 slew and 0 capacitance pins' $$count; then \
+	    tail -n +2 $$count; failed="$$failed electrical:$$count"; fi; \
+	done; \
+	signoff run signoff/zfft_eco.toml -D results=$(ECO_RESULTS) -D base=$(RESULTS) -j 8 --record > $(ECO_SIGNOFF_LOG) 2>&1 & eco_signoff_pid=$$!; \
+	$(MAKE) --no-print-directory NUM_CORES=4 eco-checks || failed="$$failed eco-checks"; \
+	wait $$eco_signoff_pid || failed="$$failed eco-signoff-run"; \
+	cat $(ECO_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -343,6 +361,11 @@ test-aligner:
 function:
 	signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The ECO's patched RTL and bench
+.PHONY: eco-function
+eco-function: eco-sources
+	signoff run signoff/zfft_eco.toml --only lock,design,bench --out build/signoff/eco_function
+
 # Four-state reset simulation and scan shift simulation
 .PHONY: reset-xcheck reset-xcheck-bad scan-flush scan-flush-bad scan-flush-placed
 reset-xcheck:
@@ -357,12 +380,12 @@ reset-xcheck-bad:
 	@echo "reset-xcheck-bad: PASS"
 
 scan-flush: $(STAMPS)/gds.done
-	$(PYTHON) scripts/scan_flush.py --odb $(RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py --odb $(CHECK_RESULTS)/6_final.odb
 
 scan-flush-bad: $(STAMPS)/gds.done
 	@mkdir -p build/flow-scratch
 	@echo "scan-flush-bad: a scan enable tied low in chain 3 must fail"
-	@if $(PYTHON) scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --edit tests/cases/scan_flush_scan_enable_low.txt \
+	@if $(PYTHON) scripts/scan_flush.py --odb $(CHECK_RESULTS)/6_final.odb --edit tests/cases/scan_flush_scan_enable_low.txt \
 	    > build/flow-scratch/scan_flush_bad.log 2>&1; then \
 	  cat build/flow-scratch/scan_flush_bad.log; echo "scan-flush-bad: FAIL, the broken chain passed"; exit 1; fi
 	@grep "SCAN FLUSH SIM FAIL" build/flow-scratch/scan_flush_bad.log || \
@@ -427,7 +450,12 @@ window-rounding-bad:
 	@echo "window-rounding-bad: PASS"
 
 # Continuous integration: the test command
-ci: check-grade bench sram-collision-bad delay-line-bad test-aligner function reset-xcheck reset-xcheck-bad gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
+ci: check-grade bench sram-collision-bad delay-line-bad test-aligner function reset-xcheck reset-xcheck-bad \
+	eco-bench eco-bench-bad eco-function eco-reset-xcheck eco-reset-xcheck-bad \
+	gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 FORCE:
+
+include mk/eco_bench.mk
+include mk/eco.mk

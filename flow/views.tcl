@@ -9,7 +9,7 @@ foreach name {DATABASE CORNER SPEF OUT} {
 }
 set corner $::env(CORNER)
 set out $::env(OUT)
-set version 1.2
+set version $::env(VERSION)
 set conditions {
     ss_100C_1v60 {1.60 100.0}
     tt_025C_1v80 {1.80 25.0}

@@ -1,14 +1,20 @@
 # Hand-off views and their checks
 
 # RESULTS may name another run's results folder, whose views are then built
-# without running the flow.
+# without running the flow. VIEW_RESULTS, VIEW_STAMP, VIEW_CONFIG and
+# VIEW_VERSION name the ECO's results, stage, sign-off configuration and
+# release instead of the base's.
 VIEWS ?= build/views
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_STAMP ?= $(STAMPS)/gds.done
+VIEW_CONFIG ?= signoff/zfft.toml
+VIEW_VERSION ?= 1.2
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_THREADS ?= 2
 VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_STA = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
-VIEW_ROUTED = $(if $(filter $(FLOW_DIR)/%,$(RESULTS)),$(STAMPS)/gds.done) $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+VIEW_ROUTED = $(if $(filter $(FLOW_DIR)/%,$(VIEW_RESULTS)),$(VIEW_STAMP)) $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds
 VIEW_CHECKS := $(VIEWS)/checks
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -26,7 +32,7 @@ views: $(VIEW_FILES)
 # resistances. Its SPEF is handed off as it is. Its timing step reads the
 # constraints, which source the grade.
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/signoff/parasitics/$(corner).spef) &: $(VIEW_ROUTED) $(KIT_VIEWS) $(GRADE_FILES)
-	signoff run signoff/zfft.toml --only parasitics --out $(VIEWS)/signoff -D results=$(RESULTS) -j $(VIEW_THREADS)
+	signoff run $(VIEW_CONFIG) --only parasitics --out $(VIEWS)/signoff -D results=$(VIEW_RESULTS) -j $(VIEW_THREADS)
 
 $(VIEWS)/zfft_%.spef: $(VIEWS)/signoff/parasitics/%.spef
 	cp $< $@
@@ -34,28 +40,28 @@ $(VIEWS)/zfft_%.spef: $(VIEWS)/signoff/parasitics/%.spef
 # Layout, abstract and netlists
 $(VIEWS)/zfft.gds: $(VIEW_ROUTED)
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(VIEW_RESULTS)/6_final.gds $@
 
 $(VIEWS)/zfft.lef $(VIEWS)/zfft.v $(VIEWS)/zfft.pg.v &: $(VIEW_ROUTED) scripts/views_layout.tcl
-	DATABASE=$(RESULTS)/6_final.odb CELL_LEF=$(CELL_LEF) OUT=$(VIEWS) $(VIEW_OPENROAD) scripts/views_layout.tcl
+	DATABASE=$(VIEW_RESULTS)/6_final.odb CELL_LEF=$(CELL_LEF) OUT=$(VIEWS) VERSION=$(VIEW_VERSION) $(VIEW_OPENROAD) scripts/views_layout.tcl
 
 # Timing models, one session for each corner
 $(VIEWS)/zfft_%.lib $(VIEWS)/zfft_%_early.lib: $(VIEWS)/signoff/parasitics/%.spef flow/views.tcl constraints/zfft_func.sdc $(GRADE)/%.tcl $(KIT_VIEWS)
-	DATABASE=$(RESULTS)/6_final.odb CORNER=$* SPEF=$< OUT=$(VIEWS) $(VIEW_OPENROAD) flow/views.tcl
+	DATABASE=$(VIEW_RESULTS)/6_final.odb CORNER=$* SPEF=$< OUT=$(VIEWS) VERSION=$(VIEW_VERSION) $(VIEW_OPENROAD) flow/views.tcl
 
 # Constraints of each mode, resolved on the routed block
 $(VIEWS)/zfft_%.sdc: constraints/zfft_%.sdc $(VIEWS)/signoff/parasitics/ss_100C_1v60.spef scripts/views_sdc.tcl $(GRADE_FILES) $(KIT_VIEWS)
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/signoff/parasitics/ss_100C_1v60.spef MODE=$* OUT=$@ $(VIEW_OPENROAD) scripts/views_sdc.tcl
+	DATABASE=$(VIEW_RESULTS)/6_final.odb SPEF=$(VIEWS)/signoff/parasitics/ss_100C_1v60.spef MODE=$* OUT=$@ VERSION=$(VIEW_VERSION) $(VIEW_OPENROAD) scripts/views_sdc.tcl
 
 # Abstract against the routed block
 check-views-lef: $(VIEWS)/zfft.lef
-	DATABASE=$(RESULTS)/6_final.odb LEF=$< $(VIEW_OPENROAD) scripts/check_views_lef.tcl
+	DATABASE=$(VIEW_RESULTS)/6_final.odb LEF=$< $(VIEW_OPENROAD) scripts/check_views_lef.tcl
 
 check-views-lef-bad: $(VIEWS)/zfft.lef
 	@mkdir -p $(VIEW_CHECKS)
 	@echo "check-views-lef-bad: tests/cases/views_lef_moved_pin.sed must fail"
 	sed -f tests/cases/views_lef_moved_pin.sed $< > $(VIEW_CHECKS)/zfft_moved_pin.lef
-	@if DATABASE=$(RESULTS)/6_final.odb LEF=$(VIEW_CHECKS)/zfft_moved_pin.lef $(VIEW_OPENROAD) scripts/check_views_lef.tcl \
+	@if DATABASE=$(VIEW_RESULTS)/6_final.odb LEF=$(VIEW_CHECKS)/zfft_moved_pin.lef $(VIEW_OPENROAD) scripts/check_views_lef.tcl \
 	    > $(VIEW_CHECKS)/check_views_lef_bad.log 2>&1; then \
 	  cat $(VIEW_CHECKS)/check_views_lef_bad.log; echo "check-views-lef-bad: FAIL, the moved pin passed"; exit 1; fi
 	@grep "check_views_lef: FAIL pin clk_core: 1 shapes of the block not in the LEF" $(VIEW_CHECKS)/check_views_lef_bad.log || \

@@ -9,7 +9,7 @@ foreach name {DATABASE CELL_LEF OUT} {
 }
 set out $::env(OUT)
 file mkdir $out
-set version 1.2
+set version $::env(VERSION)
 puts "views_layout: reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

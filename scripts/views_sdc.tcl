@@ -10,7 +10,7 @@ foreach name {DATABASE SPEF MODE OUT} {
 set mode $::env(MODE)
 set source_sdc [file normalize constraints/zfft_$mode.sdc]
 set corner ss_100C_1v60
-set version 1.2
+set version $::env(VERSION)
 
 # Read the slow corner and the routed block
 # The port budgets refer to the register nearest the mean clock arrival,
