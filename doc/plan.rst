@@ -1001,10 +1001,10 @@ in the routed database. Five registers differ:
      - Cell swapped
    * - ``u_averager.reading``
      - Stops after bin 255
-     - Input cone copied
+     - An inverter added on one input of the bin compare
    * - ``u_averager.readout_done``
      - Pulses after bin 255
-     - Input cone copied
+     - A new index compare on one input of the base's gate
 
 Random vectors can show a difference but cannot prove that two functions are
 equal. The sign-off command's equivalence check proves the patched database
@@ -1014,11 +1014,19 @@ missed fails there.
 Applying the patch
 ~~~~~~~~~~~~~~~~~~
 
-For each changed input pin, the script copies the pin's fan-in cone from the
-patched netlist into the database, gate by gate from the register back, and
-stops at every net whose function the database already computes, taking the
-nearest such net. Gates that drive nothing afterwards are swept, with their
-antenna diodes.
+For each changed input pin, the script walks back from the register through
+the buffers that drive only that path. Where it meets a gate of the same kind
+as the patched netlist's gate there, it keeps the gate and its buffers and
+works on the gate's inputs in the same way, so only the inputs whose function
+differs are changed. Elsewhere it copies the pin's fan-in cone from the
+patched netlist, gate by gate, and stops at every net whose function the
+database already computes, taking the nearest such net. Gates that drive
+nothing afterwards are swept, with their antenna diodes. For this patch the
+walk keeps the base's gates and the three buffers (1.1 mm) between the
+spectrum index registers and ``readout_done``, and adds two gates. A first
+version copied the cones whole: it added six gates and, to cover the 1.1 mm,
+nine buffers, and took 0.25 ns off the setup slack of the ``spec_ready``
+input.
 
 A register whose reset value changes needs the other kind of flip-flop,
 because sky130hd's reset and set flip-flops are different cells with
@@ -1055,20 +1063,21 @@ sign-off configuration.
      - Target
      - Derivation
    * - ``cells_added``
-     - at most 15
-     - Six copied gates and three swapped flip-flops, and at most one round of
-       diodes on the six new nets
+     - at most 8
+     - Two gates and three swapped flip-flops, and at most three antenna
+       diodes on the new wires
    * - ``cells_removed``
-     - at most 56
-     - The three swapped flip-flops, and the seven gates and 46 diodes that
-       the sweep finds on release 1.2's database
+     - at most 3
+     - The three swapped flip-flops; the sweep finds nothing on release 1.2's
+       database, because the replaced inputs' drivers have other loads
    * - ``cells_resized``
      - 0
-     - No repair runs
+     - No base cell is repaired
    * - ``cells_moved``
      - 0
      - Every base cell is locked
    * - ``nets_rerouted``
-     - at most 64
-     - The 32 nets whose pins change or move, and as many again for
-       neighbours that the detailed router moves to clear its markers
+     - at most 44
+     - The 22 nets whose pins change or move, and as many again for diodes
+       and for neighbours that the detailed router moves to clear its
+       markers

@@ -83,3 +83,34 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# What the ECO keeps of the base's final routed database
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_averager.read_bin*_DFFE_PN*",
+  "u_averager.spec_index*_DFFE_PN*",
+]
+reason = "the registers whose reset value changes are swapped for set flip-flops under the patched netlist's names"
+
+# Targets from the patch (the plan's ECO section)
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44
