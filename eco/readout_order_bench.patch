@@ -10,19 +10,7 @@
    localparam logic [3:0] OP_END = 4'd15;
  
    localparam int SAMPLES_FULL = 1;
-@@ -32,6 +35,11 @@
-   localparam int READY_HIGH = 1;
-   localparam int READY_STALLS = 2;
- 
-+  // The interface gives no exact delay from the last transfer to trig_armed, so
-+  // the bench lets it rise up to two edges after the transfer's edge, one more
-+  // than the RTL takes.
-+  localparam int ARMED_LATE = 2;
-+
-   // Ring driver states
-   localparam int RING_IDLE = 0;
-   localparam int RING_START = 1;
-@@ -105,6 +113,7 @@
+@@ -105,6 +108,7 @@
    logic [15:0] window_words [0:WINDOW_WORDS-1];
    logic [63:0] spectrum_words [0:SPECTRUM_WORDS-1];
    logic [31:0] table_words [0:TABLE_WORDS-1];
@@ -30,14 +18,15 @@
  
    string test_name = "";
    string case_folder = "";
-@@ -145,7 +154,14 @@
+@@ -145,7 +149,15 @@
    int closed = 0;
    int done = 0;
    int spectrum = 0;
 -  int bin_number = 0;
 +  int position = 0;
 +  longint last_transfer_cycle = 0;
-+  longint wait_start = 0;
++  logic [8:0] last_transfer_bin = '0;
++  logic armed_due = 1'b0;
 +  int stall_first = 0;
 +  int stall_count = 0;
 +  int stall_cycles = 0;
@@ -46,7 +35,7 @@
    int firsts = 0;
    logic hold_last = 1'b1;
    logic last_done = 1'b0;
-@@ -216,11 +232,26 @@
+@@ -216,11 +228,26 @@
      $readmemh({case_folder, "/", test_name, "/window.memh"}, window_words);
      $readmemh({case_folder, "/", test_name, "/spectra.memh"}, spectrum_words);
      $readmemh({case_folder, "/samples.memh"}, table_words);
@@ -73,7 +62,15 @@
      // The case's ring timing is worked out for its own core period
      if (period_ns * 1000.0 < real'(params[1]) - 0.5 || period_ns * 1000.0 > real'(params[1]) + 0.5) begin
        $display("BENCH FAIL: case %s was generated for a %0d ps clock, not %0.3f ns",
-@@ -425,8 +456,20 @@
+@@ -382,6 +409,7 @@
+     check_done(done_seen);
+     if (started && closed > spectrum && armed_seen && core_live_before >= 3)
+       error("trig_armed high while a readout is pending");
++    check_armed_after_readout(armed_seen);
+ 
+     // Readout
+     ready_now = pick_ready(valid_seen, index_seen);
+@@ -425,8 +453,20 @@
      if (waiting && ready_mode == READY_LOW)
        ready_now = 1'b1;
  
@@ -95,7 +92,23 @@
        ready_now = 1'b0;
      return ready_now;
    endfunction
-@@ -472,6 +515,7 @@
+@@ -469,9 +509,23 @@
+     last_done = done_seen;
+   endtask
+ 
++  // With the readout's last bin transferred at edge x, trig_armed is high after
++  // edge x + 1 if enable is set, and low after edge x
++  task automatic check_armed_after_readout(input logic armed_seen);
++    if (!started || core_live_before < 3 || last_transfer_cycle == 0)
++      return;
++    if (cycle == last_transfer_cycle + 1 && armed_seen)
++      fail_now($sformatf("trig_armed high after the edge that transferred the readout's last bin (bin %0d at clock %0d), one edge early",
++                         last_transfer_bin, last_transfer_cycle));
++    else if (cycle == last_transfer_cycle + 2 && armed_seen !== armed_due)
++      fail_now($sformatf("trig_armed %b after the edge that follows the transfer of the readout's last bin (bin %0d at clock %0d), expected %b",
++                         armed_seen, last_transfer_bin, last_transfer_cycle, armed_due));
++  endtask
++
    task automatic check_readout(input logic valid_seen, input logic ready_now,
                                 input logic [63:0] bin_seen, input logic [8:0] index_seen);
      logic [63:0] expected;
@@ -103,7 +116,7 @@
      // Outputs hold while the bin waits for spec_ready
      if (last_valid_out && !last_ready && core_live_before >= 3) begin
        if (!valid_seen || bin_seen !== last_bin || index_seen !== last_index)
-@@ -501,25 +545,34 @@
+@@ -501,25 +555,33 @@
        error("more spectra than the case expects");
        return;
      end
@@ -130,6 +143,7 @@
        spectrum++;
 -      $display("zfft_tb: spectrum %0d of %0d read at clock %0d", spectrum, spectra_expected, cycle);
 +      last_transfer_cycle = cycle;
++      last_transfer_bin = due;
 +      $display("zfft_tb: spectrum %0d of %0d read at clock %0d, ending with bin %0d",
 +               spectrum, spectra_expected, cycle, due);
      end
@@ -139,15 +153,13 @@
      if (waiting) begin
        if (!wait_done) begin
 -        if (spectrum >= closed && (!wait_armed || armed_seen))
-+        if (spectrum >= closed && wait_armed && !armed_seen
-+            && cycle > (last_transfer_cycle > wait_start ? last_transfer_cycle : wait_start) + ARMED_LATE)
-+          fail_now($sformatf("trig_armed still low %0d edges after the readout's last bin (bin %0d) was transferred",
-+                             cycle - last_transfer_cycle - 1, readout_order[BINS-1]));
++        if (spectrum >= closed && wait_armed && !armed_seen && cycle > last_transfer_cycle + 2)
++          fail_now("trig_armed low in a wait with enable set and no readout pending");
 +        else if (spectrum >= closed && (!wait_armed || armed_seen))
            wait_done = 1'b1;
          else if (cycle > wait_limit)
            fail_now($sformatf("wait for the readout timed out: %0d of %0d spectra read, trig_armed %b",
-@@ -580,19 +633,33 @@
+@@ -580,19 +642,36 @@
        OP_CORE_RESET_ON: begin
          rst_core_n = 1'b0;
          if (args[0] && spectrum < closed) begin
@@ -174,7 +186,10 @@
 +        stall_cycles = int'(args[43:20]);
 +        stall_position = -1;
 +      end
-+      OP_RELEASE_LAST: hold_last = 1'b0;
++      OP_RELEASE_LAST: begin
++        hold_last = 1'b0;
++        armed_due = args[0];
++      end
 +      OP_CHECK_OFFER: begin
 +        if (!last_valid_out || last_ready || position != int'(args[9:0]) || last_index !== readout_order[args[9:0]])
 +          error($sformatf("readout position %0d not held on offer (valid %b ready %b at position %0d): index %0d where bin %0d was due",
@@ -183,11 +198,11 @@
        OP_CHECK_ARMED: begin
          if (trig_armed !== args[0])
            error($sformatf("trig_armed %b, expected %b", trig_armed, args[0]));
-@@ -608,7 +675,9 @@
+@@ -608,7 +687,9 @@
          wait_done = 1'b0;
          wait_armed = args[0];
          wait_limit = cycle + longint'(args[31:8]);
-+        wait_start = cycle;
++        armed_due = args[0];
          hold_last = 1'b0;
 +        stall_count = 0;
          sample_mode = 0;
@@ -218,7 +233,32 @@
  OP_END = 15
  
  SAMPLES_OFF = 0
-@@ -766,6 +769,24 @@
+@@ -185,6 +188,7 @@
+         self.acquisition = None
+         self.acquisitions = []
+         self.readout_pending = False
++        self.hold_last = True
+         self.window = np.full(model.N, -1, dtype=np.int64)
+         self.window_writes = []
+         self.trigger_ops = []
+@@ -467,6 +471,8 @@
+ 
+     def ring_go(self, entries):
+         """Start the ring driver on a list of entries; returns when they end (core cycle)."""
++        if not self.hold_last:
++            raise CaseError(f"{self.name}: ring job between a release of the last bin and the next wait")
+         go_ps = self.seg_ps(self.cycle)
+         if go_ps < self.ring_free_ps:
+             raise CaseError(f"{self.name}: ring driver still busy")
+@@ -750,6 +756,7 @@
+         self.sample_mode = SAMPLES_OFF
+         self.last_valid = False
+         self.readout_pending = False
++        self.hold_last = True
+         self.records = []
+         self.cycle += WAIT_GAP
+         self.segment_start = self.cycle
+@@ -766,6 +773,28 @@
          assert maybe is None
          return config
  
@@ -231,8 +271,12 @@
 +        self.emit(OP_STALL, first | (count << 10) | (cycles << 20))
 +
 +    def release_last(self):
-+        """Let the readout's last bin go before the next wait."""
-+        self.emit(OP_RELEASE_LAST)
++        """Let the readout's last bin go before the next wait.
++
++        The bench expects trig_armed after the release's readouts from enable as it is
++        now, so no ring update may follow before the next wait."""
++        self.hold_last = False
++        self.emit(OP_RELEASE_LAST, self.current_config()["enable"])
 +
 +    def check_offer(self, position):
 +        """Require that the bin at this readout position is on offer and stalled."""
@@ -438,7 +482,7 @@
     * - ``RUN/triggers.txt``
       - text
       - Expected decision of every trigger with its reason, and the ring
-@@ -227,6 +247,17 @@
+@@ -227,6 +247,18 @@
     * - 10
       - scan_mode
       - 0 value
@@ -449,14 +493,15 @@
 +       stall, wait or core reset)
 +   * - 12
 +     - release the last bin
-+     - none
++     - 0 ``trig_armed`` expected after the readouts that end before the
++       next wait
 +   * - 13
 +     - check the offer
 +     - 9:0 readout position whose bin must be on offer and stalled
     * - 15
       - end
       - as 7, then the final counts
-@@ -234,8 +265,11 @@
+@@ -234,8 +266,12 @@
  A wait pauses samples and triggers and holds no expectation on its length. It
  ends on the first clock at a whole multiple of the alignment period (the least
  common multiple of the two clock periods), so the ring clock's phase is known
@@ -464,9 +509,10 @@
 -trig_armed stays low for as long as the program relies on it.
 +again afterwards. Until the wait or a release step, the bench holds
 +spec_ready low on the readout's last bin, bin 255, so trig_armed stays low
-+for as long as the program relies on it. Once the last bin has been
-+transferred, a wait for trig_armed requires it high after the second edge
-+that follows the transfer's edge.
++for as long as the program relies on it. For every readout that ends with a
++transfer at edge x, the bench requires trig_armed low after edge x and, after
++edge x + 1, equal to the value given by the last wait or release step (the
++enable bit at that step).
  
  .. list-table:: Ring driver entry
     :header-rows: 1

@@ -35,7 +35,7 @@ eco-bench: eco-sources
 	$(ECO_SRC)/tests/run_bench.sh
 
 # Patched bench on release 1.2's RTL, release 1.2's bench on the patched RTL,
-# and the patched bench on two planted faults of trig_armed
+# and the patched bench on three planted faults of trig_armed
 eco-bench-bad: eco-sources
 	@echo "eco-bench-bad: the patched bench on release 1.2's RTL must fail every run on the readout order"
 	@rm -rf $(ECO_BUILD)/bench_on_base
@@ -55,11 +55,16 @@ eco-bench-bad: eco-sources
 	    --patch tests/cases/readout_armed_at_bin_511.patch > $(ECO_BUILD)/armed_at_bin_511.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/armed_at_bin_511.log.status
 	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_at_bin_511.log,trig_armed high while a readout is pending,eco-bench-bad)
-	@echo "eco-bench-bad: trig_armed raised two edges late must fail on the wait"
+	@echo "eco-bench-bad: trig_armed raised two edges late must fail on the edge after the last transfer's"
 	@status=0; BENCH_BUILD=build/armed_late $(ECO_SRC)/tests/run_bench.sh \
 	    --patch tests/cases/readout_armed_late.patch > $(ECO_BUILD)/armed_late.log 2>&1 || status=$$?; \
 	echo $$status > $(ECO_BUILD)/armed_late.log.status
-	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed still low 2 edges after,eco-bench-bad)
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_late.log,trig_armed 0 after the edge that follows the transfer,eco-bench-bad)
+	@echo "eco-bench-bad: trig_armed raised one edge early must fail on the last transfer's edge"
+	@status=0; BENCH_BUILD=build/armed_early $(ECO_SRC)/tests/run_bench.sh \
+	    --patch tests/cases/readout_armed_early.patch > $(ECO_BUILD)/armed_early.log 2>&1 || status=$$?; \
+	echo $$status > $(ECO_BUILD)/armed_early.log.status
+	$(call ECO_EXPECT_CAUGHT,$(ECO_BUILD)/armed_early.log,trig_armed high after the edge that transferred,eco-bench-bad)
 	@echo "eco-bench-bad: PASS"
 
 # Both benches on both netlists: the patched pair must pass, the crossed
