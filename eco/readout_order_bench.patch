@@ -233,15 +233,46 @@
  OP_END = 15
  
  SAMPLES_OFF = 0
-@@ -185,6 +188,7 @@
+@@ -185,6 +188,11 @@
          self.acquisition = None
          self.acquisitions = []
          self.readout_pending = False
++        self.readout_end = None
 +        self.hold_last = True
++        self.last_bin_held = False
++        self.ready_mode = READY_HIGH
++        self.stall_positions = range(0)
          self.window = np.full(model.N, -1, dtype=np.int64)
          self.window_writes = []
          self.trigger_ops = []
-@@ -467,6 +471,8 @@
+@@ -290,7 +298,7 @@
+             raise CaseError(f"{self.name}: queue occupancy open at cycle {self.cycle}"
+                             f" (between {least} and {most})")
+         reasons = []
+-        if not (config["enable"] and not self.readout_pending):
++        if not (config["enable"] and not self.readout_open()):
+             reasons.append("not armed")
+         if not aligner.holdoff_passes(count, samples_taken):
+             reasons.append("holdoff")
+@@ -337,6 +345,7 @@
+                 acquisition.closed = True
+                 self.expected_spectra.append(acquisition)
+                 self.readout_pending = True
++                self.readout_end = None
+                 self.acquisition = None
+                 op["args"] |= (1 << 57) | (1 << 59)
+             elif maybe is None and config["enable"]:
+@@ -371,6 +380,9 @@
+     def step(self):
+         cycle = self.cycle
+         self.core_live = self.next_core_live()
++        if self.readout_end is not None and cycle >= self.readout_end + 2:
++            self.readout_pending = False
++            self.readout_end = None
+         if self.core_live < 3:
+             self.live_since = cycle + 1
+ 
+@@ -467,6 +479,8 @@
  
      def ring_go(self, entries):
          """Start the ring driver on a list of entries; returns when they end (core cycle)."""
@@ -250,15 +281,66 @@
          go_ps = self.seg_ps(self.cycle)
          if go_ps < self.ring_free_ps:
              raise CaseError(f"{self.name}: ring driver still busy")
-@@ -750,6 +756,7 @@
+@@ -649,6 +663,7 @@
+ 
+     def set_ready(self, mode):
+         self.emit(OP_READY, mode)
++        self.ready_mode = mode
+ 
+     def trigger(self, count=None, frac=0, offset=None, lateness=None):
+         """Drive a trigger at the next edge.
+@@ -695,9 +710,28 @@
+ 
+     def check_armed(self):
+         config = self.current_config()
+-        armed = int(bool(config["enable"]) and not self.readout_pending)
++        armed = int(bool(config["enable"]) and not self.readout_open())
+         self.emit(OP_CHECK_ARMED, armed)
+ 
++    def readout_open(self):
++        """Whether rule 1 sees a readout pending for a decision or trig_armed in this cycle.
++
++        With bin 255 transferred at edge x, trig_armed is high after edge x + 1, so a
++        trigger taken at edge x + 1 (decided in cycle x + 2) is the first to pass."""
++        if not self.readout_pending:
++            return False
++        if self.readout_end is not None:
++            return self.cycle < self.readout_end + 2
++        if self.hold_last:
++            return True
++
++        # Take a readout as pending until its N transfers could have followed the last record
++        last = self.expected_spectra[-1].records[-1]
++        if last.end_lo is None or self.cycle <= last.end_lo + model.N:
++            return True
++        raise CaseError(f"{self.name}: decision or trig_armed at cycle {self.cycle} meets a"
++                        " readout whose last transfer is not known")
++
+     def core_reset_on(self):
+         if self.active_updates:
+             raise CaseError(f"{self.name}: core reset meets a ring update in flight")
+@@ -708,6 +742,9 @@
+         self.records = []
+         self.acquisition = None
+         self.readout_pending = False
++        self.readout_end = None
++        self.last_bin_held = False
++        self.stall_positions = range(0)
+         self.aligner = model.Aligner()
+         self.config_changes.append(("reset", self.cycle, self.cycle, {}))
+         self.core_resets.append([self.seg_ps(self.cycle), None, self.scan_mode])
+@@ -750,6 +787,10 @@
          self.sample_mode = SAMPLES_OFF
          self.last_valid = False
          self.readout_pending = False
++        self.readout_end = None
 +        self.hold_last = True
++        self.last_bin_held = False
++        self.stall_positions = range(0)
          self.records = []
          self.cycle += WAIT_GAP
          self.segment_start = self.cycle
-@@ -766,6 +773,28 @@
+@@ -766,6 +807,36 @@
          assert maybe is None
          return config
  
@@ -269,13 +351,19 @@
 +        core reset with 0. A count of 0 ends the stall."""
 +        assert 0 <= first < model.N and 0 <= count <= model.N and 0 <= cycles < (1 << 24)
 +        self.emit(OP_STALL, first | (count << 10) | (cycles << 20))
++        self.stall_positions = range(first, first + count)
 +
 +    def release_last(self):
 +        """Let the readout's last bin go before the next wait.
 +
-+        The bench expects trig_armed after the release's readouts from enable as it is
++        A last bin checked on offer goes at the next edge under spec_ready high. The
++        bench expects trig_armed after the release's readouts from enable as it is
 +        now, so no ring update may follow before the next wait."""
++        if self.last_bin_held and self.ready_mode == READY_HIGH and model.N - 1 not in self.stall_positions:
++            self.readout_end = self.cycle + 1
++            self.note(f"readout's last bin transferred at clock {self.readout_end - self.segment_start}")
 +        self.hold_last = False
++        self.last_bin_held = False
 +        self.emit(OP_RELEASE_LAST, self.current_config()["enable"])
 +
 +    def check_offer(self, position):
@@ -283,13 +371,15 @@
 +        if not self.readout_pending:
 +            raise CaseError(f"{self.name}: no readout to check at cycle {self.cycle}")
 +        self.emit(OP_CHECK_OFFER, position)
++        if position == model.N - 1 and self.hold_last:
++            self.last_bin_held = True
 +
      def figure(self, first, second, records):
          self.emit(OP_FIGURE, first | (second << 16) | (records << 32))
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -675,6 +675,132 @@
+@@ -675,6 +675,146 @@
      return case
  
  
@@ -300,7 +390,7 @@
 +    case.set_ready(READY_HIGH)
 +    run_until_samples(case, 400)
 +
-+    # Refuse triggers with bin 456 held, then stall bins 508 to 3 across the step from 511 to 0
++    # Refuse triggers with bin 456 held, then stall bins 508 to 1 across the step from 511 to 0
 +    readout_record(case, frac=40)
 +    case.stall(200)
 +    case.idle(2600)
@@ -310,16 +400,26 @@
 +    case.stall(252, 6, 12)
 +    case.idle(600)
 +
-+    # Hold bin 255 with trig_armed low, then trigger one edge before its transfer and at it
++    # Hold bin 255 with trig_armed low, then trigger one edge before its transfer, at it and after it
 +    case.check_offer(model.N - 1)
 +    case.check_armed()
 +    before = case.trigger(offset=-1, frac=42)
 +    case.release_last()
 +    case.idle(1)
 +    at = case.trigger(offset=-1, frac=43)
-+    case.idle(2)
++    case.idle(1)
++    after = case.trigger(offset=-1, frac=50)
++    case.idle(1)
++    case.check_armed()
++    case.idle(1)
++    case.check_armed()
++    case.idle(1)
 +    for op in (before, at):
 +        refused_check(case, op)
++    accepted_check(case, after)
++
++    # Read the record that the trigger after the transfer started
++    case.idle(1000)
 +    case.wait_readout()
 +
 +    # Next acquisition on the first clock after the wait, bins 510 to 1 stalled long
@@ -361,8 +461,7 @@
 +    """Accept the single record of an acquisition at once."""
 +    op = case.trigger(offset=-1, frac=frac)
 +    case.idle(2)
-+    if not op["args"] >> 56 & 1:
-+        raise CaseError(f"{case.name}: record with fraction {frac} refused: {op['reasons']}")
++    accepted_check(case, op)
 +
 +
 +def refused(case, frac):
@@ -375,6 +474,11 @@
 +def refused_check(case, op):
 +    if op["reasons"] != ["not armed"]:
 +        raise CaseError(f"{case.name}: trigger with fraction {op['args'] >> 48 & 0xFF} decided as {op['reasons']}")
++
++
++def accepted_check(case, op):
++    if op["reasons"] or not op["args"] >> 56 & 1:
++        raise CaseError(f"{case.name}: trigger with fraction {op['args'] >> 48 & 0xFF} refused: {op['reasons']}")
 +
 +
 +def run_readout_reset(samples):
@@ -422,7 +526,7 @@
  RUNS = {
      "single": run_single,
      "average": run_average,
-@@ -686,6 +812,8 @@
+@@ -686,6 +826,8 @@
      "ring_reset": run_ring_reset,
      "window_write": run_window_write,
      "workload": run_workload,
@@ -431,7 +535,7 @@
  }
  
  
-@@ -772,6 +900,8 @@
+@@ -772,6 +914,8 @@
      write_memh(os.path.join(args.out, "samples.memh"),
                 f"bench sample table: sample n is entry n mod {TABLE_LENGTH}, I in 31:16, Q in 15:0",
                 hex_lines(((samples[:, 0] & 0xFFFF) << 16) | (samples[:, 1] & 0xFFFF), 8))
@@ -442,19 +546,21 @@
      for name, build in RUNS.items():
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -143,6 +143,21 @@
+@@ -143,6 +143,23 @@
     * - ``workload``
       - 32 and 64 records at depth 999 with triggers every 512 clocks. Prints
         ``FIGURE clocks_per_spectrum`` and ``FIGURE fft_points``.
 +   * - ``readout_order``
-+     - Five acquisitions of one record, each started on the first clock
-+       after the previous readout. Triggers are refused with bin 456, bin
-+       511, bin 0 and the last bin, bin 255, held on offer, and
-+       ``trig_armed`` is checked low while bin 255 waits. A trigger one edge
-+       before bin 255's transfer and one at that edge are refused. Bins 508
-+       to 3 are stalled for 12 clocks each and bins 510 to 1 for 30, so
-+       spec_ready is low on both sides of the step from bin 511 to bin 0
-+       while the read counter wraps ahead of the offer.
++     - Six acquisitions of one record. Triggers are refused with bin 456,
++       bin 511, bin 0 and the last bin, bin 255, held on offer, and
++       ``trig_armed`` is checked low while bin 255 waits. Of three triggers
++       on consecutive edges around bin 255's transfer at edge x, the ones at
++       x - 1 and x are refused and the one at x + 1 is accepted, with
++       ``trig_armed`` checked high at x + 2 and low again at x + 3. Each
++       later acquisition starts on the first clock after the previous
++       readout. Bins 508 to 1 are stalled for 12 clocks each and bins 510 to
++       1 for 30, so spec_ready is low on both sides of the step from bin 511
++       to bin 0 while the read counter wraps ahead of the offer.
 +   * - ``readout_reset``
 +     - Core resets with the readout held at bin 256 (nothing transferred),
 +       356, 510, 0 and 144. After each, sample 0 and a trigger refused with
@@ -464,7 +570,7 @@
  
  File formats
  ------------
-@@ -182,10 +197,15 @@
+@@ -182,10 +199,15 @@
     * - ``RUN/window.memh``
       - 16 bits
       - Window coefficients, 512 for each window the run loads.
@@ -482,7 +588,7 @@
     * - ``RUN/triggers.txt``
       - text
       - Expected decision of every trigger with its reason, and the ring
-@@ -227,6 +247,18 @@
+@@ -227,6 +249,18 @@
     * - 10
       - scan_mode
       - 0 value
@@ -501,7 +607,7 @@
     * - 15
       - end
       - as 7, then the final counts
-@@ -234,8 +266,12 @@
+@@ -234,8 +268,15 @@
  A wait pauses samples and triggers and holds no expectation on its length. It
  ends on the first clock at a whole multiple of the alignment period (the least
  common multiple of the two clock periods), so the ring clock's phase is known
@@ -512,7 +618,10 @@
 +for as long as the program relies on it. For every readout that ends with a
 +transfer at edge x, the bench requires trig_armed low after edge x and, after
 +edge x + 1, equal to the value given by the last wait or release step (the
-+enable bit at that step).
++enable bit at that step). The model knows x only when a release step lets go
++of a last bin checked on offer under spec_ready high. It refuses a case that
++decides a trigger or checks trig_armed while x is unknown and the readout
++could already have ended.
  
  .. list-table:: Ring driver entry
     :header-rows: 1
