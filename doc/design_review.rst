@@ -687,6 +687,98 @@ of each finding.
        centre, which bounds any tree; the budget script says so.
      - ``make clock-budget``.
 
+Release 1.3 review
+------------------
+
+The readout order of release 1.3 was reviewed before any layout run, against
+the requirements, the interface specification and the RTL patch alone (read
+with the averager that it applies to). Each case was worked cycle by cycle,
+by hand and in a simulation of the averager alone with stand-in memories and
+clock gate, and the timing of the changed paths was estimated with the module
+synthesized alone. No functional fault was found. The last column names the
+bench run of release 1.3's bench (``+test=NAME``) or the run that covers each
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - ER-1
+     - The last bin and ``trig_armed``: the read issued with bin 255 stops
+       the reads, and ``readout_done`` pulses once, after the edge that
+       transfers bin 255. Afterwards the read counter and ``spec_index``
+       hold 256 and ``spec_index_next`` 257.
+     - none
+     - No fault. The interface now gives the edge at which ``trig_armed``
+       rises and the first trigger that passes rule 1.
+     - ``readout_order``; the three planted ``trig_armed`` faults of
+       ``make eco-bench-bad`` (high at bin 511, one edge early, one edge late)
+   * - ER-2
+     - ``spec_ready`` held low across the step from 511 to 0, stalls of three
+       cycles at bins 510, 511, 0, 1, 254 and 255, and 40 cycles at 511: the
+       queue fills, reads stop, the outputs hold.
+     - none
+     - No fault.
+     - ``readout_order``
+   * - ER-3
+     - A core reset in mid-readout (after transfers 3, 255, 256, 257, 300 and
+       509 to 512) with ``spec_ready`` high in the first cycle after it: no
+       transfer is taken, and the next readout starts at bin 256.
+     - none
+     - No fault.
+     - ``readout_reset``, ``core_reset``
+   * - ER-4
+     - Back-to-back acquisitions of one record, each frame starting one cycle
+       after ``readout_done``: the sums are right and no read meets a write on
+       one address.
+     - none
+     - No fault.
+     - ``readout_order``, ``acq_short``
+   * - ER-5
+     - The readout against the next acquisition's first trigger: when
+       ``readout_done`` pulses, the averager's read, queue and output
+       registers are empty, so a trigger accepted on the next edge finds the
+       averager idle.
+     - none
+     - No fault.
+     - ``readout_order`` (triggers taken at x-1 and x refused, at x+1
+       accepted, x being the edge that transfers bin 255)
+   * - ER-6
+     - Scan and reset values: ``read_bin[8]``, ``spec_index[8]`` and
+       ``spec_index_next[8]`` change from reset to set flip-flops, driven by
+       the same reset as before; scan shift treats them as any other
+       flip-flop.
+     - none
+     - No fault. The ECO swaps the three cells for set flip-flops (the plan's
+       section "Release 1.3 ECO").
+     - Sign-off's equivalence and structure checks and ``make scan-flush`` on
+       the ECO's result; ``make eco-reset-xcheck``
+   * - ER-7
+     - Timing of the changed paths: the compare with 255 is the same nine-input
+       AND with one input inverted, and nothing new follows ``spec_ready``.
+       Synthesized alone at ss, ``spec_ready`` to ``readout_done`` moved from
+       6.47 to 6.48 ns.
+     - none
+     - No fault.
+     - The ECO's sign-off, setup and hold at ss and ff
+   * - ER-8
+     - Widths and wrap-around: the 9-bit counters wrap from 511 to 0, and
+       ``spec_index_next`` from 510 and 511 to 0 and 1.
+     - none
+     - No fault.
+     - ``readout_order``
+   * - ER-9
+     - The patch's comment on the counter was one long sentence inside the
+       comment above another statement.
+     - low
+     - Replaced by a label above the counter.
+     - Read in the patch
+
 Surviving mutants
 -----------------
 

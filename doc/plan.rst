@@ -884,6 +884,27 @@ pass. Its runs:
      - Acquisitions of 32 and 64 records at exactly the maximum trigger rate;
        prints ``FIGURE clocks_per_spectrum`` and ``FIGURE fft_points``
 
+Release 1.3's bench (``eco/readout_order_bench.patch``) checks every readout
+against the model's readout order, bin by bin through ``spec_index``, and
+``trig_armed`` exactly one edge after the transfer of bin 255. It adds two
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``readout_order``
+     - The last bin and ``trig_armed``; ``spec_ready`` held low on bins 508
+       to 1, across the step from 511 to 0; triggers taken one edge before
+       and at the edge that transfers bin 255, refused, and one an edge
+       later, accepted; five back-to-back acquisitions of one record
+   * - ``readout_reset``
+     - Core resets with the readout held at bins 256, 356, 510, 0 and 144,
+       each followed by a sample, a trigger and ``spec_ready`` on the first
+       edge after it; the next readout starts at bin 256
+
 Runs other than ``ring_reset`` and ``workload`` clock the ring at 20 ns to save
 simulated time, which the ring's asynchronous design allows. ``workload`` keeps
 the functional 50 ns, because its activity gives the power figure. ``tests/aligner/`` runs the
