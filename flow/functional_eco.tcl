@@ -240,7 +240,9 @@ proc eco_swap {old_name new_name master_name connections} {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend ::disconnected [$iterm getNet] }
     }
     odb::dbInst_destroy $old
-    set inst [odb::dbInst_create $::block $master $new_name]
+    # Escape the brackets as the netlist reader does, so that the parasitics
+    # written for the cell's pins name it as the netlist does
+    set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $new_name]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

@@ -88,11 +88,14 @@ load_ff = 20
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The registers whose reset value changes: removed under the base's names,
+# added as set flip-flops under the patched netlist's
 except = [
-  "u_averager.read_bin*_DFFE_PN*",
-  "u_averager.spec_index*_DFFE_PN*",
+  "u_averager.read_bin*8*$_DFFE_PN0P_", "u_averager.read_bin*8*$_DFFE_PN1P_",
+  "u_averager.spec_index*8*$_DFFE_PN0P_", "u_averager.spec_index*8*$_DFFE_PN1P_",
+  "u_averager.spec_index_next*8*$_DFFE_PN0P_", "u_averager.spec_index_next*8*$_DFFE_PN1P_",
 ]
-reason = "the registers whose reset value changes are swapped for set flip-flops under the patched netlist's names"
+reason = "read_bin[8], spec_index[8] and spec_index_next[8] reset to 1 at release 1.3, which needs a set flip-flop, another sky130hd cell; each is replaced in place by a set scan flip-flop under the patched netlist's name"
 
 # Targets from the patch (the plan's ECO section)
 [[goal]]
