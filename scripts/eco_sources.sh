@@ -20,20 +20,34 @@ for patch_file in "${patches[@]}"; do
     [ -f "$patch_file" ] || fail "missing $patch_file"
 done
 
-# Copy the frozen sources
-echo "eco_sources: copying rtl, tb, model, tests and design.json into $out"
-rm -rf "$out"
-mkdir -p "$out"
-cp -r rtl tb model tests design.json "$out/"
-find "$out" -name __pycache__ -prune -exec rm -rf {} +
+# Copy the frozen sources beside the copy
+# The copy is replaced only when its content changes, because sign-off and
+# the benches read it while other targets make it again.
+staging=$out.new
+rm -rf "$staging"
+mkdir -p "$staging"
+echo "eco_sources: copying rtl, tb, model, tests and design.json into $staging"
+cp -r rtl tb model tests design.json "$staging/"
+find "$staging" -name __pycache__ -prune -exec rm -rf {} +
 
 # Apply the RTL patch, then the bench patch
 for patch_file in "${patches[@]}"; do
     echo "eco_sources: applying $patch_file"
-    if ! log=$(patch -p1 --batch --forward -d "$out" < "$patch_file" 2>&1); then
+    if ! log=$(patch -p1 --batch --forward -d "$staging" < "$patch_file" 2>&1); then
         echo "$log"
-        fail "$patch_file does not apply to the sources in $out"
+        rm -rf "$staging"
+        fail "$patch_file does not apply to the sources in $staging"
     fi
     echo "$log" | sed 's/^/eco_sources:     /'
 done
+
+# Keep the copy if nothing changed
+if [ -d "$out" ] && diff -r -q --exclude=build --exclude=__pycache__ "$staging" "$out" >/dev/null; then
+    rm -rf "$staging"
+    echo "eco_sources: $out is up to date"
+else
+    rm -rf "$out"
+    mv "$staging" "$out"
+    echo "eco_sources: wrote $out"
+fi
 echo "eco_sources: done, run $out/tests/run_bench.sh for the patched bench"
