@@ -12,8 +12,26 @@ grade. At the frozen RTL and the committed flow settings its die is
 own grid use met1 to met4, and met5 belongs to your grid.
 
 What the block does at its ports is given in the interface specification, and
-the floorplan, budgets and grade in the plan and specification. The block is
-not signed off at this release (see Open at this release).
+the floorplan, budgets and grade in the plan and specification.
+
+Release 1.3
+-----------
+
+Release 1.3 reads the averaged spectrum out in ascending frequency order:
+``spec_index`` runs from 256 to 511 and then from 0 to 255, and the readout
+ends with bin 255. ``spec_bin`` still holds the sums of the bin that
+``spec_index`` names, and ``trig_armed`` now rises after the transfer of bin
+255 where it rose after bin 511. The trace detector takes the bins as they
+come, with no reordering buffer. The ports, their pins, edges, layers and
+budgets, the clocks, the resets, the ring and the scan chains are those of
+release 1.2, and so is every other rule at the ports (interface
+specification, sections Acquisition and Readout).
+
+The block of release 1.3 is release 1.2's routed block with a functional ECO
+(plan, section Release 1.3 ECO): three flip-flops swapped for set flip-flops
+in place, two gates added, and the changed nets routed again, with every
+other cell in place and the clock trunks and the supply grid unchanged.
+Its views carry version 1.3 (section Views).
 
 Ports and budgets
 -----------------
@@ -242,10 +260,12 @@ flip-flop's scan enable low and must fail.
 Views
 -----
 
-``make views`` builds the hand-off views of the routed block into
-``build/views/``. With ``RESULTS=...`` it builds them from another run's
-results folder without running the flow. The LEF, Liberty, netlist and
-constraint files give their version, 1.2, in their headers.
+``make eco-views`` builds the hand-off views of release 1.3, the ECO's
+routed block, into ``build/views_eco/``, with version 1.3 in the headers of
+the LEF, Liberty, netlist and constraint files. ``make views`` builds release
+1.2's views of the base block into ``build/views/``, with version 1.2. With
+``RESULTS=...``, ``make views`` builds them from another run's results
+folder without running the flow.
 
 ==============================  ==========================================================
 File                            Content

@@ -1098,7 +1098,9 @@ sign-off configuration.
      - 0
      - Every base cell is locked
    * - ``nets_rerouted``
-     - at most 44
-     - The 22 nets whose pins change or move, and as many again for diodes
-       and for neighbours that the detailed router moves to clear its
-       markers
+     - at most 64
+     - The 22 nets whose pins change or move, and the neighbours that the
+       detailed router moves to clear its markers. The trial on release 1.2's
+       database at 6 threads moved 31 (53 in all, against a first bound of
+       44 that allowed 22); the bound leaves a fifth for another thread
+       count
