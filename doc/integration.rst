@@ -462,6 +462,11 @@ pending list (``signoff/pending``) are the authority on what is open, each
 item with its figure and the run that gave it. The run records under
 ``runs/`` give the detail.
 
+At release 1.3 the ECO's result passes sign-off (ECO run 1.3: SIGNOFF PASS
+at ``zfft-eco``, setup +0.305 ns and hold +0.083 ns, the clock figures below
+unchanged and the same 1,537 trunk segments). The one clean-clone run that
+rebuilds base and ECO is open (release note, section Release 1.3).
+
 At release 1.2 sign-off passes at every corner in both modes with the
 grade applied, the plan's insertion-delay and skew targets are met, and
 every trunk segment lies on met3 or met4 at twice the default width (0 of

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 reads the averaged spectrum out in ascending frequency order,
+bins 256 to 511 and then 0 to 255, and raises ``trig_armed`` after bin 255
+(interface specification, sections Acquisition and Readout). It is a
+functional ECO on release 1.2 (plan, section Release 1.3 ECO): make rebuilds
+release 1.2's routed database from its unchanged RTL and scripts,
+synthesizes a copy of the RTL patched by ``eco/readout_order_rtl.patch``
+with the same settings, and patches the trunk route stage's result. Its
+views carry version 1.3 (``make eco-views``). Release 1.2 stays buildable and
+signed off from the same checkout.
+
+How it was run
+~~~~~~~~~~~~~~
+
+The ECO's figures come from ECO run 1.3 (run record "Release 1.3"): at
+commit cf2bba2, in a clone whose ``build/`` folder held release run 1.2's
+base build, copied, with every base stage stamp unchanged, so that only the
+ECO's stages ran (``make eco-gds NUM_CORES=8``), followed by
+``signoff run signoff/zfft_eco.toml --record`` on 8 threads beside
+``make eco-checks`` on 4. The base's figures are release run 1.2's, whose
+stage inputs are unchanged.
+
+The release run that the release asks for, one ``make signoff`` in a clean
+clone with an empty ``build/`` folder that rebuilds base and ECO, was
+started three times and stopped each time before its end (run record
+"Release 1.3", section Clean-clone release run). It is open.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The readout order (RTL patch): the read counter starts at bin 256 and
+  stops after bin 255, and ``readout_done`` follows bin 255. Three registers
+  reset to 1.
+- The bench and model (bench patch): every readout is checked against the
+  model's order through ``spec_index``, ``trig_armed`` exactly one edge
+  after the transfer of bin 255, and two directed runs,
+  ``readout_order`` and ``readout_reset`` (plan, section Verification).
+- The ECO stages, ``make eco-synth``, ``make functional-eco`` and
+  ``make eco-gds``; the ECO's views and own checks, ``make eco-views`` and
+  ``make eco-checks``; ``signoff/zfft_eco.toml``; and ``make signoff`` runs
+  the base and then the ECO.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- The ECO's sign-off: SIGNOFF PASS, 29 passed at ``zfft-eco`` in ``func`` and ``shift``
+  with the grade applied; setup +0.305 ns, hold +0.083 ns; equivalence of
+  the patched database with the patched netlist; ``[frozen]`` ports, pins,
+  pin order, outline, placement and clock tree kept but for the three
+  swapped flip-flops; its targets met: ``cells_added`` 5, ``cells_removed`` 3, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 53 (at most 8, 3, 0, 0 and 64).
+- The trunk: 1,537, 0 off the rule, the same segment list as 1.2's.
+- Every own check on the ECO's result with its bad case (``make eco-checks``).
+- The review of the change (design review, section Release 1.3 review):
+  no functional fault, ER-1 to ER-9.
+
+What is open, with its reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Clean-clone release run
+     - Not run to its end. Base and ECO together take about three hours;
+       two starts were stopped to fix the ECO's copy of the sources and the
+       bound on ``nets_rerouted``, and the third could not end before the
+       landing.
+   * - Mutants in sign-off's count
+     - 28 of 30, the same two survivors as release 1.2 (section Release 1.2).
+
 Release 1.2
 -----------
 

@@ -5,8 +5,8 @@ The functional ECO was built up on release 1.2's routed database, rebuilt by
 make from the frozen inputs in a working clone (the release run's build
 folder copied, every stage stamp unchanged). Each trial ran the patch
 session and, where it got that far, the finish session, extraction and
-count. The release run then ran the final scripts once, from an empty build
-folder (``runs/release_1_3.rst``).
+count. ECO run 1.3 then ran the final scripts once on the same base
+(``runs/release_1_3.rst``).
 
 Finding the change
 ------------------

@@ -274,3 +274,27 @@ derate, so every slack that involves a macro is an estimate.
      - 0 (met1 to met4 at 33.7 / 30.2 / 8.3 / 5.7%)
      - 0 router markers after detailed routing, the ECO and the trunk route; 0 DRC markers, LVS clean
      - 671,404 um² of cells; 0 slew pins; ``clk_core`` 2.826 ns, skew 0.541 ns; 0 of 1,537 trunk segments off met3 and met4; SIGNOFF PASS, every own check passing
+   * - Release 1.3 ECO trials (:doc:`release_1_3_eco_trials`), the functional ECO on release run 1.2's database
+     - The patch and finish sessions, extraction and count; the last trial to GDS and sign-off
+     - +0.036 with whole cones copied (count session); +0.284 with base gates kept
+     - 0.000
+     - +0.043 (count session)
+     - not rerouted globally (22 to 41 nets routed again)
+     - 0 router markers; the trunk wires deleted by the router in the first version; 17 nets without parasitics before the swapped cells' names were escaped
+     - 9 buffers and 6 gates with whole cones; 2 gates and 3 swapped flip-flops with kept gates; ``nets_rerouted`` 53 against a bound of 44
+   * - ECO run 1.3 (:doc:`release_1_3`), ``make eco-gds`` at cf2bba2 on release run 1.2's base build, sign-off and ``make eco-checks``
+     - GDS of the ECO's result, the views of release 1.3, the own checks and the whole ``signoff run --record`` on ``signoff/zfft_eco.toml``
+     - +0.305 (sign-off); +0.284 after the ECO (kit-rule extraction)
+     - 0.000 (sign-off)
+     - +0.083 (sign-off, ff)
+     - 0 overflow for the 22 changed nets
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 671,424 um² of cells; 5 cells added, 3 removed, 53 nets routed again; 0 of 1,537 trunk segments off met3 and met4, the same list as 1.2's; SIGNOFF PASS at ``zfft-eco``, every own check passing
+   * - Clean-clone release run 1.3 (:doc:`release_1_3`), ``make signoff`` in clean clones of ca65286, 3692bab and cf2bba2
+     - Stopped three times: at floorplan, at global placement and in detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - open

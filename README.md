@@ -6,18 +6,21 @@ record of 512 samples out of a 1,024-sample capture ring for each accepted
 trigger, resamples it to the trigger's fractional position with a cubic Farrow
 resampler, windows it, transforms it with a radix-2² single-delay-feedback
 FFT and adds the spectra of an acquisition coherently. The averaged spectrum
-is read out bin by bin to the trace detector. It is one flat level on
+is read out bin by bin to the trace detector, in ascending frequency order
+from release 1.3 on. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-Version: 1.2 (`doc/release.rst`).
+Version: 1.3 (`doc/release.rst`), the readout in ascending frequency order as
+an ECO on release 1.2. Its clean-clone release run is open (section Status
+of release 1.3).
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release run 1.2: one `make signoff` in a
-clean clone of commit 3d0bbad (`runs/release_1_2.rst`), as the flow's
-finishing step draws it. The
-placement picture is in `runs/placement.png`.
+The picture is release 1.3's routed block, the ECO's result of run
+"ECO run 1.3" (`runs/release_1_3.rst`) at commit cf2bba2, as the flow's
+finishing step draws it; at this scale it is release 1.2's. The placement
+picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -45,6 +48,60 @@ through the scan-mode path. All ten runs pass with the same cycle counts,
 also on the netlists. `make sram-collision-bad` shows the assertion stopping
 the bench on a delay line whose read address resets onto its write address.
 
+## Release 1.3
+
+Release 1.3 reads the averaged spectrum out in ascending frequency order,
+bins 256 to 511 and then 0 to 255, because bins 256 to 511 are the
+down-converter's negative frequencies and the trace detector has no buffer
+to reorder them. `trig_armed` rises after bin 255, where it rose after bin
+511; nothing else at the ports changed (`doc/interface.rst`,
+`doc/integration.rst`).
+
+The change is an ECO on release 1.2. The RTL, constraints and flow scripts
+of release 1.2 are unchanged, and make rebuilds its routed database from
+them. `eco/readout_order_rtl.patch` and `eco/readout_order_bench.patch`
+change a copy of the RTL, bench and model in `build/eco/src`, which is
+synthesized with the base's settings. `flow/eco_patch.py` finds the changed
+registers by simulating every register input of both netlists and of the
+routed database from the cells' Liberty functions, and `flow/functional_eco.tcl`
+patches release 1.2's last routed database (the trunk route stage's result):
+three flip-flops whose reset value becomes 1 are swapped in place for set
+scan flip-flops, two gates are added on inputs of kept base gates, only the
+nets whose pins changed are routed again with the clock trunks held, and
+diodes, fill, extraction, the slew and capacitance count, the GDS and views
+1.3 follow. The plan's section "Release 1.3 ECO" gives the method and the
+targets; `signoff/zfft_eco.toml` holds the same limits, the `[frozen]` table
+and the targets as goals.
+
+The ECO's figures come from ECO run 1.3 (`runs/release_1_3.rst`): at commit
+cf2bba2, on release run 1.2's base build (copied, every base stage stamp
+unchanged, so only the ECO's stages ran), `make eco-gds NUM_CORES=8`, then
+`signoff run signoff/zfft_eco.toml --record` beside `make eco-checks`.
+
+| Figure | Target | Release 1.2 (release run 1.2, 3d0bbad) | Release 1.3 (ECO run 1.3, cf2bba2) |
+|---|---|---|---|
+| Patch | from the netlists | | 5 registers changed: 3 flip-flops swapped, 2 gates added, 2 pins moved, 0 gates swept |
+| `cells_added` | at most 8 | | 5 (2 diodes besides, on one net) |
+| `cells_removed` | at most 3 | | 3 |
+| `cells_resized` | 0 | | 0 |
+| `cells_moved` | 0 | | 0 |
+| `nets_rerouted` | at most 64 | | 53 (22 with changed pins) |
+| Kept (`[frozen]`) | ports, pins, pin order, outline, placement, clock tree | | kept; the three swapped flip-flops are the only exceptions |
+| Trunk segments | unchanged, met3/met4 at double width | 1,537, 0 off the rule | 1,537, 0 off the rule, the same segment list as 1.2's |
+| Setup, hold (sign-off) | met | +0.304 ns, +0.083 ns | +0.305 ns, +0.083 ns |
+| Electrical | no pin over a limit | 0 | 0 |
+| Slew and capacitance count of the last routed stage (kit rules, ss) | 0, 0 | 0, 0 | 0, 0 |
+| Clock tree (ss, no derates) | insertion 3.5 ns, skew 0.6 ns | `clk_core` 2.826 / 0.541 ns | `clk_core` 2.826 / 0.541 ns; `clk_ring` 1.862 / 0.250 ns |
+| Power, IR drop (estimates) | IR drop 2% | 132.19 mW, 0.06% | 132.18 mW, 0.06% (1.06 mV) |
+| DRC, LVS, routing, antennas | clean | clean | clean: 0 DRC markers of the kit deck, LVS clean, 0 router markers, no antenna violation |
+| Function | bench, gatesim, coverage, mutants, equiv, rtl | pass | pass: 12 bench runs, gatesim, lines 99.6% and branches 99.1%, mutants 28 of 30 (20 of 20 in control), equiv, rtl |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+
+The hand-off views of release 1.3 are the ECO's, with version 1.3 in their
+headers (`make eco-views`, into `build/views_eco`); `make views` still builds
+release 1.2's. The SRAM timing and power rest on the SRAMs' typical-only
+views, so those figures are estimates.
+
 ## Targets and results
 
 Each figure names the run and commit it comes from. Runs are recorded in
@@ -54,7 +111,9 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The release run is release run 1.2 (`runs/release_1_2.rst`): one
+The table gives release 1.2's base block, which release 1.3 keeps but for
+the ECO (section Release 1.3, whose table gives the ECO's figures). Its
+release run is release run 1.2 (`runs/release_1_2.rst`): one
 `make signoff NUM_CORES=8` in a clean clone of commit 3d0bbad with an empty
 `build/`, every flow stage from synthesis to GDS with the ECO and the trunk
 route stage in the chain, the hand-off views, the project's own checks and
@@ -89,53 +148,47 @@ placed database with `flow/check_stage.tcl`, after the run.
 | Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.826 ns, skew 0.541 ns; `clk_ring` 1.862 ns, 0.250 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 0 of 1,537 trunk segments off met3 and met4 at double width (release 1.1: 645 of 4,802 on met1/met2) | `make clock-report`, release run 1.2 (`runs/clock_report.rst`) |
 | Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.2 |
 
-## Status of release 1.2
+## Status of release 1.3
 
-Sign-off passes: the release run's verdict is SIGNOFF PASS, with 28 checks
-passed, and lock, frozen, rebuilt, levels, faults and record had nothing to
-judge (record wrote `runs/signoff.csv`). `signoff/pending` is empty. The
-release run's `make signoff` ended with every own check and every bad case
-passing, the clock report with its trunk layer rule included: 0 of the
-trunk's 1,537 segments lie off met3 and met4 at double width.
+Release 1.3's ECO is signed off: ECO run 1.3 gave SIGNOFF PASS, 29 passed at `zfft-eco`
+with the grade applied, the `[frozen]` table and every target met, and
+`make eco-checks` passed every own check on the ECO's result with every bad
+case. `signoff/pending` is empty. Release 1.2's base, which the ECO patches,
+keeps release run 1.2's SIGNOFF PASS (the table above); its stage inputs are
+unchanged.
 
-Closed at this release (each in `doc/design_review.rst`, sections
-"Release 1.0 review" and "Clock plan review"):
+Open at release 1.3:
 
-- The trunk layer rule (LR-2). The router cannot stack a met1-to-met2 via
-  on a met2-to-met3 via on sky130hd's tracks, so routed with the other
-  nets every trunk pin got a stub (645 segments at release 1.1). The trunk
-  route stage, now in the chain to the GDS (`ZFFT_TRUNK_ROUTE=1`), routes
-  the trunks again from met3 up after the ECO. Before it, the tree step
-  keeps the trunk buffers' pins 1 um clear of the met4 stripes
-  (`ZFFT_TRUNK_STRIPE_CLEARANCE`) and spreads the buffers of each branch
-  point 12 um towards their loads (`ZFFT_TRUNK_SPREAD`), and the stage's
-  clearing session moves the other nets off the trunk pins, out of met3
-  corridors along the trunk cells' rows and off met4 over them
-  (`runs/release_1_2_attempt.rst` has the trials that led there).
-- Kept from release 1.1: the clock tree built top down to the plan's stage
-  budget, with insertion delay and skew within their targets for both
-  clocks and no clock pin over 150 ps at tt; no pin over an electrical
-  limit; the Liberty view check at every corner; the SRAM reach after the
-  repairs; placement setup within -0.6 ns; the bench's delay-line port
-  checks and the window rounding argument (`make delay-line-bad`,
-  `make window-rounding`).
-
-Open at release 1.2:
-
+- The clean-clone release run. One `make signoff` in a clean clone with an
+  empty `build/`, rebuilding base and ECO, has not run to its end: it was
+  started three times, and stopped to fix the ECO's source copy, to raise
+  the `nets_rerouted` bound after the trial, and finally because it could
+  not end before the landing (`runs/release_1_3.rst`). It takes about three
+  hours at 8 threads.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
-Known limits of the flow at release 1.2:
+Known limits of the flow at release 1.3:
 
-- The trunk route stage was judged at 8 threads only, the release run's
-  count. Runs repeat exactly at a fixed count; at another count the
-  router may route otherwise and leave markers, and the stage then stops.
+- The trunk route stage was judged at 8 threads only, and the ECO at 8
+  (ECO run 1.3) and 6 (trials); `make signoff` runs the ECO at 4. Runs
+  repeat exactly at a fixed count; at another count the routers may route
+  otherwise.
 - The slew and capacitance count after the trunk route loads both corners
   in one session, and its hold figure (+0.043 ns) is not sign-off's
   (+0.083 ns); hold is judged by sign-off alone.
+- That the ECO leaves the trunk wires unchanged is asserted by its
+  sessions and was read from the two clock reports, which list the same
+  1,537 segments; no own check with a bad case compares them.
+- Release 1.2's trunk mending session hides the trunks as special nets,
+  and in the ECO the detailed router deleted every trunk wire hidden that
+  way (`runs/release_1_3_eco_trials.rst`). In release 1.2 the mend had
+  nothing to route. The ECO detaches the trunk wires instead;
+  `flow/trunk_mend.tcl` is a base stage input and was left unchanged.
 
-Release 1.1 (commit 348757f, `runs/release_1_1.rst`) and release 1.0
-(commit 72367ae) are in `doc/release.rst`, each with what was open at it.
+Release 1.2 (commit 3d0bbad, `runs/release_1_2.rst`), release 1.1 (commit
+348757f, `runs/release_1_1.rst`) and release 1.0 (commit 72367ae) are in
+`doc/release.rst`, each with what was open at it.
 
 ## Use
 
@@ -151,7 +204,10 @@ Test command (run by CI):
 It runs the grade script's checks, the model checks and every bench run
 (`tests/run_bench.sh`), the bad cases of the SRAM collision assertion and of the delay-line checks, the reduced-counter unit test of the trigger aligner,
 `signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check with its bad case, the flow through global
+the four-state reset check with its bad case, release 1.3's patched bench on
+the patched RTL with its bad cases (`make eco-bench`, `make eco-bench-bad`),
+`signoff run signoff/zfft_eco.toml --only lock,design,bench`, the
+four-state reset check on the patched RTL with its bad case, the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
 macro legality, supply connections), the floorplan and scan check with its
 bad case, the scan flush through every chain, and `signoff run --early` on
@@ -180,7 +236,13 @@ the placed database.
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` (its output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage (the trunk route's, or the ECO's with `ZFFT_TRUNK_ROUTE=0`) and fails while that count is not zero |
+| `make eco-sources` | release 1.3's patched copy of the RTL, bench and model in `build/eco/src` (`eco/*.patch`) |
+| `make eco-bench`, `make eco-bench-bad` | the patched bench on the patched RTL; and the patched bench on release 1.2's RTL, release 1.2's bench on the patched RTL and three planted `trig_armed` faults, each of which must fail |
+| `make eco-netlist-bench-bad` | both benches on both synthesized netlists: the patched pair must pass, each crossed pair must fail |
+| `make eco-function` | `signoff run signoff/zfft_eco.toml --only lock,design,bench` |
+| `make eco-synth`, `make functional-eco`, `make eco-gds` | release 1.3's ECO: the patched copy synthesized with the base's settings, the patch found and applied on the trunk route stage's result (`flow/eco_patch.py`, `flow/functional_eco.tcl`), extraction and count into `5_7_functional_eco_electrical.rpt`, then the finishing steps and GDS, in `build/flow/results/sky130hd/zfft/eco` |
+| `make eco-views`, `make eco-checks` | release 1.3's views (version 1.3, `build/views_eco`), and every own check on the ECO's result with its bad case |
+| `make signoff` | every stage to GDS of the base and of the ECO, the views, the project's own checks on both and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` and then on `signoff/zfft_eco.toml` (outputs in `build/signoff-run.log` and `build/signoff-eco-run.log`); it prints the slew and capacitance count of each result's last routed stage and fails while either count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
