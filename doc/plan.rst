@@ -1046,8 +1046,9 @@ nothing afterwards are swept, with their antenna diodes. For this patch the
 walk keeps the base's gates and the three buffers (1.1 mm) between the
 spectrum index registers and ``readout_done``, and adds two gates. A first
 version copied the cones whole: it added six gates and, to cover the 1.1 mm,
-nine buffers, and took 0.25 ns off the setup slack of the ``spec_ready``
-input.
+nine buffers, and left the path from the ``spec_ready`` input 0.036 ns of
+setup slack, where release 1.2 has 1.224 ns (run record "Release 1.3 ECO
+trials").
 
 A register whose reset value changes needs the other kind of flip-flop,
 because sky130hd's reset and set flip-flops are different cells with
@@ -1061,7 +1062,9 @@ netlist.
 
 ``flow/functional_eco.tcl`` places each new gate at the median of the pins
 that it connects to and legalizes the new and swapped cells with every base
-cell locked. Only the nets whose pins changed or moved are routed again. The
+cell locked. The new nets alone are then repaired to the wire-length bound
+and the slew limit, every other net held by ``dont_touch``; for this patch
+the repair changes nothing. Only the nets whose pins changed or moved are routed again. The
 clock trunks are held out of the router's reach: each trunk wire is detached
 from its net, its shapes stand as blockages, and it is attached again after
 routing; the stage stops if a trunk shape has changed. Antenna violations on
