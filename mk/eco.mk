@@ -66,11 +66,47 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECK
 	SRAM_REACH_BAD_START=$(ECO_RESULTS)/6_final.odb
 ECO_OWN_CHECKS := eco-bench eco-bench-bad eco-netlist-bench-bad \
 	views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad \
-	check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad \
+	check-views-liberty check-views-liberty-bad clock-report clock-report-bad eco-trunk-compare eco-trunk-compare-bad sram-reach sram-reach-bad \
 	scan-flush scan-flush-bad eco-reset-xcheck eco-reset-xcheck-bad ir-sources ir-sources-bad
 ECO_VIEW_TARGETS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad \
 	check-views-liberty check-views-liberty-bad
-ECO_OWN_TARGETS := eco-bench eco-bench-bad eco-netlist-bench-bad eco-reset-xcheck eco-reset-xcheck-bad
+ECO_OWN_TARGETS := eco-bench eco-bench-bad eco-netlist-bench-bad eco-trunk-compare eco-trunk-compare-bad eco-reset-xcheck eco-reset-xcheck-bad
+
+# Trunk segments of the ECO's result against the base's
+# Each clock report lists every trunk segment with its layer, width, length,
+# rule and end points, and the ECO must leave that list as it was. The bad
+# case compares the base's list with the report of clock-report-bad, whose
+# database has a trunk net without its rule and an extra trunk buffer.
+ECO_TRUNK_LIST = awk '/^Clock trunk segments/ {keep = 1} /^Clock insertion/ {keep = 0} keep && /^(clk_|clock_trunk)/' $(1) > $(2)
+define ECO_TRUNK_COMPARE
+	@for report in $(1) $(2); do \
+	  [ -f $$report ] || { echo "$(3): FAIL, no $$report; run the clock report first"; exit 1; }; done
+	@mkdir -p build/eco
+	@$(call ECO_TRUNK_LIST,$(1),build/eco/$(3)_base.txt)
+	@$(call ECO_TRUNK_LIST,$(2),build/eco/$(3)_other.txt)
+	@[ -s build/eco/$(3)_base.txt ] || { echo "$(3): FAIL, no trunk segment in $(1)"; exit 1; }
+	@if ! diff build/eco/$(3)_base.txt build/eco/$(3)_other.txt > build/eco/$(3).diff; then \
+	  head -6 build/eco/$(3).diff; \
+	  echo "$(3): FAIL, $$(grep -c '^[<>]' build/eco/$(3).diff) trunk segment lines differ between $(1) and $(2)"; exit 1; fi
+	@echo "$(3): PASS, the $$(wc -l < build/eco/$(3)_base.txt) trunk segments of $(1) and $(2) are the same"
+endef
+
+.PHONY: eco-trunk-compare eco-trunk-compare-bad
+eco-trunk-compare:
+	$(call ECO_TRUNK_COMPARE,$(REPORTS)/clock.rpt,$(ECO_REPORTS)/clock.rpt,eco-trunk-compare)
+
+eco-trunk-compare-bad:
+	@echo "eco-trunk-compare-bad: the report of clock-report-bad must differ from the base's"
+	@if $(MAKE) --no-print-directory eco-trunk-compare-against REPORT_AGAINST=build/flow-scratch/clock_trunk_bad.rpt \
+	    > build/eco/trunk_compare_bad.log 2>&1; then \
+	  cat build/eco/trunk_compare_bad.log; echo "eco-trunk-compare-bad: FAIL, the bad trunk passed"; exit 1; fi
+	@grep "trunk segment lines differ" build/eco/trunk_compare_bad.log || \
+	  { cat build/eco/trunk_compare_bad.log; echo "eco-trunk-compare-bad: FAIL, not failed on the segment list"; exit 1; }
+	@echo "eco-trunk-compare-bad: PASS"
+
+.PHONY: eco-trunk-compare-against
+eco-trunk-compare-against:
+	$(call ECO_TRUNK_COMPARE,$(REPORTS)/clock.rpt,$(REPORT_AGAINST),eco-trunk-compare-against)
 
 # Four-state reset simulation of the patched RTL
 # The bad case adds the base's planted fault on top of the ECO's patch.

@@ -156,9 +156,12 @@ Not checked
 
 - That the trunk wires are unchanged is checked by the ECO's sessions, which
   compare every trunk shape before and after routing and stop on a
-  difference, and was read from the clock reports: the 1,537 segment lines
-  of release 1.2's and the ECO's reports are identical. No own check with a
-  bad case compares the two reports.
+  difference. ``make eco-trunk-compare`` was added after this run and run
+  on its two clock reports afterwards, with its bad case::
+
+      eco-trunk-compare: PASS, the 1537 trunk segments of build/flow/reports/sky130hd/zfft/base/clock.rpt and build/flow/reports/sky130hd/zfft/eco/clock.rpt are the same
+      eco-trunk-compare-against: FAIL, 24 trunk segment lines differ between build/flow/reports/sky130hd/zfft/base/clock.rpt and build/flow-scratch/clock_trunk_bad.rpt
+      eco-trunk-compare-bad: PASS
 - The netlist bench runs (``make eco-netlist-bench-bad``) use the
   synthesized netlists and the ``single`` run; sign-off's ``gatesim`` runs
   every bench run on the final netlist.

@@ -177,9 +177,10 @@ Known limits of the flow at release 1.3:
 - The slew and capacitance count after the trunk route loads both corners
   in one session, and its hold figure (+0.043 ns) is not sign-off's
   (+0.083 ns); hold is judged by sign-off alone.
-- That the ECO leaves the trunk wires unchanged is asserted by its
-  sessions and was read from the two clock reports, which list the same
-  1,537 segments; no own check with a bad case compares them.
+- `make eco-trunk-compare`, which holds the ECO's trunk segment list to the
+  base's, with its bad case, was added after ECO run 1.3 and run on that
+  run's reports (both pass); ECO run 1.3's `make eco-checks` did not yet
+  include it.
 - Release 1.2's trunk mending session hides the trunks as special nets,
   and in the ECO the detailed router deleted every trunk wire hidden that
   way (`runs/release_1_3_eco_trials.rst`). In release 1.2 the mend had
@@ -242,6 +243,7 @@ the placed database.
 | `make eco-function` | `signoff run signoff/zfft_eco.toml --only lock,design,bench` |
 | `make eco-synth`, `make functional-eco`, `make eco-gds` | release 1.3's ECO: the patched copy synthesized with the base's settings, the patch found and applied on the trunk route stage's result (`flow/eco_patch.py`, `flow/functional_eco.tcl`), extraction and count into `5_7_functional_eco_electrical.rpt`, then the finishing steps and GDS, in `build/flow/results/sky130hd/zfft/eco` |
 | `make eco-views`, `make eco-checks` | release 1.3's views (version 1.3, `build/views_eco`), and every own check on the ECO's result with its bad case |
+| `make eco-trunk-compare` | the trunk segments of the ECO's clock report against the base's, with a `-bad` case |
 | `make signoff` | every stage to GDS of the base and of the ECO, the views, the project's own checks on both and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` and then on `signoff/zfft_eco.toml` (outputs in `build/signoff-run.log` and `build/signoff-eco-run.log`); it prints the slew and capacitance count of each result's last routed stage and fails while either count is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
