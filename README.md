@@ -195,8 +195,9 @@ Release 1.2 (commit 3d0bbad, `runs/release_1_2.rst`), release 1.1 (commit
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
-NumPy, with the sky130A kit in `$PDK_ROOT`.
+OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with
+NumPy, `bc` and `patch`, with the sky130A kit in `$PDK_ROOT`. `.ci/run`
+installs `bc`, `patch` and NumPy where they are missing.
 
 Test command (run by CI):
 
