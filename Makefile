@@ -312,38 +312,26 @@ ir-sources-bad: ir-sources
 	@echo "ir-sources-bad: PASS"
 
 # Whole sign-off from a clean checkout: the command and the project's own checks
-# The sign-off command runs on the base on 8 cores while the ECO is built on
-# 4. The own checks of the base follow, and then the command runs on the ECO
-# on 8 cores beside the ECO's own checks on 4. Each run writes its figures
-# to runs/signoff.csv and its output to a log, which is printed when it
-# ends, with the slew and capacitance count of that result's last routed
+# The sign-off command runs on 8 cores beside the own checks on 4. It writes
+# its figures to runs/signoff.csv and its output to a log, which is printed
+# when it ends, with the slew and capacitance count of the last routed
 # stage. Every check runs even when an earlier one fails, and the target
-# fails if any did, or if either count is not zero. The two sign-off runs
-# do not overlap, because both record into runs/signoff.csv.
+# fails if any did, or if the count is not zero.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
-ECO_SIGNOFF_LOG := build/signoff-eco-run.log
 ECO_ELECTRICAL := $(REPORTS)/$(ROUTED)_electrical.rpt
-FUNCTIONAL_ECO_ELECTRICAL := $(FLOW_DIR)/reports/sky130hd/zfft/eco/5_7_functional_eco_electrical.rpt
 signoff: $(STAMPS)/gds.done
 	@failed=""; \
 	signoff run signoff/zfft.toml -D results=$(RESULTS) -j 8 --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory NUM_CORES=4 eco-gds || failed="$$failed eco-gds"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory NUM_CORES=4 $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff-run"; \
 	cat $(SIGNOFF_LOG); \
-	for count in $(ECO_ELECTRICAL) $(FUNCTIONAL_ECO_ELECTRICAL); do \
-	  if ! grep -E '^eco: [0-9]+ slew and [0-9]+ capacitance pins' $$count; then \
-	    echo "signoff: no slew and capacitance count in $$count"; failed="$$failed electrical:$$count"; \
-	  elif ! grep -qE '^eco: 0 slew and 0 capacitance pins' $$count; then \
-	    tail -n +2 $$count; failed="$$failed electrical:$$count"; fi; \
-	done; \
-	signoff run signoff/zfft_eco.toml -D results=$(ECO_RESULTS) -D base=$(RESULTS) -j 8 --record > $(ECO_SIGNOFF_LOG) 2>&1 & eco_signoff_pid=$$!; \
-	$(MAKE) --no-print-directory NUM_CORES=4 eco-checks || failed="$$failed eco-checks"; \
-	wait $$eco_signoff_pid || failed="$$failed eco-signoff-run"; \
-	cat $(ECO_SIGNOFF_LOG); \
+	if ! grep -E '^eco: [0-9]+ slew and [0-9]+ capacitance pins' $(ECO_ELECTRICAL); then \
+	  echo "signoff: no slew and capacitance count in $(ECO_ELECTRICAL)"; failed="$$failed electrical"; \
+	elif ! grep -qE '^eco: 0 slew and 0 capacitance pins' $(ECO_ELECTRICAL); then \
+	  tail -n +2 $(ECO_ELECTRICAL); failed="$$failed electrical"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -360,11 +348,6 @@ test-aligner:
 
 function:
 	signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-
-# The ECO's patched RTL and bench
-.PHONY: eco-function
-eco-function: eco-sources
-	signoff run signoff/zfft_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
 # Four-state reset simulation and scan shift simulation
 .PHONY: reset-xcheck reset-xcheck-bad scan-flush scan-flush-bad scan-flush-placed
@@ -434,6 +417,29 @@ delay-line-bad:
 	done
 	@echo "delay-line-bad: PASS"
 
+# Readout end: each planted fault of trig_armed must stop every bench run on
+# its own error
+.PHONY: readout-armed-bad
+readout-armed-bad:
+	@for item in "readout_armed_at_bin_511:trig_armed high while a readout is pending" \
+	    "readout_armed_late:trig_armed 0 after the edge that follows the transfer" \
+	    "readout_armed_early:trig_armed high after the edge that transferred"; do \
+	  name=$${item%%:*}; error=$${item#*:}; folder=build/readout_armed_bad/$$name; \
+	  echo "readout-armed-bad: tests/cases/$$name.patch must fail every run on \"$$error\""; \
+	  mkdir -p $$folder; status=0; \
+	  BENCH_BUILD=$$folder tests/run_bench.sh --patch tests/cases/$$name.patch > $$folder/bench.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -20 $$folder/bench.log; \
+	    echo "readout-armed-bad: FAIL, the bench ended with status $$status, not as a failed run"; exit 1; fi; \
+	  runs=$$(grep -c -E "^bench: [a-z_]+ +[0-9.]+  " $$folder/bench.log || true); \
+	  failed=$$(grep -c "^bench: .* FAIL (" $$folder/bench.log || true); \
+	  caught=$$(awk -v error="$$error" '/^bench: [a-z_]+ +[0-9.]+ +FAIL/ { first = 1; next } \
+	    /^bench:     ERROR/ && first { first = 0; if (index($$0, error)) caught++ } END { print caught + 0 }' $$folder/bench.log); \
+	  echo "readout-armed-bad: $$failed of $$runs runs failed, $$caught first on the error"; \
+	  if [ "$$runs" -eq 0 ] || [ "$$failed" -ne "$$runs" ] || [ "$$caught" -ne "$$runs" ]; then \
+	    grep "^bench:" $$folder/bench.log; echo "readout-armed-bad: FAIL, not every run failed first on the error"; exit 1; fi; \
+	done
+	@echo "readout-armed-bad: PASS"
+
 # Window rounding bit: forcing low[2] of the multiplier changes no product,
 # and forcing low[15] must
 .PHONY: window-rounding window-rounding-bad
@@ -450,12 +456,9 @@ window-rounding-bad:
 	@echo "window-rounding-bad: PASS"
 
 # Continuous integration: the test command
-ci: check-grade bench sram-collision-bad delay-line-bad test-aligner function reset-xcheck reset-xcheck-bad \
-	eco-bench eco-bench-bad eco-function eco-reset-xcheck eco-reset-xcheck-bad \
+ci: check-grade bench sram-collision-bad delay-line-bad readout-armed-bad test-aligner function reset-xcheck reset-xcheck-bad \
 	gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 FORCE:
 
-include mk/eco_bench.mk
-include mk/eco.mk

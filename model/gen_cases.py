@@ -675,6 +675,146 @@ def run_workload(samples, records=32):
     return case
 
 
+def run_readout_order(samples):
+    case = Case("readout_order", samples, seed=0x6B35)
+    bring_up(case, tapered_window(), holdoff=256, depth=100, records=1)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    run_until_samples(case, 400)
+
+    # Refuse triggers with bin 456 held, then stall bins 508 to 1 across the step from 511 to 0
+    readout_record(case, frac=40)
+    case.stall(200)
+    case.idle(2600)
+    case.check_offer(200)
+    refused(case, frac=41)
+    case.check_armed()
+    case.stall(252, 6, 12)
+    case.idle(600)
+
+    # Hold bin 255 with trig_armed low, then trigger one edge before its transfer, at it and after it
+    case.check_offer(model.N - 1)
+    case.check_armed()
+    before = case.trigger(offset=-1, frac=42)
+    case.release_last()
+    case.idle(1)
+    at = case.trigger(offset=-1, frac=43)
+    case.idle(1)
+    after = case.trigger(offset=-1, frac=50)
+    case.idle(1)
+    case.check_armed()
+    case.idle(1)
+    case.check_armed()
+    case.idle(1)
+    for op in (before, at):
+        refused_check(case, op)
+    accepted_check(case, after)
+
+    # Read the record that the trigger after the transfer started
+    case.idle(1000)
+    case.wait_readout()
+
+    # Next acquisition on the first clock after the wait, bins 510 to 1 stalled long
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_STALLS)
+    readout_record(case, frac=44)
+    case.stall(254, 4, 30)
+    case.idle(3000)
+    case.wait_readout()
+
+    # Bins 511 and 0 each held with a trigger refused
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    readout_record(case, frac=45)
+    case.stall(255)
+    case.idle(2300)
+    case.check_offer(255)
+    refused(case, frac=46)
+    case.stall(256)
+    case.idle(20)
+    case.check_offer(256)
+    refused(case, frac=47)
+    case.stall(0, 0)
+    case.idle(600)
+    case.wait_readout()
+
+    # Two more back to back, with stalls and then with spec_ready low up to the wait
+    for frac, ready in ((48, READY_STALLS), (49, READY_LOW)):
+        case.set_samples(SAMPLES_FULL)
+        case.set_ready(ready)
+        readout_record(case, frac=frac)
+        case.idle(2600)
+        case.wait_readout()
+    case.end()
+    return case
+
+
+def readout_record(case, frac):
+    """Accept the single record of an acquisition at once."""
+    op = case.trigger(offset=-1, frac=frac)
+    case.idle(2)
+    accepted_check(case, op)
+
+
+def refused(case, frac):
+    """Drive a trigger that only the pending readout refuses."""
+    op = case.trigger(offset=-1, frac=frac)
+    case.idle(2)
+    refused_check(case, op)
+
+
+def refused_check(case, op):
+    if op["reasons"] != ["not armed"]:
+        raise CaseError(f"{case.name}: trigger with fraction {op['args'] >> 48 & 0xFF} decided as {op['reasons']}")
+
+
+def accepted_check(case, op):
+    if op["reasons"] or not op["args"] >> 56 & 1:
+        raise CaseError(f"{case.name}: trigger with fraction {op['args'] >> 48 & 0xFF} refused: {op['reasons']}")
+
+
+def run_readout_reset(samples):
+    case = Case("readout_reset", samples, seed=0x52E7)
+    bring_up(case, tapered_window(), holdoff=256, depth=100, records=1)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    run_until_samples(case, 400)
+
+    # Reset the core with bin 256, 356, 510, 0 and 144 held
+    for number, position in enumerate((0, 100, 254, 256, 400)):
+        readout_record(case, frac=60 + 4 * number)
+        case.stall(position)
+        case.idle(2600)
+        case.check_offer(position)
+        case.core_reset_on()
+        case.idle(6)
+        case.trigger(offset=-1, frac=61 + 4 * number)
+        case.idle(4)
+        case.set_samples(SAMPLES_OFF)
+        case.idle(1)
+        case.core_reset_off()
+        case.set_samples(SAMPLES_FULL)
+        case.idle(2)
+
+        # First edge after the reset: sample 0, spec_ready high, a trigger that enable 0 refuses
+        case.trigger(count=1, frac=62 + 4 * number)
+        case.idle(2)
+        case.check_armed()
+        configure(case, holdoff=256, depth=100, records=1)
+        case.check_armed()
+        run_until_samples(case, 400)
+
+    # A whole readout after the resets, two records with stalls
+    configure(case, holdoff=256, depth=100, records=2)
+    case.set_ready(READY_STALLS)
+    readout_record(case, frac=80)
+    case.idle(600)
+    readout_record(case, frac=81)
+    case.idle(2600)
+    case.end()
+    return case
+
+
 RUNS = {
     "single": run_single,
     "average": run_average,
@@ -686,6 +826,8 @@ RUNS = {
     "ring_reset": run_ring_reset,
     "window_write": run_window_write,
     "workload": run_workload,
+    "readout_order": run_readout_order,
+    "readout_reset": run_readout_reset,
 }
 
 
@@ -772,6 +914,8 @@ def main():
     write_memh(os.path.join(args.out, "samples.memh"),
                f"bench sample table: sample n is entry n mod {TABLE_LENGTH}, I in 31:16, Q in 15:0",
                hex_lines(((samples[:, 0] & 0xFFFF) << 16) | (samples[:, 1] & 0xFFFF), 8))
+    write_memh(os.path.join(args.out, "readout.memh"), "readout order: bin number at each readout position",
+               hex_lines(model.READOUT_ORDER, 3))
 
     largest = 0
     for name, build in RUNS.items():

@@ -17,6 +17,9 @@ OP_WAIT_READOUT = 7
 OP_CHECK_ARMED = 8
 OP_FIGURE = 9
 OP_SCAN_MODE = 10
+OP_STALL = 11
+OP_RELEASE_LAST = 12
+OP_CHECK_OFFER = 13
 OP_END = 15
 
 SAMPLES_OFF = 0
@@ -185,6 +188,11 @@ class Case:
         self.acquisition = None
         self.acquisitions = []
         self.readout_pending = False
+        self.readout_end = None
+        self.hold_last = True
+        self.last_bin_held = False
+        self.ready_mode = READY_HIGH
+        self.stall_positions = range(0)
         self.window = np.full(model.N, -1, dtype=np.int64)
         self.window_writes = []
         self.trigger_ops = []
@@ -290,7 +298,7 @@ class Case:
             raise CaseError(f"{self.name}: queue occupancy open at cycle {self.cycle}"
                             f" (between {least} and {most})")
         reasons = []
-        if not (config["enable"] and not self.readout_pending):
+        if not (config["enable"] and not self.readout_open()):
             reasons.append("not armed")
         if not aligner.holdoff_passes(count, samples_taken):
             reasons.append("holdoff")
@@ -337,6 +345,7 @@ class Case:
                 acquisition.closed = True
                 self.expected_spectra.append(acquisition)
                 self.readout_pending = True
+                self.readout_end = None
                 self.acquisition = None
                 op["args"] |= (1 << 57) | (1 << 59)
             elif maybe is None and config["enable"]:
@@ -371,6 +380,9 @@ class Case:
     def step(self):
         cycle = self.cycle
         self.core_live = self.next_core_live()
+        if self.readout_end is not None and cycle >= self.readout_end + 2:
+            self.readout_pending = False
+            self.readout_end = None
         if self.core_live < 3:
             self.live_since = cycle + 1
 
@@ -467,6 +479,8 @@ class Case:
 
     def ring_go(self, entries):
         """Start the ring driver on a list of entries; returns when they end (core cycle)."""
+        if not self.hold_last:
+            raise CaseError(f"{self.name}: ring job between a release of the last bin and the next wait")
         go_ps = self.seg_ps(self.cycle)
         if go_ps < self.ring_free_ps:
             raise CaseError(f"{self.name}: ring driver still busy")
@@ -649,6 +663,7 @@ class Case:
 
     def set_ready(self, mode):
         self.emit(OP_READY, mode)
+        self.ready_mode = mode
 
     def trigger(self, count=None, frac=0, offset=None, lateness=None):
         """Drive a trigger at the next edge.
@@ -695,8 +710,27 @@ class Case:
 
     def check_armed(self):
         config = self.current_config()
-        armed = int(bool(config["enable"]) and not self.readout_pending)
+        armed = int(bool(config["enable"]) and not self.readout_open())
         self.emit(OP_CHECK_ARMED, armed)
+
+    def readout_open(self):
+        """Whether rule 1 sees a readout pending for a decision or trig_armed in this cycle.
+
+        With bin 255 transferred at edge x, trig_armed is high after edge x + 1, so a
+        trigger taken at edge x + 1 (decided in cycle x + 2) is the first to pass."""
+        if not self.readout_pending:
+            return False
+        if self.readout_end is not None:
+            return self.cycle < self.readout_end + 2
+        if self.hold_last:
+            return True
+
+        # Take a readout as pending until its N transfers could have followed the last record
+        last = self.expected_spectra[-1].records[-1]
+        if last.end_lo is None or self.cycle <= last.end_lo + model.N:
+            return True
+        raise CaseError(f"{self.name}: decision or trig_armed at cycle {self.cycle} meets a"
+                        " readout whose last transfer is not known")
 
     def core_reset_on(self):
         if self.active_updates:
@@ -708,6 +742,9 @@ class Case:
         self.records = []
         self.acquisition = None
         self.readout_pending = False
+        self.readout_end = None
+        self.last_bin_held = False
+        self.stall_positions = range(0)
         self.aligner = model.Aligner()
         self.config_changes.append(("reset", self.cycle, self.cycle, {}))
         self.core_resets.append([self.seg_ps(self.cycle), None, self.scan_mode])
@@ -750,6 +787,10 @@ class Case:
         self.sample_mode = SAMPLES_OFF
         self.last_valid = False
         self.readout_pending = False
+        self.readout_end = None
+        self.hold_last = True
+        self.last_bin_held = False
+        self.stall_positions = range(0)
         self.records = []
         self.cycle += WAIT_GAP
         self.segment_start = self.cycle
@@ -765,6 +806,36 @@ class Case:
         config, maybe = self.config_candidates(self.cycle - WAIT_GAP)
         assert maybe is None
         return config
+
+    def stall(self, first, count=1, cycles=0):
+        """Hold spec_ready low on readout positions first to first + count - 1.
+
+        Each position is stalled for `cycles` clocks, or until the next stall, wait or
+        core reset with 0. A count of 0 ends the stall."""
+        assert 0 <= first < model.N and 0 <= count <= model.N and 0 <= cycles < (1 << 24)
+        self.emit(OP_STALL, first | (count << 10) | (cycles << 20))
+        self.stall_positions = range(first, first + count)
+
+    def release_last(self):
+        """Let the readout's last bin go before the next wait.
+
+        A last bin checked on offer goes at the next edge under spec_ready high. The
+        bench expects trig_armed after the release's readouts from enable as it is
+        now, so no ring update may follow before the next wait."""
+        if self.last_bin_held and self.ready_mode == READY_HIGH and model.N - 1 not in self.stall_positions:
+            self.readout_end = self.cycle + 1
+            self.note(f"readout's last bin transferred at clock {self.readout_end - self.segment_start}")
+        self.hold_last = False
+        self.last_bin_held = False
+        self.emit(OP_RELEASE_LAST, self.current_config()["enable"])
+
+    def check_offer(self, position):
+        """Require that the bin at this readout position is on offer and stalled."""
+        if not self.readout_pending:
+            raise CaseError(f"{self.name}: no readout to check at cycle {self.cycle}")
+        self.emit(OP_CHECK_OFFER, position)
+        if position == model.N - 1 and self.hold_last:
+            self.last_bin_held = True
 
     def figure(self, first, second, records):
         self.emit(OP_FIGURE, first | (second << 16) | (records << 32))

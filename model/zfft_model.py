@@ -181,6 +181,10 @@ def average(spectra):
     return sum_i, sum_q
 
 
+# Readout in ascending frequency: the negative frequencies, bins 256 to 511, come first
+READOUT_ORDER = np.concatenate([np.arange(N // 2, N), np.arange(0, N // 2)])
+
+
 def pack_bin(sum_i, sum_q):
     return ((int(sum_i) & 0xFFFFFFFF) << 32) | (int(sum_q) & 0xFFFFFFFF)
 

@@ -24,6 +24,9 @@ module zfft_tb;
   localparam logic [3:0] OP_CHECK_ARMED = 4'd8;
   localparam logic [3:0] OP_FIGURE = 4'd9;
   localparam logic [3:0] OP_SCAN_MODE = 4'd10;
+  localparam logic [3:0] OP_STALL = 4'd11;
+  localparam logic [3:0] OP_RELEASE_LAST = 4'd12;
+  localparam logic [3:0] OP_CHECK_OFFER = 4'd13;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int SAMPLES_FULL = 1;
@@ -105,6 +108,7 @@ module zfft_tb;
   logic [15:0] window_words [0:WINDOW_WORDS-1];
   logic [63:0] spectrum_words [0:SPECTRUM_WORDS-1];
   logic [31:0] table_words [0:TABLE_WORDS-1];
+  logic [8:0] readout_order [0:BINS-1];
 
   string test_name = "";
   string case_folder = "";
@@ -145,7 +149,15 @@ module zfft_tb;
   int closed = 0;
   int done = 0;
   int spectrum = 0;
-  int bin_number = 0;
+  int position = 0;
+  longint last_transfer_cycle = 0;
+  logic [8:0] last_transfer_bin = '0;
+  logic armed_due = 1'b0;
+  int stall_first = 0;
+  int stall_count = 0;
+  int stall_cycles = 0;
+  int stall_spent = 0;
+  int stall_position = -1;
   int firsts = 0;
   logic hold_last = 1'b1;
   logic last_done = 1'b0;
@@ -216,9 +228,24 @@ module zfft_tb;
     $readmemh({case_folder, "/", test_name, "/window.memh"}, window_words);
     $readmemh({case_folder, "/", test_name, "/spectra.memh"}, spectrum_words);
     $readmemh({case_folder, "/samples.memh"}, table_words);
+    $readmemh({case_folder, "/readout.memh"}, readout_order);
     if (params[0] !== 32'd1) begin
       $display("BENCH FAIL: case %s not found or of another format", test_name);
       $finish;
+    end
+
+    // Accept only a readout order that names every bin once
+    begin
+      logic [BINS-1:0] named;
+      named = '0;
+      for (int index = 0; index < BINS; index++) begin
+        if ($isunknown(readout_order[index]) || named[readout_order[index]]) begin
+          $display("BENCH FAIL: %s/readout.memh is missing or names a bin twice (position %0d)",
+                   case_folder, index);
+          $finish;
+        end
+        named[readout_order[index]] = 1'b1;
+      end
     end
 
     // The case's ring timing is worked out for its own core period
@@ -382,6 +409,7 @@ module zfft_tb;
     check_done(done_seen);
     if (started && closed > spectrum && armed_seen && core_live_before >= 3)
       error("trig_armed high while a readout is pending");
+    check_armed_after_readout(armed_seen);
 
     // Readout
     ready_now = pick_ready(valid_seen, index_seen);
@@ -425,8 +453,20 @@ module zfft_tb;
     if (waiting && ready_mode == READY_LOW)
       ready_now = 1'b1;
 
+    // Stall the bins that the program names
+    if (stall_count > 0 && valid_seen && position >= stall_first && position < stall_first + stall_count) begin
+      if (stall_position != position) begin
+        stall_position = position;
+        stall_spent = 0;
+      end
+      if (stall_cycles == 0 || stall_spent < stall_cycles) begin
+        ready_now = 1'b0;
+        stall_spent++;
+      end
+    end
+
     // The last bin waits for the program, so that trig_armed stays low until then
-    if (hold_last && valid_seen && index_seen == 9'd511)
+    if (hold_last && valid_seen && position == BINS - 1)
       ready_now = 1'b0;
     return ready_now;
   endfunction
@@ -469,9 +509,23 @@ module zfft_tb;
     last_done = done_seen;
   endtask
 
+  // With the readout's last bin transferred at edge x, trig_armed is high after
+  // edge x + 1 if enable is set, and low after edge x
+  task automatic check_armed_after_readout(input logic armed_seen);
+    if (!started || core_live_before < 3 || last_transfer_cycle == 0)
+      return;
+    if (cycle == last_transfer_cycle + 1 && armed_seen)
+      fail_now($sformatf("trig_armed high after the edge that transferred the readout's last bin (bin %0d at clock %0d), one edge early",
+                         last_transfer_bin, last_transfer_cycle));
+    else if (cycle == last_transfer_cycle + 2 && armed_seen !== armed_due)
+      fail_now($sformatf("trig_armed %b after the edge that follows the transfer of the readout's last bin (bin %0d at clock %0d), expected %b",
+                         armed_seen, last_transfer_bin, last_transfer_cycle, armed_due));
+  endtask
+
   task automatic check_readout(input logic valid_seen, input logic ready_now,
                                input logic [63:0] bin_seen, input logic [8:0] index_seen);
     logic [63:0] expected;
+    logic [8:0] due;
     // Outputs hold while the bin waits for spec_ready
     if (last_valid_out && !last_ready && core_live_before >= 3) begin
       if (!valid_seen || bin_seen !== last_bin || index_seen !== last_index)
@@ -501,25 +555,33 @@ module zfft_tb;
       error("more spectra than the case expects");
       return;
     end
-    expected = spectrum_words[spectrum * BINS + bin_number];
-    if (index_seen !== 9'(bin_number))
-      error($sformatf("spectrum %0d: index %0d where bin %0d was due", spectrum, index_seen, bin_number));
+    // Look the bin up by its index, after checking the index against the readout order
+    due = readout_order[position];
+    expected = spectrum_words[spectrum * BINS + int'(due)];
+    if (index_seen !== due)
+      error($sformatf("spectrum %0d: index %0d where bin %0d was due (readout position %0d)",
+                      spectrum, index_seen, due, position));
     else if (bin_seen !== expected)
       error($sformatf("spectrum %0d bin %0d: expected I %0d Q %0d, got I %0d Q %0d", spectrum,
-                      bin_number, $signed(expected[63:32]), $signed(expected[31:0]),
+                      due, $signed(expected[63:32]), $signed(expected[31:0]),
                       $signed(bin_seen[63:32]), $signed(bin_seen[31:0])));
-    bin_number++;
-    if (bin_number == BINS) begin
-      bin_number = 0;
+    position++;
+    if (position == BINS) begin
+      position = 0;
       spectrum++;
-      $display("zfft_tb: spectrum %0d of %0d read at clock %0d", spectrum, spectra_expected, cycle);
+      last_transfer_cycle = cycle;
+      last_transfer_bin = due;
+      $display("zfft_tb: spectrum %0d of %0d read at clock %0d, ending with bin %0d",
+               spectrum, spectra_expected, cycle, due);
     end
   endtask
 
   task automatic run_program(input logic armed_seen);
     if (waiting) begin
       if (!wait_done) begin
-        if (spectrum >= closed && (!wait_armed || armed_seen))
+        if (spectrum >= closed && wait_armed && !armed_seen && cycle > last_transfer_cycle + 2)
+          fail_now("trig_armed low in a wait with enable set and no readout pending");
+        else if (spectrum >= closed && (!wait_armed || armed_seen))
           wait_done = 1'b1;
         else if (cycle > wait_limit)
           fail_now($sformatf("wait for the readout timed out: %0d of %0d spectra read, trig_armed %b",
@@ -580,19 +642,36 @@ module zfft_tb;
       OP_CORE_RESET_ON: begin
         rst_core_n = 1'b0;
         if (args[0] && spectrum < closed) begin
-          $display("zfft_tb: core reset drops the readout of spectrum %0d at bin %0d", spectrum, bin_number);
+          $display("zfft_tb: core reset drops the readout of spectrum %0d at readout position %0d (bin %0d)",
+                   spectrum, position, readout_order[position]);
           spectrum++;
-          bin_number = 0;
+          position = 0;
           if (done < spectrum)
             done = spectrum;
         end
         last_valid_out = 1'b0;
+        stall_count = 0;
       end
       OP_CORE_RESET_OFF: begin
         rst_core_n = 1'b1;
         sample_number = 0;
       end
       OP_SCAN_MODE: scan_mode = args[0];
+      OP_STALL: begin
+        stall_first = int'(args[9:0]);
+        stall_count = int'(args[19:10]);
+        stall_cycles = int'(args[43:20]);
+        stall_position = -1;
+      end
+      OP_RELEASE_LAST: begin
+        hold_last = 1'b0;
+        armed_due = args[0];
+      end
+      OP_CHECK_OFFER: begin
+        if (!last_valid_out || last_ready || position != int'(args[9:0]) || last_index !== readout_order[args[9:0]])
+          error($sformatf("readout position %0d not held on offer (valid %b ready %b at position %0d): index %0d where bin %0d was due",
+                          args[9:0], last_valid_out, last_ready, position, last_index, readout_order[args[9:0]]));
+      end
       OP_CHECK_ARMED: begin
         if (trig_armed !== args[0])
           error($sformatf("trig_armed %b, expected %b", trig_armed, args[0]));
@@ -608,7 +687,9 @@ module zfft_tb;
         wait_done = 1'b0;
         wait_armed = args[0];
         wait_limit = cycle + longint'(args[31:8]);
+        armed_due = args[0];
         hold_last = 1'b0;
+        stall_count = 0;
         sample_mode = 0;
         ending = (word[127:124] == OP_END);
       end

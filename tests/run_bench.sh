@@ -8,7 +8,8 @@ PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 PYTHON=${PYTHON:-python3}
 sram_models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-runs=(single average holdoff late_triggers acq_short long_depth core_reset ring_reset window_write workload)
+runs=(single average holdoff late_triggers acq_short long_depth core_reset ring_reset window_write workload
+      readout_order readout_reset)
 patch_file=""
 
 # Exit 2 when the bench cannot run, 1 when a run fails
@@ -40,7 +41,7 @@ if [ -z "$patch_file" ]; then
     rm -rf "$build/cases"
     OMP_NUM_THREADS=1 "$PYTHON" model/gen_cases.py --out "$build/cases"
     stale=0
-    for item in samples.memh "${runs[@]}"; do
+    for item in samples.memh readout.memh "${runs[@]}"; do
         if ! diff -rq "$build/cases/$item" "tests/cases/$item" >/dev/null; then
             echo "bench: tests/cases/$item differs from what model/gen_cases.py writes"
             stale=1
@@ -124,7 +125,7 @@ fi
 # One expected bin changed by one LSB must fail the single run
 rm -rf "$build/altered"
 mkdir -p "$build/altered"
-cp -r tests/cases/single tests/cases/samples.memh "$build/altered/"
+cp -r tests/cases/single tests/cases/samples.memh tests/cases/readout.memh "$build/altered/"
 awk 'NR == 40 { $0 = sprintf("%s%x", substr($0, 1, 15), (index("0123456789abcdef", substr($0, 16, 1)) % 16)) } { print }' \
     tests/cases/single/spectra.memh > "$build/altered/single/spectra.memh"
 "$build/obj/Vzfft_tb" +test=single "+cases=$build/altered" +period_ns=12 > "$build/altered.log" 2>&1 || true
@@ -132,6 +133,28 @@ if grep -q '^BENCH FAIL' "$build/altered.log"; then
     echo "bench: an altered expected bin is caught: $(grep -m 1 '^ERROR' "$build/altered.log")"
 else
     echo "bench: FAIL, an altered expected bin was not caught"
+    failed=1
+fi
+
+# Bins 511 and 0 swapped in the readout order must fail the single run on the index
+awk 'NR == 258 { swap = $0; next } NR == 259 { print; print swap; next } { print }' \
+    tests/cases/readout.memh > "$build/altered/readout.memh"
+"$build/obj/Vzfft_tb" +test=single "+cases=$build/altered" +period_ns=12 > "$build/altered_order.log" 2>&1 || true
+if grep -q '^BENCH FAIL' "$build/altered_order.log" && grep -q 'where bin 0 was due (readout position 255)' "$build/altered_order.log"; then
+    echo "bench: an altered readout order is caught: $(grep -m 1 'was due' "$build/altered_order.log")"
+else
+    echo "bench: FAIL, an altered readout order was not caught"
+    failed=1
+fi
+
+# A readout order that names bin 0 twice must stop the single run before it starts
+awk 'NR == 258 { print "000"; next } { print }' tests/cases/readout.memh > "$build/altered/readout.memh"
+"$build/obj/Vzfft_tb" +test=single "+cases=$build/altered" +period_ns=12 > "$build/altered_order_twice.log" 2>&1 || true
+cp tests/cases/readout.memh "$build/altered/"
+if grep -q '^BENCH FAIL: .*names a bin twice (position 256)' "$build/altered_order_twice.log"; then
+    echo "bench: a readout order naming a bin twice is refused: $(grep -m 1 '^BENCH FAIL' "$build/altered_order_twice.log")"
+else
+    echo "bench: FAIL, a readout order naming a bin twice was not refused"
     failed=1
 fi
 
