@@ -56,11 +56,24 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_cl
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Asynchronous resets
-# Reset assertion is asynchronous and release goes through reset_sync, so
-# the raw ports are bounded like a crossing.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# The raw resets have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# In its own domain a raw reset reaches only clear pins: those of its
+# reset_sync, which synchronizes the release, and under scan_mode those of
+# every flip-flop through the bypass. Assertion has no relation to the
+# clock, so these paths are bounded like a crossing.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_clocks clk_ring]
+# The raw resets have no hold relation to their clocks.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rst_ring_n] -to [get_clocks clk_ring]
+
+# Core reset seen by the ring side
+# rst_core_n reaches clk_ring only at the D pin of the first flip-flop of
+# u_ring_core_sync, a two-flop synchronizer without a clear, whose second
+# flip-flop alone feeds the update decision. rst_ring_n reaches no clk_core
+# pin. The port has no relation to clk_ring, so the path is bounded like the
+# clocks' crossings and has no hold relation.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_ring]
 
 # Scan controls
 # scan_en and scan_mode reach flip-flops of both domains and change only

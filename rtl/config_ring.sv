@@ -3,7 +3,7 @@
 module config_ring (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
-  input  logic        ring_core_rst_n,
+  input  logic        ring_core_ready,
   input  logic        ring_sdi,
   input  logic        ring_shift,
   input  logic        ring_update,
@@ -55,9 +55,9 @@ module config_ring (
 
   // Qualify the update with the reset itself, because the held copy has no
   // reset and must keep its value through a ring reset. An update is also
-  // refused while the core is in reset, as seen through its synchronizer on
-  // clk_ring.
-  assign update_taken = rst_ring_n && ring_core_rst_n && ring_update && !request && !acknowledge_seen;
+  // refused while the core is in reset, as seen through a synchronizer on
+  // clk_ring, so the decision changes only at clk_ring edges.
+  assign update_taken = rst_ring_n && ring_core_ready && ring_update && !request && !acknowledge_seen;
 
   clock_gate u_held_gate (
     .clk         (clk_ring),
@@ -109,7 +109,7 @@ module config_ring (
 
   // take the request into the core
   logic request_seen;
-  logic request_before;
+  logic request_taken;
   logic copy;
 
   sync_2ff u_request_sync (
@@ -119,15 +119,18 @@ module config_ring (
     .q     (request_seen)
   );
 
+  // A request is taken once no earlier window write waits. A write that the
+  // core took stays in the core when a ring reset drops its request, and the
+  // next request waits for it, so its fields cannot overwrite the write.
+  assign copy = request_seen && !request_taken && !win_wr_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_before <= 1'b0;
+      request_taken <= 1'b0;
     end else begin
-      request_before <= request_seen;
+      request_taken <= request_seen && (request_taken || copy);
     end
   end
-
-  assign copy = request_seen && !request_before;
 
   // copy the held fields on the rising request
   logic core_clock;
@@ -169,12 +172,14 @@ module config_ring (
     end
   end
 
-  // acknowledge once the update is complete, drop it after the request
+  // acknowledge once the taken update is complete, drop it after the request
+  // Only the write of the request taken now completes it, not one that an
+  // earlier request left waiting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen && (acknowledge || win_wr_done || (copy && !held[25]));
+      acknowledge <= request_seen && (acknowledge || (request_taken && win_wr_done) || (copy && !held[25]));
     end
   end
 

@@ -127,15 +127,20 @@ module trigger_aligner #(
   assign window_pass = high_match && low_offset[10:0] <= 11'(WINDOW_HIGH - WINDOW_LOW);
   assign start_pass  = trigger_count > CW'(depth);
 
+  logic          acquisition_open;
+
   // rule 4, queue room
+  // An acquisition's first record also waits until no record is queued or
+  // being read. Only records of one acquisition then share the queue, all of
+  // one depth and a holdoff apart, which the bound of rule 3 counts on. Only
+  // an aborted acquisition can leave records behind for the next one.
   logic [2:0] outstanding;
   logic       queue_pass;
 
-  assign queue_pass = outstanding < 3'(QUEUE_DEPTH);
+  assign queue_pass = acquisition_open ? outstanding < 3'(QUEUE_DEPTH) : outstanding == '0;
 
   // decide
   logic          accept;
-  logic          acquisition_open;
   logic          first_record;
   logic          last_record;
   logic [15:0]   accepted_count;

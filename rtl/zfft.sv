@@ -38,7 +38,7 @@ module zfft (
 
   logic        rst_n;
   logic        ring_rst_n;
-  logic        ring_core_rst_n;
+  logic        ring_core_ready;
 
   logic        cfg_enable;
   logic [31:0] cfg_holdoff;
@@ -105,20 +105,22 @@ module zfft (
   );
 
   // Let the ring side see the core's reset
-  // It is released two clk_ring edges after rst_core_n rises, later than the
-  // core itself, and the ring side ignores updates until then.
-  reset_sync u_ring_core_reset (
-    .clk       (clk_ring),
-    .rst_n_in  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_core_rst_n)
+  // A two-flop synchronizer without a clear, so that the ring side's update
+  // decision changes only at clk_ring edges. It follows rst_core_n two
+  // clk_ring edges later both ways, so the ring side takes updates again no
+  // earlier than the core leaves reset.
+  sync_2ff u_ring_core_sync (
+    .clk   (clk_ring),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (ring_core_ready)
   );
 
   // Configuration
   config_ring u_config (
     .clk_ring        (clk_ring),
     .rst_ring_n      (ring_rst_n),
-    .ring_core_rst_n (ring_core_rst_n),
+    .ring_core_ready (ring_core_ready),
     .ring_sdi        (ring_sdi),
     .ring_shift      (ring_shift),
     .ring_update     (ring_update),

@@ -57,16 +57,22 @@ from = ["u_config.held*"]
 reason = "held copy, stable from before the request rises until the acknowledge is seen; the core copies it on the synchronized request's rising edge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_ring_core_sync.first"]
+reason = "the core's reset as data on clk_ring: two-flop synchronizer without a clear, whose output alone lets the ring side refuse updates while the core is in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous assert, release through reset_sync in each domain; rst_core_n also through u_ring_core_reset on clk_ring, which lets the ring side refuse updates while the core is in reset"
+reason = "asynchronous assert at the clear pins of each domain's reset_sync, which synchronizes the release"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
-reason = "under scan_mode the raw resets drive the flip-flops directly, so the tester controls them; rst_core_n then also reaches the ring side's update qualifier through u_ring_core_reset's bypass"
+reason = "under scan_mode the raw resets drive the flip-flops' clear pins directly, so the tester controls them"
 
 # Power
 [power]
