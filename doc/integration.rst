@@ -14,24 +14,34 @@ own grid use met1 to met4, and met5 belongs to your grid.
 What the block does at its ports is given in the interface specification, and
 the floorplan, budgets and grade in the plan and specification.
 
-Release 1.3
------------
+Changes at the ports
+--------------------
 
-Release 1.3 reads the averaged spectrum out in ascending frequency order:
-``spec_index`` runs from 256 to 511 and then from 0 to 255, and the readout
-ends with bin 255. ``spec_bin`` still holds the sums of the bin that
-``spec_index`` names, and ``trig_armed`` now rises after the transfer of bin
-255 where it rose after bin 511. The trace detector takes the bins as they
-come, with no reordering buffer. The ports, their pins, edges, layers and
-budgets, the clocks, the resets, the ring and the scan chains are those of
-release 1.2, and so is every other rule at the ports (interface
-specification, sections Acquisition and Readout).
+Release 1.4 changes three rules of release 1.3. The pins, edges, layers,
+budgets, clocks, scan chains and every other rule at the ports stay as they
+were.
 
-The block of release 1.3 is release 1.2's routed block with a functional ECO
-(plan, section Release 1.3 ECO): three flip-flops swapped for set flip-flops
-in place, two gates added, and the changed nets routed again, with every
-other cell in place and the clock trunks and the supply grid unchanged.
-Its views carry version 1.3 (section Views).
+=============================================  ==========================================  ==========================================
+Rule (interface specification, section)        Release 1.3                                 Release 1.4
+=============================================  ==========================================  ==========================================
+Window write after a ring reset (Resets)       A taken write that still waited was lost    The write is performed, and a later update
+                                               once a later update was taken.              is applied after it.
+First trigger of an acquisition (Triggers,     Accepted with records of an aborted         Rejected until no record is queued or
+rule 4)                                        acquisition still queued, whose wait could  being read.
+                                               let its samples be overwritten.
+Ring update against a core reset               Refused as soon as ``rst_core_n`` fell,     Taken at the first and second ``clk_ring``
+(Configuration ring)                           decided from an asynchronous level.         edges after the fall and applied when the
+                                                                                           core leaves reset, refused from the
+                                                                                           fourth edge on.
+=============================================  ==========================================  ==========================================
+
+Release 1.3 introduced the readout in ascending frequency order:
+``spec_index`` runs from 256 to 511 and then from 0 to 255, and
+``trig_armed`` rises after the transfer of bin 255. Release 1.2 read bins 0
+to 511.
+
+The block of release 1.4 is a new run of the whole flow on the mended RTL,
+and its views carry version 1.4 (section Views).
 
 Ports and budgets
 -----------------
@@ -69,7 +79,8 @@ section Ports). The resets and, in ``shift``, the scan controls have no
 budget. Each is bounded inside the block by a maximum delay of 12 ns with no
 hold check, because a reset asserts asynchronously and is released through a
 synchronizer of its own domain, and the scan controls change only while the
-clocks are stopped.
+clocks are stopped. ``rst_core_n`` also enters a two-flop synchronizer on
+``clk_ring``, under the same bound.
 
 Supply
 ------
@@ -123,6 +134,8 @@ Clock         ``func``            ``shift``       Drives
 ``clk_ring``  50 ns (20 MHz)      40 ns           the configuration ring's logic, scan chain 7
 ============  ==================  ==============  ==================================================
 
+``clk_ring`` may be stopped between ring updates. The core does not need it.
+
 The port budgets count from the mean clock arrival at the block's registers,
 so balance your tree to that arrival. The Liberty views give each clock pin's
 early and late insertion delay at each corner with the grade applied
@@ -158,19 +171,20 @@ Resets
 Each domain's reset asserts asynchronously and is released through a
 two-flop synchronizer on the domain's own clock, which must run for the
 release to take effect. A reset of one domain alone is allowed at any time,
-also in mid-traffic (interface specification, section Resets). In the table,
+also in mid-traffic (interface specification, section Resets). Each reset
+must stay low for at least one period of its own domain's clock. In the table,
 edge n is the first edge of the domain's clock from which its reset port
 stays high.
 
 ==============  ==================================  =============================  ==============================
 Reset           Clears                              Keeps                          First access
 ==============  ==================================  =============================  ==============================
-``rst_core_n``  the sample counter, the holdoff,    the window coefficients,       a sample or trigger at edge
-                the record queue, every record in   except a write not yet         n+2, the first sample counted
-                flight, the acquisition and any     performed, and the whole ring  as 0. Ring updates are refused
-                readout. The configuration returns  domain                         until two ``clk_ring`` edges
-                to enable 0, holdoff 0, depth 0                                    after the port rises.
-                and one record.
+``rst_core_n``  the sample counter, the holdoff,    the window coefficients and    a sample or trigger at edge
+                the record queue, every record in   the whole ring domain          n+2, the first sample counted
+                flight, the acquisition and any                                    as 0. Ring updates are refused
+                readout. The configuration returns                                 from the fourth ``clk_ring``
+                to enable 0, holdoff 0, depth 0                                    edge after the port falls until
+                and one record.                                                    two edges after it rises.
 ``rst_ring_n``  the shift register and the update   the held copy, the core's      ``ring_shift`` and
                 request                             configuration and the          ``ring_update`` at edge n+2 of
                                                     acknowledge synchronizer       ``clk_ring``
@@ -194,8 +208,9 @@ The two resets can be released in either order. After power-up:
    cleared, because the SRAM contents are undefined until written.
 #. Set ``holdoff``, ``depth``, ``records`` and ``enable`` in a last update.
 
-After a core reset alone, write the configuration again and repeat any window
-write that was still in progress. After a ring reset alone, repeat the update
+After a core reset alone, write the configuration again. An update whose
+request was still high, a waiting window write included, is taken again after
+the release (interface specification, section Resets). After a ring reset alone, repeat the update
 that was in flight, because one that the core had not yet taken is lost.
 
 In a two-state simulation of your chip (Verilator, for example), start with
@@ -243,7 +258,7 @@ Control         Use
 ==============  ==========================================================================
 ``scan_mode``   Static, high for the whole test. The raw reset ports then drive the
                 flip-flops' resets directly, so each domain is in reset exactly while its
-                port is low, and the ring side sees ``rst_core_n`` without its
+                port is low. The ring side still sees ``rst_core_n`` through its
                 synchronizer.
 ``scan_en``     High to shift. It is the scan enable of every flip-flop and the test
                 enable of every clock gate, so gated registers shift too.
@@ -260,10 +275,9 @@ flip-flop's scan enable low and must fail.
 Views
 -----
 
-``make eco-views`` builds the hand-off views of release 1.3, the ECO's
-routed block, into ``build/views_eco/``, with version 1.3 in the headers of
-the LEF, Liberty, netlist and constraint files. ``make views`` builds release
-1.2's views of the base block into ``build/views/``, with version 1.2. With
+``make views`` builds the hand-off views of release 1.4 into
+``build/views/``, with version 1.4 in the headers of the LEF, Liberty,
+netlist and constraint files. With
 ``RESULTS=...``, ``make views`` builds them from another run's results
 folder without running the flow.
 

@@ -11,10 +11,8 @@ document gives what you see at the ports, cycle by cycle, in enough detail to
 verify the block from it. The arithmetic of the data path is given in the
 plan's section "Data path arithmetic", and the reference model follows both.
 
-This document describes release 1.3. Release 1.2 read the spectrum out in
-natural bin order, from bin 0 to bin 511, and raised ``trig_armed`` after bin
-511. Release 1.3 reads it out in ascending frequency order and ends with bin
-255. Nothing else at the ports has changed.
+This document describes release 1.4. The changes from earlier releases are
+listed in the integration notes.
 
 Timing words used below: an *edge* is a rising edge of the named clock, and a
 signal is *taken at edge e* when the block samples it there. An output
@@ -164,6 +162,7 @@ Resets
 ------
 
 A reset of one domain alone is allowed at any time, also in mid-traffic.
+Each reset must stay low for at least one period of its own domain's clock.
 
 Core reset
    While ``rst_core_n`` is low, and until the core leaves reset, no port on
@@ -175,9 +174,11 @@ Core reset
    counter, the holdoff, the record queue, every record in flight, the
    acquisition and any readout, and the next readout starts at bin 256. It
    returns the core's configuration to its
-   defaults (below), so triggers are rejected until the next ring update sets
-   ``enable``. It does not touch the ring domain. The window coefficients are
-   kept in their SRAM, except that a window write not yet performed is lost.
+   defaults (below), so triggers are rejected until an update that sets
+   ``enable`` is taken. It does not touch the ring domain. The window
+   coefficients are kept in their SRAM. An update whose request is still high
+   when the core leaves reset, a waiting window write included, is taken again
+   with all its fields.
    The sample counter restarts at 0 with the first sample taken after the
    release. ``rst_core_n`` is the reset of the whole ``clk_core`` domain, so the
    down-converter's counter restarts with it and timestamps stay aligned.
@@ -190,7 +191,11 @@ Ring reset
    acknowledge synchronizer are left alone. An update whose request was already
    taken by the core completes in the core. One that was not yet taken is lost.
    The ring side stays busy until the core's acknowledge, seen through its
-   synchronizer, is low again, so the handshake can never lose an edge.
+   synchronizer, is low again, so the handshake can never lose an edge. A
+   taken window write that still waits for the queue is performed as usual,
+   although its request has fallen. The ring side may take the next update
+   meanwhile, and the core takes that one only after the write is done, so
+   both are applied in order. A core reset before the write clears it.
 
 Defaults after a core reset: enable 0, holdoff 0, pre-trigger depth 0, record
 count 1, no window write pending.
@@ -274,6 +279,10 @@ queue or being read through the window. The core performs it in the first cycle
 in which no record is queued or being read, and only then raises its
 acknowledge, so the ring side stays busy until the write is done. The write
 applies to every record accepted after it, and to none accepted before it.
+A record is read through the window for 13 edges after it leaves the queue,
+so a waiting window write goes after the record of a trigger taken up to 12
+edges after the last queued record left the queue, and before that of a
+trigger taken later.
 Because the update reaches the core through a synchronizer, a write whose
 update ends less than 3 ``clk_ring`` periods plus 4 ``clk_core`` periods before
 an accepted trigger can fall on either side of that trigger. During an
@@ -283,11 +292,17 @@ acquisition on.
 
 ``ring_update`` is ignored, loads nothing and returns status 0 while the ring
 side is busy (request high, or acknowledge seen high) and while the core is in
-reset. The ring side takes the core's reset from ``rst_core_n`` through a reset
-synchronizer of its own on ``clk_ring``, so it counts the core as in reset
-until two ``clk_ring`` edges after ``rst_core_n`` rises, which is never earlier
-than the core itself leaves reset. An ignored update must be repeated; the
-status bit tells the controller so. An update with no window write is
+reset. An update is either taken whole or ignored whole. The ring side takes
+``rst_core_n`` through a two-flop synchronizer on ``clk_ring``, so it sees the
+port's level two edges late in both directions, also under ``scan_mode``.
+Counting the first ``clk_ring`` edge after a change of ``rst_core_n`` as edge
+1, an update at edge 1 or 2 after the fall is still taken and is applied when
+the core leaves reset, and updates from edge 4 after the fall up to edge 2
+after the rise are ignored. Edge 3 after either change goes either way if the
+change comes within the synchronizer's setup time before edge 1, and
+otherwise as edge 4. While ``clk_core`` runs, the ring side takes updates
+again no earlier than the core itself leaves reset. An ignored update must be
+repeated, and the status bit tells the controller so. An update with no window write is
 acknowledged within 3 ``clk_core`` periods of its request arriving, so the
 whole handshake takes under 8 ``clk_ring`` periods, well under the 86 shifts of
 the next update.
@@ -307,7 +322,9 @@ Triggers
 
 Every edge at which ``trig_valid`` is high takes one trigger with timestamp T
 and fraction f. Triggers may be taken at consecutive edges. The trigger stands
-for the position T + f/256 in samples. For a trigger taken at edge e, let K be
+for the position T + f/256 in samples. A trigger never stands before sample 0
+of the current count, because the down-converter's counter restarts with the
+core. The block does not check this. For a trigger taken at edge e, let K be
 the number of samples taken up to and including edge e. ``trig_accepted`` is
 high after edge e+1, so the environment sees it at edge e+2, and for no other
 trigger.
@@ -328,8 +345,11 @@ A trigger is accepted when all of these hold at its decision:
    20 samples to spare, counting the wait behind records queued ahead of it
    (the holdoff of at least N/2 samples and the reader's N clocks per record
    keep the later records no closer to being overwritten than the first).
-4. Queue: fewer than four accepted records are waiting or being read. A record
-   leaves the queue when its reading ends, N clocks after it started.
+4. Queue: fewer than four accepted records are waiting or being read, and
+   none for an acquisition's first record. A record leaves the queue when its
+   reading ends, N clocks after it started. Only an aborted acquisition can
+   leave records for the next one, whose first trigger is then rejected until
+   they have all been read.
 
 The rules are applied to each trigger in the order taken, and an accept in one
 cycle updates E, the holdoff and the queue for the trigger decided in the next
@@ -342,7 +362,11 @@ An accepted record reads samples S - 1 to S + N + 1 from the ring and produces
 N resampled, windowed samples for the FFT, one per clock. Its reading starts
 when three conditions hold: the record ahead of it has been read, sample
 S + N + 1 has been written to the ring, and the decision is at least two cycles
-old. Records that are read back to back take exactly N clocks each. The record
+old. For a trigger taken at edge e whose sample S + N + 1 is taken at edge d,
+the reading starts at edge max(e + 3, d + 1, s' + N), where s' is the start
+of the record ahead of it. A trigger taken N edges after the start or later
+no longer counts the record for rule 4. Records that are read back to back
+take exactly N clocks each. The record
 then passes the FFT and is added into the averager. Capture writes and record
 reads never meet on one address in a cycle, because a record only reads samples
 that were written before and are at least 20 samples away from being
@@ -362,7 +386,10 @@ rises again after the readout has delivered bin 255, its last bin (if
 is high after edge x+1. A trigger taken at edge x or earlier is rejected by
 rule 1, and a trigger taken at edge x+1 or later passes rule 1, although the
 environment sees ``trig_armed`` high only at edge x+2. Clearing ``enable``
-stops new triggers at once and lowers ``trig_armed``.
+stops new triggers at once and lowers ``trig_armed``. ``trig_armed`` follows
+``enable`` one edge later, so a trigger taken at the edge at which the core
+clears ``enable`` is rejected, although ``trig_armed`` is still high after
+that edge.
 
 Clearing ``enable`` while an acquisition is open (at least one and fewer than R
 records accepted) aborts it. Its records already accepted are still read and
@@ -387,9 +414,10 @@ are the negative frequencies, so the readout offers bin 256 first, then 257 to
 511, then 0 to 255, and ends with bin 255. ``spec_index`` gives the bin number
 k of the bin offered, and ``spec_bin`` holds that bin's sums. A bin is
 transferred at each edge at which both are high. The step from bin 511 to
-bin 0 is an ordinary step of the readout: the handshake, the stall rule and
-the gaps allowed between bins are the same there as anywhere else. While ``spec_valid`` is high and ``spec_ready`` is low, the
-outputs hold. ``spec_valid`` may stay low for some cycles between bins.
+bin 0 is an ordinary step of the readout: the handshake and the stall rule
+are the same there as anywhere else. While ``spec_valid`` is high and
+``spec_ready`` is low, the outputs hold. ``spec_valid`` stays high from the
+first bin until bin 255 has been transferred.
 ``spec_bin`` holds the sums of the FFT outputs of all R records for that bin,
 each sum 32 bits, which cannot overflow (R <= 65,536 and each output is a 16-bit
 value). After bin 255 is transferred, ``spec_valid`` falls and ``trig_armed``
@@ -412,6 +440,9 @@ Where requests meet
      - Decided in order; each accept sets E and the queue for the next.
    * - Trigger with the queue full
      - Rejected (rule 4).
+   * - First trigger of an acquisition while records of an aborted one are
+       queued or being read
+     - Rejected (rule 4).
    * - Trigger with its record outside the ring window
      - Rejected (rule 3), including r = 1,001.
    * - Trigger during readout, or after the R-th record
@@ -432,6 +463,11 @@ Where requests meet
      - Never one address in one cycle (see Records).
    * - ``ring_update`` while the handshake is busy or the core is in reset
      - Ignored, status 0.
+   * - ``ring_update`` at edge 1 or 2 of ``clk_ring`` after ``rst_core_n``
+       falls
+     - Taken, status 1, and applied when the core leaves reset.
+   * - Ring reset while a taken window write waits
+     - The write is performed. A later update is taken and applied after it.
    * - Core reset during a handshake
      - If the request is still high when the core leaves reset, the core takes
        it as a new request and loads the held copy.

@@ -31,7 +31,8 @@ Data flow
    * - ``trigger_aligner``
      - Counts samples (48 bits), registers each trigger at the port, decides
        accept or reject in the next cycle, and queues up to four records'
-       start sample S and fraction f.
+       start sample S and fraction f. An acquisition's first record waits for
+       an empty queue, so the queue only ever holds records of one depth.
      - none
    * - ``capture_ring``
      - Writes sample n to C0 (n even) or C1 (n odd) at address
@@ -62,7 +63,9 @@ Data flow
    * - ``config_ring``
      - 86-bit shift register on ``clk_ring`` (85 field bits and a status bit)
        with a held copy, handed to
-       ``clk_core`` by a four-phase request and acknowledge.
+       ``clk_core`` by a four-phase request and acknowledge. The core takes a
+       request only while no earlier window write waits, so a write taken
+       before a ring reset is performed before the next update.
      - none
 
 Data path arithmetic
@@ -179,8 +182,7 @@ The readout offers the bins in ascending frequency, because bins 256 to 511
 are the down-converter's negative frequencies and the trace detector has no
 buffer to reorder them. The read counter starts at bin 256 after reset and
 after every readout, wraps from 511 to 0 and stops after bin 255, and the
-readout ends when bin 255 has been transferred. Release 1.2 read the bins out
-from 0 to 511.
+readout ends when bin 255 has been transferred.
 
 Pipeline and latencies
 ----------------------
@@ -287,9 +289,8 @@ the test enable on ``scan_en``. They stop the FFT's register delays and the
 resampler, window and averager pipelines while nothing is in flight. Under
 ``scan_mode`` the raw reset ports drive the flip-flops' resets, so the tester
 controls them. Each domain is then in reset exactly while its own reset port
-is low and leaves reset as soon as the port rises, and the ring side sees
-``rst_core_n`` directly, so a ring update at the first ``clk_ring`` edge after
-``rst_core_n`` rises is taken.
+is low and leaves reset as soon as the port rises. The ring side sees
+``rst_core_n`` through its synchronizer in both modes.
 
 The only signals between the domains are the configuration handshake: the
 request and the acknowledge, each through a two-flop synchronizer, and the held
@@ -297,8 +298,14 @@ copy, which the core copies on the synchronized request's rising edge and
 which is stable from well before that edge until the acknowledge has been seen.
 These paths carry a ``set_max_delay`` of 12 ns with ``set_false_path -hold``
 in both modes. There are no clock groups. The ring side also takes
-``rst_core_n`` through a reset synchronizer on ``clk_ring``, so that it ignores
-updates while the core is in reset.
+``rst_core_n`` as data through a two-flop synchronizer without a clear on
+``clk_ring`` (``u_ring_core_sync``), so that it ignores updates while the core
+is in reset and decides each update from levels that change only at
+``clk_ring`` edges. An asynchronous level there would reach the request, the
+status bit and the held copy's clock gate through separate paths, which could
+disagree. The port's path to the synchronizer's first flip-flop has its own
+``set_max_delay`` of 12 ns and no hold check. Each raw reset's own exception
+covers only the clear pins of its own clock's flip-flops.
 
 Resets
 ------
@@ -884,10 +891,10 @@ pass. Its runs:
      - Acquisitions of 32 and 64 records at exactly the maximum trigger rate;
        prints ``FIGURE clocks_per_spectrum`` and ``FIGURE fft_points``
 
-Release 1.3's bench (``eco/readout_order_bench.patch``) checks every readout
-against the model's readout order, bin by bin through ``spec_index``, and
-``trig_armed`` exactly one edge after the transfer of bin 255. It adds two
-runs:
+The bench checks every readout against the model's readout order, bin by bin
+through ``spec_index``, and ``trig_armed`` exactly one edge after the transfer
+of bin 255. Further runs cover the readout and the three rules that release
+1.4 mends:
 
 .. list-table::
    :header-rows: 1
@@ -981,12 +988,26 @@ this RTL and the committed flow settings the flow maps 84,390 cells with
 0.481 mm² of standard cells, and 46% starting utilization gives a core of
 2,786.68 x 1,857.76 um and a die of 2,797.72 x 1,868.64 um.
 
+Release 1.4 changes the RTL in three places, for failing directed tests and
+for the crossing of ``rst_core_n`` into the ring side: the configuration
+handshake against a ring reset, rule 4 for an acquisition's first record, and
+the ring side's synchronizer of the core's reset (interface specification,
+sections Resets, Triggers and Configuration ring). It also takes release
+1.3's readout order into the RTL. Release 1.4 is a new run of the whole flow
+on this RTL.
+
 Release 1.3 ECO
 ---------------
 
-Release 1.3 changes the readout order (section Averager) as an ECO on the
-signed-off release 1.2. The base's RTL, constraints and flow scripts are
-unchanged, so make rebuilds release 1.2's routed database from them. The
+Release 1.3 changed the readout order (section Averager) as an ECO on the
+signed-off release 1.2. Release 1.4 takes the change into the RTL and is laid
+out anew, so make no longer runs this ECO. Its patches and scripts stay in
+the tree (``eco/``, ``flow/eco_patch.py``, ``flow/functional_eco.tcl``,
+``scripts/eco_sources.sh``, ``mk/eco.mk``, ``mk/eco_bench.mk`` and
+``signoff/zfft_eco.toml``), outside the build and CI, and run at commit
+84d3115, which includes both make files. The description below is of that
+commit. The base's RTL, constraints and flow scripts were
+unchanged, so make rebuilt release 1.2's routed database from them. The
 change is two patches, ``eco/readout_order_rtl.patch`` on the RTL and
 ``eco/readout_order_bench.patch`` on the bench and the reference model, which
 make applies to a copy in ``build/eco/src``. The ECO has its own sign-off

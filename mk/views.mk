@@ -2,13 +2,13 @@
 
 # RESULTS may name another run's results folder, whose views are then built
 # without running the flow. VIEW_RESULTS, VIEW_STAMP, VIEW_CONFIG and
-# VIEW_VERSION name the ECO's results, stage, sign-off configuration and
-# release instead of the base's.
+# VIEW_VERSION can name another layout's results, stage, sign-off
+# configuration and release.
 VIEWS ?= build/views
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_STAMP ?= $(STAMPS)/gds.done
 VIEW_CONFIG ?= signoff/zfft.toml
-VIEW_VERSION ?= 1.2
+VIEW_VERSION ?= 1.4
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_THREADS ?= 2
