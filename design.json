@@ -68,7 +68,13 @@
       "+test=ring_reset",
       "+test=single",
       "+test=window_write",
-      "+test=workload"
+      "+test=workload",
+      "+test=readout_order",
+      "+test=readout_reset",
+      "+test=ring_reset_write",
+      "+test=ring_reset_two_writes",
+      "+test=abort_queue",
+      "+test=core_reset_update"
     ]
   },
   "spec": "doc/plan.rst",

@@ -878,7 +878,8 @@ pass. Its runs:
    * - ``core_reset``
      - A core reset in mid-traffic, sample 0 and a trigger on the first edge
        after it, the stimulus counter restarted (DR-6); a ring update during
-       the core reset, ignored with status 0
+       the core reset, ignored with status 0, also at the first ``clk_ring``
+       edge after a release under ``scan_mode``
    * - ``ring_reset``
      - Ring resets after odd and even numbers of updates and with an update in
        flight, ``clk_ring`` at 50 ns, the full window load (DR-7)
@@ -911,11 +912,35 @@ of bin 255. Further runs cover the readout and the three rules that release
      - Core resets with the readout held at bins 256, 356, 510, 0 and 144,
        each followed by a sample, a trigger and ``spec_ready`` on the first
        edge after it; the next readout starts at bin 256
+   * - ``ring_reset_write``
+     - A ring reset while a taken window write waits behind a full queue,
+       then an update with ``enable`` 0 and no write, status 1; a later
+       record shows the written coefficient
+   * - ``ring_reset_two_writes``
+     - As ``ring_reset_write``, with a window write in the later update too;
+       ``trig_armed`` stays high until the first write is done, and both
+       coefficients show
+   * - ``abort_queue``
+     - Four records at depth 0 and r = 1,000, an abort, then depth 999; a
+       trigger at r = 1,000 while the aborted records are queued, rejected,
+       and the same trigger after they are read, accepted
+   * - ``core_reset_update``
+     - Ring updates at the first to fourth ``clk_ring`` edges after
+       ``rst_core_n`` falls, status 1, 1, 0 and 0; the first two applied
+       when the core leaves reset
 
 Runs other than ``ring_reset`` and ``workload`` clock the ring at 20 ns to save
 simulated time, which the ring's asynchronous design allows. ``workload`` keeps
 the functional 50 ns, because its activity gives the power figure. ``tests/aligner/`` runs the
 trigger aligner with a 12-bit counter through seven wraps (DR-5).
+
+``make mend-bad`` undoes each of release 1.4's three mends alone in a copy of
+the RTL, and the runs that cover it must fail first on the fault's error. The
+synchronizer of the core's reset is covered only through the edges at which
+updates are refused. The fault that it mends, three ``clk_ring`` endpoints
+sampling an asynchronous level through separate paths, needs real delays,
+which a zero-delay simulation does not have; sign-off's crossing check
+covers the structure instead.
 
 Size
 ----

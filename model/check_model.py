@@ -133,7 +133,7 @@ check(np.array_equal(model.apply_window(y, np.full(5, 65535)), np.array([-32767,
       and np.array_equal(model.apply_window(y, np.full(5, 32768)), np.array([-16384, 0, 0, 1, 16384])),
       "window rounding at full scale and at one half")
 
-# Acceptance rules 2 and 3
+# Acceptance rules 2 to 4
 
 aligner = model.Aligner()
 check(not model.Aligner.window_passes(0, 0, 100), "S = 0 refused")
@@ -142,6 +142,10 @@ check(model.Aligner.window_passes(5000 - 1000 + 999, 999, 5000)
       and not model.Aligner.window_passes(5000 - 1001 + 999, 999, 5000), "r = 1,000 taken, 1,001 refused")
 check(model.Aligner.window_passes(5512, 0, 5000)
       and not model.Aligner.window_passes(5513, 0, 5000), "r = -512 taken, -513 refused")
+check(model.Aligner.queue_passes(3, True) and not model.Aligner.queue_passes(4, True),
+      "rule 4 within an acquisition: three records queued taken, four refused")
+check(model.Aligner.queue_passes(0, False) and not model.Aligner.queue_passes(1, False),
+      "rule 4 for a first record: empty queue taken, one record queued refused")
 aligner.follow(1100)
 aligner.accept(1000, 10)
 check(not aligner.holdoff_passes(1255, 1300) and aligner.holdoff_passes(1256, 1300),

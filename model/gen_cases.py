@@ -471,14 +471,21 @@ def run_core_reset(samples):
         update_after_release(case, edge, holdoff=300, depth=100, records=1)
         case.check_armed()
 
-    # Take an update on the first ring edge after a release under scan_mode
+    # Refuse an update on the first ring edge after a release under scan_mode
+    # too, because the ring side sees rst_core_n through its synchronizer in
+    # every mode. The core itself leaves reset at once and takes sample 0 on
+    # the first edge after the release, which a trigger at r = -512 checks.
     case.set_scan_mode(1)
     case.set_samples(SAMPLES_FULL)
     update_after_release(case, 1, holdoff=300, depth=100, records=1)
     case.check_armed()
+    configure(case, holdoff=300, depth=100, records=1)
+    case.check_armed()
     run_until_samples(case, 400)
-    case.trigger(offset=-1, frac=100)
-    case.idle(1000)
+    record = case.trigger(lateness=-512, frac=100)
+    case.idle(2)
+    accepted_check(case, record)
+    case.idle(2200)
     case.wait_readout()
     case.set_scan_mode(0)
 
@@ -815,6 +822,150 @@ def run_readout_reset(samples):
     return case
 
 
+def fill_queue(case, frac):
+    """Accept four records on consecutive edges, the first at r = 1,000, a holdoff of 256 apart."""
+    first = case.trigger(lateness=1000, frac=frac)
+    ops = [first]
+    for step in range(1, model.QUEUE_DEPTH):
+        case.idle(1)
+        ops.append(case.trigger(count=(first["args"] & model.COUNT_MASK) + 256 * step, frac=frac + step))
+    case.idle(2)
+    for op in ops:
+        accepted_check(case, op)
+    return first["args"] & model.COUNT_MASK
+
+
+def idle_until_quiet(case, limit=6000):
+    """Idle until no ring update is in flight and no record is queued or being read."""
+    start = case.cycle
+    while case.active_updates or not case.queue_surely_empty(case.cycle):
+        if case.cycle - start > limit:
+            raise CaseError(f"{case.name}: updates or records still in flight after {limit} clocks")
+        case.idle(1)
+
+
+def run_ring_reset_write(samples, name="ring_reset_write", seed=0x3A51, second_write=None):
+    case = Case(name, samples, seed=seed)
+    bring_up(case, tapered_window(), holdoff=256, depth=100, records=9)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    run_until_samples(case, 1300)
+
+    # Fill the queue at the highest rate the rules allow
+    fill_queue(case, frac=20)
+
+    # Write a coefficient that waits for the queue, and reset the ring once the core has taken it
+    write = ring_word(1, 256, 100, 9, write=1, address=200, data=0x1000)
+    end = case.ring_go([{"bits": RING_BITS, "word": write, "update": 1, "reset": 1,
+                         "reset_delay": 80000, "hold": 2, "gap": 14}])
+    settle(case, end)
+
+    # Clear enable with the next update, which the core applies only after the write
+    configure(case, enable=0, holdoff=256, depth=100, records=9, **(second_write or {}))
+    if second_write:
+        case.check_armed()
+    idle_until_quiet(case)
+    case.idle(100)
+
+    # One record shows the written coefficients
+    configure(case, holdoff=256, depth=100, records=1)
+    case.check_armed()
+    readout_record(case, frac=30)
+    case.idle(1200)
+    case.end()
+    return case
+
+
+def run_ring_reset_two_writes(samples):
+    return run_ring_reset_write(samples, name="ring_reset_two_writes", seed=0x3A52,
+                                second_write={"write": 1, "address": 330, "data": 0xF000})
+
+
+def run_abort_queue(samples):
+    case = Case("abort_queue", samples, seed=0x4B17)
+    bring_up(case, tapered_window(), holdoff=256, depth=0, records=9)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    run_until_samples(case, 1300)
+
+    # Fill the queue, abort, and open an acquisition of one record at depth 999
+    fill_queue(case, frac=40)
+    configure(case, enable=0, holdoff=256, depth=0, records=9)
+    configure(case, enable=1, holdoff=256, depth=999, records=1)
+    case.check_armed()
+
+    # Refuse a first record at r = 1,000 as soon as the queue has room for it
+    while case.queue_counts(case.cycle + 1)[1] >= model.QUEUE_DEPTH:
+        case.idle(1)
+    early = case.trigger(lateness=1000, frac=44)
+    case.idle(2)
+    if early["reasons"] != ["queue not empty"]:
+        raise CaseError(f"{case.name}: first record with aborted records queued decided as {early['reasons']}")
+
+    # Take it once the aborted records have been read
+    idle_until_quiet(case)
+    readout_record_late(case, frac=45)
+    case.idle(1200)
+    case.end()
+    return case
+
+
+def readout_record_late(case, frac):
+    """Accept the single record of an acquisition at r = 1,000."""
+    op = case.trigger(lateness=1000, frac=frac)
+    case.idle(2)
+    accepted_check(case, op)
+
+
+def run_core_reset_update(samples):
+    case = Case("core_reset_update", samples, seed=0x5C29)
+    bring_up(case, tapered_window(), holdoff=256, depth=100, records=1)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    run_until_samples(case, 400)
+
+    # Take updates on the first and second ring edge after rst_core_n falls
+    for edge, depth, frac in ((1, 200, 50), (2, 300, 51)):
+        update_before_fall(case, edge, holdoff=256, depth=depth, records=1)
+        case.check_armed()
+        run_until_samples(case, 600)
+        readout_record(case, frac=frac)
+        case.idle(1200)
+        case.wait_readout()
+        case.set_samples(SAMPLES_FULL)
+
+    # Refuse them on the third and fourth edge
+    for edge, frac in ((3, 52), (4, 53)):
+        update_before_fall(case, edge, holdoff=256, depth=400, records=1)
+        case.check_armed()
+        run_until_samples(case, 600)
+        refused(case, frac=frac)
+        configure(case, holdoff=256, depth=100, records=1)
+        case.check_armed()
+    case.end()
+    return case
+
+
+def update_before_fall(case, edge, **fields):
+    """Take rst_core_n low so that a ring update falls on the given ring edge after its fall."""
+    end = case.ring_go([{"bits": RING_BITS, "word": ring_word(1, **fields), "update": 1, "gap": 2}])
+    update_ps = case.next_update_ps()
+
+    # Fall on the core negedge nearest the middle of the ring period before edge 1
+    middle = update_ps - edge * case.ring_ps + case.ring_ps // 2
+    fall = case.segment_start + round(middle / case.core_ps)
+    if case.ring_edges_after(case.seg_ps(fall), update_ps) != edge:
+        raise CaseError(f"{case.name}: fall at clock {fall} misses ring edge {edge}")
+    case.idle(fall - case.cycle)
+    case.core_reset_on()
+
+    # Hold the reset for three ring periods past the update
+    case.idle((edge + 3) * case.ring_ps // case.core_ps + 1)
+    case.core_reset_off()
+    case.idle(2)
+    settle(case, end)
+
+
 RUNS = {
     "single": run_single,
     "average": run_average,
@@ -828,6 +979,10 @@ RUNS = {
     "workload": run_workload,
     "readout_order": run_readout_order,
     "readout_reset": run_readout_reset,
+    "ring_reset_write": run_ring_reset_write,
+    "ring_reset_two_writes": run_ring_reset_two_writes,
+    "abort_queue": run_abort_queue,
+    "core_reset_update": run_core_reset_update,
 }
 
 

@@ -124,6 +124,7 @@ class Update:
         self.write_lo = None
         self.write_hi = None
         self.done_hi = None        # cycle by which the core's acknowledge is up
+        self.dropped = False       # request cleared by a ring reset with the write still waiting
         self.number = 0
 
 
@@ -155,7 +156,7 @@ class Case:
         self.segment_start = 0
         self.segment_index = 0
         self.core_reset = True
-        self.core_resets = [[None, None, 0]]   # rst_core_n low from, to (segment ps), scan_mode at the rise
+        self.core_resets = [[None, None]]   # rst_core_n low from, to (segment ps)
         self.scan_mode = 0
         self.core_live = 0
         self.live_since = 0
@@ -233,9 +234,15 @@ class Case:
     # configuration as seen by a decision in `cycle`
 
     def config_candidates(self, cycle):
+        changes = list(self.config_changes)
+        for update in self.active_updates:
+            waiting = self.waiting_write(update)
+            if update.state == "sent" and waiting is not None and waiting.write_lo is not None:
+                fields = {k: update.fields[k] for k in ("enable", "holdoff", "depth", "records")}
+                changes.append(("update", waiting.write_lo, cycle + 1, fields))
         config = dict(DEFAULT_CONFIG)
         maybe = None
-        for change in self.config_changes:
+        for change in changes:
             kind, lo, hi, fields = change
             if hi < cycle:
                 config = dict(DEFAULT_CONFIG) if kind == "reset" else {**config, **fields}
@@ -294,7 +301,8 @@ class Case:
         aligner = self.aligner if commit else _copy_aligner(self.aligner)
 
         least, most = self.queue_counts(self.cycle)
-        if (least < model.QUEUE_DEPTH) != (most < model.QUEUE_DEPTH):
+        queue_pass = model.Aligner.queue_passes(most, acquisition is not None)
+        if queue_pass != model.Aligner.queue_passes(least, acquisition is not None):
             raise CaseError(f"{self.name}: queue occupancy open at cycle {self.cycle}"
                             f" (between {least} and {most})")
         reasons = []
@@ -304,8 +312,8 @@ class Case:
             reasons.append("holdoff")
         if not aligner.window_passes(count, depth, samples_taken):
             reasons.append("ring window")
-        if most >= model.QUEUE_DEPTH:
-            reasons.append("queue full")
+        if not queue_pass:
+            reasons.append("queue full" if acquisition is not None else "queue not empty")
         accept = not reasons
         first = accept and acquisition is None
         key = (accept, first and (depth, holdoff, wanted))
@@ -427,10 +435,15 @@ class Case:
         if not self.active_updates:
             return
         for update in self.active_updates:
-            if update.state == "sent" and cycle >= update.request_cycle and self.core_live >= 3:
+            waiting = self.waiting_write(update)
+            if update.state == "sent" and cycle >= update.request_cycle and self.core_live >= 3 \
+                    and (waiting is None or waiting.write_hi is not None):
                 update.state = "taking"
                 update.take_lo = max(update.request_cycle, self.live_since)
                 update.take_hi = update.take_lo + TAKE_LATE
+                if waiting is not None:
+                    update.take_lo = max(update.take_lo, waiting.write_lo)
+                    update.take_hi = max(update.take_hi, waiting.done_hi + TAKE_LATE)
                 if not update.fields["write"]:
                     update.done_hi = update.take_hi
                 fields = {k: update.fields[k] for k in ("enable", "holdoff", "depth", "records")}
@@ -458,6 +471,15 @@ class Case:
                     self.note(text)
         self.active_updates = [u for u in self.active_updates if u.state in ("sent", "taking")]
 
+    def waiting_write(self, update):
+        """An earlier window write that a ring reset left waiting in the core, if any."""
+        for earlier in self.active_updates:
+            if earlier is update:
+                return None
+            if earlier.dropped and earlier.state == "taking":
+                return earlier
+        return None
+
     # ring
 
     def ring_busy_state(self, edge_ps):
@@ -465,6 +487,8 @@ class Case:
         for update in reversed(self.updates):
             if update.state in ("ignored", "lost"):
                 continue
+            if update.dropped:
+                return False
             if update.state == "sent" or (update.state == "taking" and update.done_hi is None):
                 return True
             done_ps = self.posedge_ps(update.done_hi)
@@ -605,33 +629,43 @@ class Case:
                             self.note(f"ring update {update.number} lost to a ring reset")
                         else:
                             raise CaseError(f"{self.name}: ring reset meets an update being taken")
-                    elif update.state == "taking" and update.done_hi is not None and \
-                            ps < self.posedge_ps(update.take_hi):
+                    elif update.state == "taking" and ps < self.posedge_ps(update.take_hi):
                         raise CaseError(f"{self.name}: ring reset meets an update being taken")
+                    elif update.state == "taking" and update.done_hi is None:
+                        self.drop_waiting_write(update)
+
+    def drop_waiting_write(self, update):
+        """Keep a taken window write in the core when a ring reset clears its request.
+
+        The core has not raised its acknowledge, so the ring side is free again,
+        and the next update is copied only after this write is done."""
+        if update.write_lo is not None or any(self.queue_possibly_empty(cycle)
+                                              for cycle in range(self.cycle, self.cycle + 4)):
+            raise CaseError(f"{self.name}: ring reset meets a window write that may be done")
+        update.dropped = True
+        self.note(f"ring update {update.number}: request cleared by a ring reset,"
+                  " its window write still waits in the core")
 
     def core_in_reset(self, ps):
         """Whether the ring side sees the core in reset at a ring edge: True, False or None (open).
 
-        The ring side takes rst_core_n through a reset synchronizer on clk_ring, so it
-        counts the core as in reset for two ring edges after the release. A third edge
-        is left open as well. Under scan_mode it sees rst_core_n directly."""
+        The ring side takes rst_core_n through a two-flop synchronizer on clk_ring,
+        so an update at the edge at ps is decided by rst_core_n as it was two ring
+        edges earlier, also under scan_mode."""
+        level = self.core_reset_port(ps - 2 * self.ring_ps)
+        return None if level is None else not level
+
+    def core_reset_port(self, ps):
+        """rst_core_n at segment time ps: 1, 0 or None within the margin of an edge."""
         margin = CORE_RESET_MARGIN_PS
-        for fall, rise, scan in self.core_resets:
-            if fall is not None and ps < fall - margin:
-                continue
-            if fall is not None and ps <= fall + margin:
+        for fall, rise in self.core_resets:
+            if fall is not None and abs(ps - fall) <= margin:
                 return None
-            if rise is None or ps <= rise - margin:
-                return True
-            if scan:
-                if ps <= rise + margin:
-                    return None
-                continue
-            if self.ring_edges_after(rise, ps) <= 2:
-                return True
-            if ps <= rise + 3 * self.ring_ps + margin:
+            if rise is not None and abs(ps - rise) <= margin:
                 return None
-        return False
+            if (fall is None or fall < ps) and (rise is None or ps < rise):
+                return 0
+        return 1
 
     def ring_edges_after(self, ps, edge_ps):
         """Rising ring edges after time ps, up to and including the edge at edge_ps."""
@@ -747,13 +781,13 @@ class Case:
         self.stall_positions = range(0)
         self.aligner = model.Aligner()
         self.config_changes.append(("reset", self.cycle, self.cycle, {}))
-        self.core_resets.append([self.seg_ps(self.cycle), None, self.scan_mode])
+        self.core_resets.append([self.seg_ps(self.cycle), None])
         self.note("core reset asserted")
 
     def core_reset_off(self):
         self.emit(OP_CORE_RESET_OFF)
         self.core_reset = False
-        self.core_resets[-1][1:] = [self.seg_ps(self.cycle), self.scan_mode]
+        self.core_resets[-1][1] = self.seg_ps(self.cycle)
         self.taken = 0
         self.take_cycle = {}
         self.note("core reset released" + (" under scan_mode" if self.scan_mode else ""))

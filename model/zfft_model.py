@@ -192,7 +192,7 @@ def pack_bin(sum_i, sum_q):
 # Trigger acceptance
 
 class Aligner:
-    """Acceptance rules 2 and 3 and the holdoff state of the trigger aligner."""
+    """Acceptance rules 2 to 4 and the holdoff state of the trigger aligner."""
 
     def __init__(self):
         self.earliest = 0
@@ -217,6 +217,16 @@ class Aligner:
         start = signed_count(count - depth)
         offset = signed_count(samples_taken - start)
         return start >= 1 and WINDOW_LOW <= offset <= WINDOW_HIGH
+
+    @staticmethod
+    def queue_passes(queued, acquisition_open):
+        """Rule 4, with `queued` the records waiting or being read.
+
+        An acquisition's first record is taken only with the queue empty, so that
+        records left by an aborted acquisition at another depth never delay it."""
+        if acquisition_open:
+            return queued < QUEUE_DEPTH
+        return queued == 0
 
     def accept(self, count, holdoff):
         self.earliest = (count + max(holdoff, MIN_HOLDOFF)) & COUNT_MASK

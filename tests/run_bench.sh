@@ -9,7 +9,7 @@ PYTHON=${PYTHON:-python3}
 sram_models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 runs=(single average holdoff late_triggers acq_short long_depth core_reset ring_reset window_write workload
-      readout_order readout_reset)
+      readout_order readout_reset ring_reset_write ring_reset_two_writes abort_queue core_reset_update)
 patch_file=""
 
 # Exit 2 when the bench cannot run, 1 when a run fails
@@ -18,14 +18,24 @@ cannot_run() {
     exit 2
 }
 
+usage="usage: tests/run_bench.sh [--patch FILE [RUN...]]"
 case "${1:-}" in
     "") ;;
     --patch)
-        [ $# -eq 2 ] || cannot_run "usage: tests/run_bench.sh [--patch FILE]"
+        [ $# -ge 2 ] || cannot_run "$usage"
         patch_file=$2
         build=${BENCH_BUILD:-build/bench_patched}
+
+        # Keep only the named runs, each of which must be one of the bench's
+        if [ $# -gt 2 ]; then
+            chosen=("${@:3}")
+            for run in "${chosen[@]}"; do
+                [[ " ${runs[*]} " == *" $run "* ]] || cannot_run "no run named $run"
+            done
+            runs=("${chosen[@]}")
+        fi
         ;;
-    *) cannot_run "usage: tests/run_bench.sh [--patch FILE]" ;;
+    *) cannot_run "$usage" ;;
 esac
 mkdir -p "$build"
 
@@ -94,7 +104,7 @@ fi
 # Run every case, as signoff does, with the core period appended
 failed=0
 total_start=$(date +%s.%N)
-printf "bench: %-14s %8s  %s\n" run seconds result
+printf "bench: %-22s %8s  %s\n" run seconds result
 for run in "${runs[@]}"; do
     start=$(date +%s.%N)
     "$build/obj/Vzfft_tb" "+test=$run" +period_ns=12 > "$build/$run.log" 2>&1 || true
@@ -108,7 +118,7 @@ for run in "${runs[@]}"; do
         failed=1
         result="FAIL, the three delay-line checks are not bound ($build/$run.log)"
     fi
-    printf "bench: %-14s %8.2f  %s\n" "$run" "$seconds" "$result"
+    printf "bench: %-22s %8.2f  %s\n" "$run" "$seconds" "$result"
     grep -E '^(ERROR|FIGURE clocks_per|FIGURE fft)|Assertion failed' "$build/$run.log" | sed 's/^/bench:     /' || true
 done
 printf "bench: all runs %.2f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
@@ -183,7 +193,8 @@ else
     failed=1
 fi
 
-# The core_reset run with scan_mode left low must fail on the update after the release
+# The core_reset run with scan_mode left low must fail on the trigger at
+# r = -512, because the core then takes sample 0 two edges later
 rm -rf "$build/altered/core_reset"
 cp -r tests/cases/core_reset "$build/altered/"
 if ! grep -q '^a.*1$' "$build/altered/core_reset/program.memh"; then
@@ -192,8 +203,8 @@ if ! grep -q '^a.*1$' "$build/altered/core_reset/program.memh"; then
 else
     sed -i '/^a/s/1$/0/' "$build/altered/core_reset/program.memh"
     "$build/obj/Vzfft_tb" +test=core_reset "+cases=$build/altered" +period_ns=12 > "$build/altered_scan.log" 2>&1 || true
-    if grep -q '^BENCH FAIL' "$build/altered_scan.log" && grep -q 'status of ring update' "$build/altered_scan.log"; then
-        echo "bench: scan_mode left low is caught: $(grep -m 1 'status of ring update' "$build/altered_scan.log")"
+    if grep -q '^BENCH FAIL' "$build/altered_scan.log" && grep -q 'expected accepted, got rejected' "$build/altered_scan.log"; then
+        echo "bench: scan_mode left low is caught: $(grep -m 1 'expected accepted, got rejected' "$build/altered_scan.log")"
     else
         echo "bench: FAIL, scan_mode left low was not caught"
         failed=1
