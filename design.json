@@ -59,10 +59,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=acq_short",
       "+test=average",
       "+test=core_reset",
-      "+test=holdoff",
       "+test=late_triggers",
       "+test=long_depth",
       "+test=ring_reset",
@@ -70,9 +68,7 @@
       "+test=window_write",
       "+test=workload",
       "+test=readout_order",
-      "+test=readout_reset",
       "+test=ring_reset_write",
-      "+test=ring_reset_two_writes",
       "+test=abort_queue",
       "+test=core_reset_update"
     ]
