@@ -95,7 +95,10 @@ set_false_path -hold -from [get_ports rst_ring_n] -to [get_clocks clk_ring]
 # u_ring_core_sync, a two-flop synchronizer without a clear, whose second
 # flip-flop alone feeds the update decision. rst_ring_n reaches no clk_core
 # pin. The port has no relation to clk_ring, so the path is bounded like the
-# clocks' crossings and has no hold relation.
+# clocks' crossings and has no hold relation. A data pin is left unconstrained
+# by a bound from an unclocked port, so the zero input delay only starts the
+# path for the bound.
+set_input_delay 0.0 -clock clk_ring [get_ports rst_core_n]
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_ring]
 
