@@ -41,7 +41,8 @@ Release 1.3 introduced the readout in ascending frequency order:
 to 511.
 
 The block of release 1.4 is a new run of the whole flow on the mended RTL,
-and its views carry version 1.4 (section Views).
+and its views carry version 1.4 (section Views). Its layout is open (section
+Open at this release).
 
 Ports and budgets
 -----------------
@@ -475,6 +476,12 @@ The README, section Status, the release note and the sign-off command's
 pending list (``signoff/pending``) are the authority on what is open, each
 item with its figure and the run that gave it. The run records under
 ``runs/`` give the detail.
+
+At release 1.4 the RTL, bench and constraints are done, and the layout is
+open: release 1.4 has no signed-off block or views yet (README, section
+Status of release 1.4). Until it has, the figures in these notes are release
+1.2's block, or release 1.3's where marked, which have the three faults that
+release 1.4 mends.
 
 At release 1.3 the ECO's result passes sign-off (ECO run 1.3: SIGNOFF PASS
 at ``zfft-eco``, setup +0.305 ns and hold +0.083 ns, the clock figures below

@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3 against the interface
+specification: a window write taken by the core survives a ring reset, an
+acquisition's first record waits for an empty queue, and the ring side sees
+the core's reset through a two-flop synchronizer without a clear. Release
+1.3's readout order is taken into the RTL, and the block is laid out with
+one run of the whole flow. The views carry version 1.4. The changes at the
+ports are listed in the integration notes, section Changes at the ports.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Release 1.4's layout is to come from one ``make signoff NUM_CORES=8`` in a
+clean clone of its release commit with an empty ``build/`` folder. It is
+not signed off yet (run record "Release 1.4", section Release run
+attempts): the first attempt, at commit c5ae4e5, stopped at the ECO on
+router markers at one SRAM pin, and the second, at commit 23b7d1f, @SECONDSHORT@
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the readout order (release 1.3's ECO patch) and the three mends
+  (plan, section RTL freeze).
+- Constraints of every mode: each raw reset's exception covers only its
+  own clock's clear pins, and ``rst_core_n``'s path into
+  ``u_ring_core_sync`` has its own bound, started by a zero input delay on
+  ``clk_ring``. The crossing list names the synchronizer.
+- Bench and model: four directed runs and the model of the mended rules;
+  ``make mend-bad``; sign-off's bench takes 12 of the 16 runs.
+- ``make signoff`` signs off the one layout; release 1.3's ECO targets stay
+  in the tree outside the build and CI.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- The three mends, each with directed runs that fail on the RTL before the
+  mend and pass after (run record "Release 1.4", section Directed runs),
+  and ``make mend-bad``.
+- Function on the mended RTL: sign-off's lock, design, bench, coverage and
+  mutants checks pass at commit 075063b (lines 99.6%, branches 99.1%,
+  mutants 28 of 30); all 16 bench runs pass; ``clocks_per_spectrum`` 512
+  for 512 points.
+- The interface specification, the plan, the integration notes and the
+  reference model state the mended rules.
+
+What is open, with its reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Layout and sign-off
+     - Not signed off. The first attempt's routing left 6 markers, and its
+       ECO 4, all on the net of F64's ``din0[28]``, a met4 notch at the pin
+       (run record "Release 1.4"). @SECONDSHORT2@
+   * - Crossing report on the mended netlist
+     - Needs the layout.
+   * - Views of version 1.4
+     - Need the layout; release 1.3's views stand, with its three faults.
+   * - Sign-off's bench
+     - Takes at most 12 runs; four of the 16 run in ``make bench`` only.
+   * - Mutants in sign-off's count
+     - 28 of 30, the same two survivors as release 1.2.
+
 Release 1.3
 -----------
 
@@ -12,7 +81,9 @@ release 1.2's routed database from its unchanged RTL and scripts,
 synthesizes a copy of the RTL patched by ``eco/readout_order_rtl.patch``
 with the same settings, and patches the trunk route stage's result. Its
 views carry version 1.3 (``make eco-views``). Release 1.2 stays buildable and
-signed off from the same checkout.
+signed off from the same checkout. The make targets of the ECO named in this
+section run at commit 84d3115; from release 1.4 on they are outside the
+build.
 
 How it was run
 ~~~~~~~~~~~~~~
@@ -71,7 +142,8 @@ What is open, with its reason
      - Not run to its end. Base and ECO together take about three hours;
        two starts were stopped to fix the ECO's copy of the sources and the
        bound on ``nets_rerouted``, and the third could not end before the
-       landing.
+       landing. Release 1.4 replaces the ECO with a new layout, so this run
+       was not made.
    * - Mutants in sign-off's count
      - 28 of 30, the same two survivors as release 1.2 (section Release 1.2).
 

@@ -78,3 +78,48 @@ Weaknesses found while writing the runs, and left:
 - Sign-off's bench takes at most 12 runs. It runs 12 of the 16 (``design.json``);
   ``acq_short``, ``holdoff``, ``readout_reset`` and ``ring_reset_two_writes``
   run only in ``make bench`` and CI.
+
+Release run attempts
+--------------------
+
+First attempt, stopped at the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds NUM_CORES=8`` in a clean clone of commit c5ae4e5 with an empty
+``build/`` folder, from 17:55 UTC. Synthesis mapped 84,819 cells. The
+stages ran to the ECO:
+
+.. code-block:: text
+
+   post_cts: worst slack max 0.051, worst slack min 0.049, tns max 0.000
+   5_1_grt:  worst slack max -0.073, worst slack min 0.056, tns max -0.145; total overflow 0
+   5_2_route: 6 markers, all Metal Spacing on met4 of net sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out
+   eco: 0 antenna nets after the repair pass, 0 of them new; 4 router markers
+   Error: eco.tcl, 648 eco: 4 router markers in build/flow/reports/sky130hd/zfft/base/5_4_eco_repaired_drc.rpt
+
+Every marker lies at (1714.36, 477.30) to (1714.70, 477.55) on met4, just
+above pin ``din0[28]`` of F64 (``u_fft.u_f64_ram.u_macro``, orientation MX),
+whose met4 shape spans x = 1714.36 to 1714.74 and ends at the macro's top
+edge, y = 477.30. The route leaves the pin on met4 at its centre,
+x = 1714.55, and 0.4 um above the edge jogs 0.13 um west onto the track at
+x = 1714.42. The jog leaves a notch of the net's own metal between the pin
+and the wire, which the detailed router kept through its 64 iterations.
+
+A trial on the same database took the wires of the routing stage's marker
+nets away in the ECO, so that this net was routed again with the ECO's
+597 nets. The router made the same jog (2 markers at the same place after
+the ECO's route), so the change was not kept. The next step is a patch of
+such same-net notches after routing, or a pin access that keeps the jog
+further from the pin.
+
+The same run's flow constraints still lacked the input delay on
+``rst_core_n`` (commit 23b7d1f), which the stage check after global
+placement in CI found as one unconstrained endpoint,
+``u_ring_core_sync.first$_DFF_P_/D``. With the input delay the stage check
+passes on that placed database with the same slack.
+
+Second attempt
+~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` in a clean clone of commit 23b7d1f with an
+empty ``build/`` folder, from 20:26 UTC. @SECOND@

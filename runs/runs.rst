@@ -298,3 +298,19 @@ derate, so every slack that involves a macro is an estimate.
      - not reached
      - not reached
      - open
+   * - Release run 1.4, first attempt (:doc:`release_1_4`), ``make gds`` in a clean clone of c5ae4e5
+     - Every stage to the ECO, which stopped on router markers
+     - +0.051 after the tree (placement parasitics); -0.073 at global route
+     - -0.145 at global route
+     - +0.049 after the tree; +0.056 at global route
+     - 0
+     - 6 router markers after detailed routing and 4 after the ECO, all on one net at an SRAM pin
+     - 84,819 cells after synthesis; stopped
+   * - Release run 1.4, second attempt (:doc:`release_1_4`), ``make signoff`` in a clean clone of 23b7d1f
+     - @SECONDROW@
+     - @SECONDROW@
+     - @SECONDROW@
+     - @SECONDROW@
+     - @SECONDROW@
+     - @SECONDROW@
+     - @SECONDROW@

@@ -11,16 +11,18 @@ from release 1.3 on. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-Version: 1.3 (`doc/release.rst`), the readout in ascending frequency order as
-an ECO on release 1.2. Its clean-clone release run is open (section Status
-of release 1.3).
+Version: 1.4 (`doc/release.rst`), in progress: three functional faults of
+release 1.3 mended in the RTL and the constraints, with release 1.3's
+readout order taken into the RTL. The RTL, bench and constraints of 1.4 are
+done; its layout, one run of the whole flow, is not yet signed off (section
+Status of release 1.4). The last signed-off block is release 1.3's, which
+has the three faults.
 
 ![Routed layout](runs/layout.png)
 
-The picture is release 1.3's routed block, the ECO's result of run
-"ECO run 1.3" (`runs/release_1_3.rst`) at commit cf2bba2, as the flow's
-finishing step draws it; at this scale it is release 1.2's. The placement
-picture is in `runs/placement.png`.
+The picture is release 1.3's routed block, the ECO's result of "ECO run
+1.3" (`runs/release_1_3.rst`) at commit cf2bba2, as the flow's finishing
+step draws it. The placement picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -33,6 +35,10 @@ and the committed flow settings, 46% starting utilization gives a core of
 2,786.68 x 1,857.76 um and a die of 2,797.72 x 1,868.64 um. An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
+
+Release 1.4 changes the RTL for failing directed tests and for the crossing
+of `rst_core_n` into the ring side (commit c5ae4e5, section Release 1.4),
+after taking release 1.3's readout order in (commit ffa7014).
 
 The two SRAM wrappers then gained an assertion (`ports_apart`) that stops a
 simulation when a macro is read and written at one address at one edge,
@@ -48,59 +54,27 @@ through the scan-mode path. All ten runs pass with the same cycle counts,
 also on the netlists. `make sram-collision-bad` shows the assertion stopping
 the bench on a delay line whose read address resets onto its write address.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 reads the averaged spectrum out in ascending frequency order,
-bins 256 to 511 and then 0 to 255, because bins 256 to 511 are the
-down-converter's negative frequencies and the trace detector has no buffer
-to reorder them. `trig_armed` rises after bin 255, where it rose after bin
-511; nothing else at the ports changed (`doc/interface.rst`,
-`doc/integration.rst`).
+Release 1.4 mends three faults of release 1.3 against the interface
+specification (`runs/release_1_4.rst`, `doc/integration.rst`, section
+Changes at the ports):
 
-The change is an ECO on release 1.2. The RTL, constraints and flow scripts
-of release 1.2 are unchanged, and make rebuilds its routed database from
-them. `eco/readout_order_rtl.patch` and `eco/readout_order_bench.patch`
-change a copy of the RTL, bench and model in `build/eco/src`, which is
-synthesized with the base's settings. `flow/eco_patch.py` finds the changed
-registers by simulating every register input of both netlists and of the
-routed database from the cells' Liberty functions, and `flow/functional_eco.tcl`
-patches release 1.2's last routed database (the trunk route stage's result):
-three flip-flops whose reset value becomes 1 are swapped in place for set
-scan flip-flops, two gates are added on inputs of kept base gates, only the
-nets whose pins changed are routed again with the clock trunks held, and
-diodes, fill, extraction, the slew and capacitance count, the GDS and views
-1.3 follow. The plan's section "Release 1.3 ECO" gives the method and the
-targets; `signoff/zfft_eco.toml` holds the same limits, the `[frozen]` table
-and the targets as goals.
+| Fault | Mend (commit c5ae4e5) | Directed run: before the mend (ffa7014), after |
+|---|---|---|
+| A window write taken by the core was lost when a ring reset dropped its request and the next update overwrote it | The core copies a request only while no earlier write waits; the write is performed, then the next update | `ring_reset_write`, `ring_reset_two_writes`: fail, pass |
+| After an abort, a first record at a larger depth waited behind the aborted records until its samples were overwritten | An acquisition's first record is accepted only with no record queued or being read (rule 4) | `abort_queue`: fails, passes |
+| `rst_core_n` reached three `clk_ring` endpoints of the update decision asynchronously, through separate paths | A two-flop synchronizer without a clear (`u_ring_core_sync`); the reset exceptions cover only clear pins, and the port's path into the synchronizer has its own bound | `core_reset_update`, `core_reset` (the changed refusal edges): fail, pass; the fault itself needs real delays, and sign-off's crossing check shows the synchronizer |
 
-The ECO's figures come from ECO run 1.3 (`runs/release_1_3.rst`): at commit
-cf2bba2, on release run 1.2's base build (copied, every base stage stamp
-unchanged, so only the ECO's stages ran), `make eco-gds NUM_CORES=8`, then
-`signoff run signoff/zfft_eco.toml --record` beside `make eco-checks`.
+`make mend-bad` undoes each mend alone and requires its runs to fail first
+on the fault's error. All 16 bench runs pass on the mended RTL.
 
-| Figure | Target | Release 1.2 (release run 1.2, 3d0bbad) | Release 1.3 (ECO run 1.3, cf2bba2) |
-|---|---|---|---|
-| Patch | from the netlists | | 5 registers changed: 3 flip-flops swapped, 2 gates added, 2 pins moved, 0 gates swept |
-| `cells_added` | at most 8 | | 5 (2 diodes besides, on one net) |
-| `cells_removed` | at most 3 | | 3 |
-| `cells_resized` | 0 | | 0 |
-| `cells_moved` | 0 | | 0 |
-| `nets_rerouted` | at most 64 | | 53 (22 with changed pins) |
-| Kept (`[frozen]`) | ports, pins, pin order, outline, placement, clock tree | | kept; the three swapped flip-flops are the only exceptions |
-| Trunk segments | unchanged, met3/met4 at double width | 1,537, 0 off the rule | 1,537, 0 off the rule, the same segment list as 1.2's |
-| Setup, hold (sign-off) | met | +0.304 ns, +0.083 ns | +0.305 ns, +0.083 ns |
-| Electrical | no pin over a limit | 0 | 0 |
-| Slew and capacitance count of the last routed stage (kit rules, ss) | 0, 0 | 0, 0 | 0, 0 |
-| Clock tree (ss, no derates) | insertion 3.5 ns, skew 0.6 ns | `clk_core` 2.826 / 0.541 ns | `clk_core` 2.826 / 0.541 ns; `clk_ring` 1.862 / 0.250 ns |
-| Power, IR drop (estimates) | IR drop 2% | 132.19 mW, 0.06% | 132.18 mW, 0.06% (1.06 mV) |
-| DRC, LVS, routing, antennas | clean | clean | clean: 0 DRC markers of the kit deck, LVS clean, 0 router markers, no antenna violation |
-| Function | bench, gatesim, coverage, mutants, equiv, rtl | pass | pass: 12 bench runs, gatesim, lines 99.6% and branches 99.1%, mutants 28 of 30 (20 of 20 in control), equiv, rtl |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-
-The hand-off views of release 1.3 are the ECO's, with version 1.3 in their
-headers (`make eco-views`, into `build/views_eco`); `make views` still builds
-release 1.2's. The SRAM timing and power rest on the SRAMs' typical-only
-views, so those figures are estimates.
+Release 1.3's ECO scripts and patches (`eco/`, `flow/eco_patch.py`,
+`flow/functional_eco.tcl`, `scripts/eco_sources.sh`, `mk/eco.mk`,
+`mk/eco_bench.mk`, `signoff/zfft_eco.toml`, `tests/run_netlist_bench.sh`)
+are no longer needed: the readout order is in the RTL and the block is laid
+out anew. They stay in the tree outside the build and CI, and run at commit
+84d3115.
 
 ## Targets and results
 
@@ -111,9 +85,13 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The table gives release 1.2's base block, which release 1.3 keeps but for
-the ECO (section Release 1.3, whose table gives the ECO's figures). Its
-release run is release run 1.2 (`runs/release_1_2.rst`): one
+The table gives release 1.2's base block, the last full release run, with
+release 1.2's RTL; release 1.3 patched it by an ECO (`runs/release_1_3.rst`:
+SIGNOFF PASS at `zfft-eco`, setup +0.305 ns, hold +0.083 ns, the same clock
+figures and trunk segments, 132.18 mW and 0.06% IR drop as estimates).
+Release 1.4 has no signed-off layout yet, so none of these figures is
+release 1.4's; its own figures so far are in section Status of release 1.4.
+The release run of the table is release run 1.2 (`runs/release_1_2.rst`): one
 `make signoff NUM_CORES=8` in a clean clone of commit 3d0bbad with an empty
 `build/`, every flow stage from synthesis to GDS with the ECO and the trunk
 route stage in the chain, the hand-off views, the project's own checks and
@@ -148,47 +126,48 @@ placed database with `flow/check_stage.tcl`, after the run.
 | Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.826 ns, skew 0.541 ns; `clk_ring` 1.862 ns, 0.250 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 0 of 1,537 trunk segments off met3 and met4 at double width (release 1.1: 645 of 4,802 on met1/met2) | `make clock-report`, release run 1.2 (`runs/clock_report.rst`) |
 | Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.2 |
 
-## Status of release 1.3
+## Status of release 1.4
 
-Release 1.3's ECO is signed off: ECO run 1.3 gave SIGNOFF PASS, 29 passed at `zfft-eco`
-with the grade applied, the `[frozen]` table and every target met, and
-`make eco-checks` passed every own check on the ECO's result with every bad
-case. `signoff/pending` is empty. Release 1.2's base, which the ECO patches,
-keeps release run 1.2's SIGNOFF PASS (the table above); its stage inputs are
-unchanged.
+Closed at release 1.4 (commits ffa7014 to 23b7d1f):
 
-Open at release 1.3:
+- The three mends, each with its directed runs failing on the RTL before
+  the mend (ffa7014) and passing after (section Release 1.4), and
+  `make mend-bad`.
+- Function on the mended RTL: `signoff run --only
+  lock,design,bench,coverage,mutants` passes at 075063b (12 bench runs,
+  lines 99.6% and branches 99.1%, mutants 28 of 30 with release 1.3's two
+  survivors, 20 of 20 in control); `tests/run_bench.sh` passes all 16 runs,
+  `clocks_per_spectrum` 512 for 512 points.
+- The interface specification, the plan, the integration notes and the
+  reference model state the mended rules; the constraints of every mode
+  bound `rst_core_n`'s path into `u_ring_core_sync` on its own, and the
+  reset exceptions cover only clear pins.
 
-- The clean-clone release run. One `make signoff` in a clean clone with an
-  empty `build/`, rebuilding base and ECO, has not run to its end: it was
-  started three times, and stopped to fix the ECO's source copy, to raise
-  the `nets_rerouted` bound after the trial, and finally because it could
-  not end before the landing (`runs/release_1_3.rst`). It takes about three
-  hours at 8 threads.
+Open at release 1.4:
+
+- The layout and its sign-off. @LAYOUTSTATUS@
+- Sign-off's crossing report on the mended netlist, which needs the layout.
+- Sign-off's bench takes at most 12 runs, so `acq_short`, `holdoff`,
+  `readout_reset` and `ring_reset_two_writes` run only in `make bench` and
+  CI.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
 
-Known limits of the flow at release 1.3:
+Known limits of the flow:
 
-- The trunk route stage was judged at 8 threads only, and the ECO at 8
-  (ECO run 1.3) and 6 (trials); `make signoff` runs the ECO at 4. Runs
-  repeat exactly at a fixed count; at another count the routers may route
-  otherwise.
+- The trunk route stage was judged at 8 threads only. Runs repeat exactly at
+  a fixed count; at another count the routers may route otherwise.
 - The slew and capacitance count after the trunk route loads both corners
-  in one session, and its hold figure (+0.043 ns) is not sign-off's
-  (+0.083 ns); hold is judged by sign-off alone.
-- `make eco-trunk-compare`, which holds the ECO's trunk segment list to the
-  base's, with its bad case, was added after ECO run 1.3 and run on that
-  run's reports (both pass); ECO run 1.3's `make eco-checks` did not yet
-  include it.
+  in one session, and its hold figure is not sign-off's; hold is judged by
+  sign-off alone.
 - Release 1.2's trunk mending session hides the trunks as special nets,
-  and in the ECO the detailed router deleted every trunk wire hidden that
-  way (`runs/release_1_3_eco_trials.rst`). In release 1.2 the mend had
-  nothing to route. The ECO detaches the trunk wires instead;
-  `flow/trunk_mend.tcl` is a base stage input and was left unchanged.
+  and in release 1.3's ECO the detailed router deleted every trunk wire
+  hidden that way (`runs/release_1_3_eco_trials.rst`). The mend had
+  nothing to route in release 1.2.
 
-Release 1.2 (commit 3d0bbad, `runs/release_1_2.rst`), release 1.1 (commit
-348757f, `runs/release_1_1.rst`) and release 1.0 (commit 72367ae) are in
+Release 1.3 (commit cf2bba2, ECO run 1.3, `runs/release_1_3.rst`), release
+1.2 (commit 3d0bbad, `runs/release_1_2.rst`), release 1.1 (commit 348757f,
+`runs/release_1_1.rst`) and release 1.0 (commit 72367ae) are in
 `doc/release.rst`, each with what was open at it.
 
 ## Use
@@ -204,12 +183,11 @@ Test command (run by CI):
     make ci
 
 It runs the grade script's checks, the model checks and every bench run
-(`tests/run_bench.sh`), the bad cases of the SRAM collision assertion and of the delay-line checks, the reduced-counter unit test of the trigger aligner,
+(`tests/run_bench.sh`), the bad cases of the SRAM collision assertion, of
+the delay-line checks, of `trig_armed` at the readout's end and of the three
+mends of release 1.4, the reduced-counter unit test of the trigger aligner,
 `signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check with its bad case, release 1.3's patched bench on
-the patched RTL with its bad cases (`make eco-bench`, `make eco-bench-bad`),
-`signoff run signoff/zfft_eco.toml --only lock,design,bench`, the
-four-state reset check on the patched RTL with its bad case, the flow through global
+the four-state reset check with its bad case, the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
 macro legality, supply connections), the floorplan and scan check with its
 bad case, the scan flush through every chain, and `signoff run --early` on
@@ -238,14 +216,8 @@ the placed database.
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
-| `make eco-sources` | release 1.3's patched copy of the RTL, bench and model in `build/eco/src` (`eco/*.patch`) |
-| `make eco-bench`, `make eco-bench-bad` | the patched bench on the patched RTL; and the patched bench on release 1.2's RTL, release 1.2's bench on the patched RTL and three planted `trig_armed` faults, each of which must fail |
-| `make eco-netlist-bench-bad` | both benches on both synthesized netlists: the patched pair must pass, each crossed pair must fail |
-| `make eco-function` | `signoff run signoff/zfft_eco.toml --only lock,design,bench` |
-| `make eco-synth`, `make functional-eco`, `make eco-gds` | release 1.3's ECO: the patched copy synthesized with the base's settings, the patch found and applied on the trunk route stage's result (`flow/eco_patch.py`, `flow/functional_eco.tcl`), extraction and count into `5_7_functional_eco_electrical.rpt`, then the finishing steps and GDS, in `build/flow/results/sky130hd/zfft/eco` |
-| `make eco-views`, `make eco-checks` | release 1.3's views (version 1.3, `build/views_eco`), and every own check on the ECO's result with its bad case |
-| `make eco-trunk-compare` | the trunk segments of the ECO's clock report against the base's, with a `-bad` case |
-| `make signoff` | every stage to GDS of the base and of the ECO, the views, the project's own checks on both and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` and then on `signoff/zfft_eco.toml` (outputs in `build/signoff-run.log` and `build/signoff-eco-run.log`); it prints the slew and capacitance count of each result's last routed stage and fails while either count is not zero |
+| `make readout-armed-bad` | three planted `trig_armed` faults at the readout's end, each of which must fail every bench run |
+| `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` (output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage and fails while it is not zero |
 
 Each flow target can run in another folder with `FLOW_DIR=...`, and
 `signoff run signoff/zfft.toml -D results=...` judges that folder's results.
