@@ -122,4 +122,20 @@ Second attempt
 ~~~~~~~~~~~~~~
 
 ``make signoff NUM_CORES=8`` in a clean clone of commit 23b7d1f with an
-empty ``build/`` folder, from 20:26 UTC. @SECOND@
+empty ``build/`` folder, from 20:26 UTC. Its floorplan, placement and tree
+databases carry the same checksums as the first attempt's (``3_3_place_gp``
+3c422b0e4a40755ba700, ``3_5_place_dp`` 7ff2959074e23af6864e, ``4_1_cts``
+a22bf4150b53497a8612), so the input delay changed no stage's result up to
+the tree. Its global route gave the same figures (setup -0.073 ns, total
+-0.145 ns, hold +0.056 ns) in a database with another checksum, so whether
+it meets the same markers is not known. It was still in detailed routing
+when this record was written, and the landing stopped it.
+
+A quick trial added a met4 patch over the notch as special wiring on the
+first attempt's routed database and ran the detailed router over it. The
+router took every net again (1,746 markers after three iterations), so the
+trial was stopped and tells nothing about the patch.
+
+CI (``.ci/run`` in a clean clone of 23b7d1f with an empty home folder)
+passed: ``ci: 16 passed, 0 failed``, the stage check after global placement
+included (setup -0.388 ns, hold +0.090 ns, clocks ideal).

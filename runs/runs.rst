@@ -307,10 +307,10 @@ derate, so every slack that involves a macro is an estimate.
      - 6 router markers after detailed routing and 4 after the ECO, all on one net at an SRAM pin
      - 84,819 cells after synthesis; stopped
    * - Release run 1.4, second attempt (:doc:`release_1_4`), ``make signoff`` in a clean clone of 23b7d1f
-     - @SECONDROW@
-     - @SECONDROW@
-     - @SECONDROW@
-     - @SECONDROW@
-     - @SECONDROW@
-     - @SECONDROW@
-     - @SECONDROW@
+     - Every stage to detailed routing at the landing; the same databases as the first attempt through the tree step
+     - +0.051 after the tree (placement parasitics); -0.073 at global route
+     - 0.000 after the tree; -0.145 at global route
+     - +0.049 after the tree; +0.056 at global route
+     - 0
+     - not reached
+     - stopped by the landing

@@ -145,7 +145,16 @@ Closed at release 1.4 (commits ffa7014 to 23b7d1f):
 
 Open at release 1.4:
 
-- The layout and its sign-off. @LAYOUTSTATUS@
+- The layout and its sign-off. The first release run attempt (clean clone of
+  c5ae4e5) routed with 0 overflow and -0.073 ns at global route, but
+  detailed routing left 6 markers on one net, a met4 notch where the route
+  jogs onto the track 0.4 um above F64's `din0[28]`, and the ECO stopped on
+  4 of them (`runs/release_1_4.rst`). The second attempt, `make signoff` in
+  a clean clone of 23b7d1f, was still in detailed routing at the landing; its
+  databases through the tree step carry the first attempt's checksums, and
+  its global route gave the same slack; whether it meets the same markers
+  was not known at the landing. No layout figure of release 1.4
+  is signed off, and release 1.4 has no views yet.
 - Sign-off's crossing report on the mended netlist, which needs the layout.
 - Sign-off's bench takes at most 12 runs, so `acq_short`, `holdoff`,
   `readout_reset` and `ring_reset_two_writes` run only in `make bench` and
@@ -216,6 +225,7 @@ the placed database.
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
+| `make mend-bad` | each of release 1.4's three mends undone alone in a copy of the RTL; its directed runs must fail first on the fault's error |
 | `make readout-armed-bad` | three planted `trig_armed` faults at the readout's end, each of which must fail every bench run |
 | `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` (output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage and fails while it is not zero |
 
