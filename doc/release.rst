@@ -16,10 +16,14 @@ The release run
 ~~~~~~~~~~~~~~~
 
 Release 1.4's layout is to come from one ``make signoff NUM_CORES=8`` in a
-clean clone of its release commit with an empty ``build/`` folder. It is
-not signed off yet (run record "Release 1.4", section Release run
-attempts): the first attempt, at commit c5ae4e5, stopped at the ECO on
-router markers at one SRAM pin, and the second, at commit 23b7d1f, was still in detailed routing at the landing. Its databases through the tree step carry the same checksums as the first attempt's, and its global route gave the same slack.
+clean clone of its release commit with an empty ``build/`` folder. It is not
+signed off yet (run record "Release 1.4", section Release run attempts): the
+first attempt, at commit c5ae4e5, stopped at the ECO on router markers at
+one SRAM pin, and the second, at commit 23b7d1f, was still in detailed
+routing at the landing. Its databases through the tree step carry the same
+checksums as the first attempt's, and its global route gave the same slack.
+Its first detailed routing pass ended on the same 2 markers, and the landing
+stopped it.
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -60,7 +64,7 @@ What is open, with its reason
    * - Layout and sign-off
      - Not signed off. The first attempt's routing left 6 markers, and its
        ECO 4, all on the net of F64's ``din0[28]``, a met4 notch at the pin
-       (run record "Release 1.4"). The second attempt's databases through the tree step are the first's; whether its routing meets the same markers was not known at the landing. The next step is a patch of such same-net notches after routing, or a pin access that keeps the jog further from the pin.
+       (run record "Release 1.4"). The second attempt's first detailed routing pass ended on the same 2 markers at the same place. The next step is a patch of such same-net notches after routing, or a pin access that keeps the jog further from the pin.
    * - Crossing report on the mended netlist
      - Needs the layout.
    * - Views of version 1.4

@@ -127,9 +127,12 @@ databases carry the same checksums as the first attempt's (``3_3_place_gp``
 3c422b0e4a40755ba700, ``3_5_place_dp`` 7ff2959074e23af6864e, ``4_1_cts``
 a22bf4150b53497a8612), so the input delay changed no stage's result up to
 the tree. Its global route gave the same figures (setup -0.073 ns, total
--0.145 ns, hold +0.056 ns) in a database with another checksum, so whether
-it meets the same markers is not known. It was still in detailed routing
-when this record was written, and the landing stopped it.
+-0.145 ns, hold +0.056 ns) in a database with another checksum. Its first
+detailed routing pass ended after 64 iterations on the same 2 markers, on
+the same net at the same place (``5_route_drc.rpt-60.rpt``), so the notch
+follows from the placement and the pin, not from the router's history. The
+run was in the antenna pass of detailed routing when this record was
+written, and the landing stopped it.
 
 A quick trial added a met4 patch over the notch as special wiring on the
 first attempt's routed database and ran the detailed router over it. The

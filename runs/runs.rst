@@ -312,5 +312,5 @@ derate, so every slack that involves a macro is an estimate.
      - 0.000 after the tree; -0.145 at global route
      - +0.049 after the tree; +0.056 at global route
      - 0
-     - not reached
+     - 2 markers after the first detailed routing pass, the first attempt's net and place
      - stopped by the landing

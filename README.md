@@ -145,16 +145,16 @@ Closed at release 1.4 (commits ffa7014 to 23b7d1f):
 
 Open at release 1.4:
 
-- The layout and its sign-off. The first release run attempt (clean clone of
-  c5ae4e5) routed with 0 overflow and -0.073 ns at global route, but
+- The layout and its sign-off. The first release run attempt (clean clone
+  of c5ae4e5) routed with 0 overflow and -0.073 ns at global route, but
   detailed routing left 6 markers on one net, a met4 notch where the route
-  jogs onto the track 0.4 um above F64's `din0[28]`, and the ECO stopped on
-  4 of them (`runs/release_1_4.rst`). The second attempt, `make signoff` in
-  a clean clone of 23b7d1f, was still in detailed routing at the landing; its
-  databases through the tree step carry the first attempt's checksums, and
-  its global route gave the same slack; whether it meets the same markers
-  was not known at the landing. No layout figure of release 1.4
-  is signed off, and release 1.4 has no views yet.
+  jogs onto the track 0.4 um above F64's `din0[28]`. The ECO stopped on 4
+  of them (`runs/release_1_4.rst`). The second attempt, `make signoff` in a
+  clean clone of 23b7d1f, has the first attempt's databases through the
+  tree step and the same slack at global route. Its first detailed routing
+  pass ended on the same 2 markers at the same place, and the landing
+  stopped it. No layout figure of release 1.4 is signed off, and release
+  1.4 has no views yet.
 - Sign-off's crossing report on the mended netlist, which needs the layout.
 - Sign-off's bench takes at most 12 runs, so `acq_short`, `holdoff`,
   `readout_reset` and `ring_reset_two_writes` run only in `make bench` and
