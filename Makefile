@@ -182,15 +182,27 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # runs in a session of its own, because it rewrites the wires that it reads.
 # The stage writes its slew and capacitance count at ss to
 # 5_4_eco_electrical.rpt, which make signoff prints.
+# Each pass fills the same-net notches that the router leaves
+# (flow/notch_fill.tcl) and lists them; a session of its own then checks
+# each listed place of the pass's result with the router's checker
+# (flow/route_check.tcl).
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ROUTE_CHECK_FILES := flow/notch_fill.tcl flow/route_check.tcl
+# $(call route_check,stage): check the listed notches of stage's result
+define route_check
+	DATABASE=$(RESULTS)/$(1).odb BOXES=$(REPORTS)/$(1)_notches.txt REPORT=$(REPORTS)/$(1)_route_check.rpt \
+	  $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/$(1)_route_check.log
+endef
 $(STAMPS)/eco.inputs: FORCE $(STAMPS)/route.done
-	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl flow/port_clock.tcl,$(shell grep -E '^export ZFFT_MAX_WIRE_LENGTH' flow/config.mk) $(ZFFT_MAX_WIRE_LENGTH))
+	$(call hash_inputs,$(STAMPS)/route.inputs flow/eco.tcl flow/port_clock.tcl $(ROUTE_CHECK_FILES),$(shell grep -E '^export ZFFT_MAX_WIRE_LENGTH' flow/config.mk) $(ZFFT_MAX_WIRE_LENGTH))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	ECO_STEP=extract ECO_DATABASE=5_3_fillcell.odb ECO_PARASITICS=5_4_eco_before $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_STEP=repair $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
+	$(call route_check,5_4_eco_repaired)
 	ECO_STEP=extract ECO_DATABASE=5_4_eco_repaired.odb ECO_PARASITICS=5_4_eco_repaired $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_repaired
 	ECO_STEP=recheck $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_recheck
+	$(call route_check,5_4_eco)
 	@touch $@
 
 # Clock trunk route on the ECO's result
@@ -210,14 +222,16 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # the ECO's result, as in release 1.1, whose trunk wire left met1 and met2
 # stubs at the pins. make trunk-route runs the stage alone.
 ZFFT_TRUNK_ROUTE ?= 1
-TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl
+TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl $(ROUTE_CHECK_FILES)
 $(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
 
 $(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
+	$(call route_check,5_5_trunk_clear)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_6_trunk_mend
+	$(call route_check,5_6_trunk_mend)
 	ECO_STEP=extract ECO_DATABASE=5_6_trunk_mend.odb ECO_PARASITICS=5_6_trunk_mend $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_extract
 	ECO_STEP=count ECO_DATABASE=5_6_trunk_mend.odb ECO_PARASITICS=5_6_trunk_mend $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_count
 	@touch $@
@@ -292,6 +306,37 @@ sram-reach-bad: $(STAMPS)/place.done
 	  { tail -20 build/flow-scratch/sram_reach_bad.log; echo "sram-reach-bad: FAIL, not failed on the dout1 load"; exit 1; }
 	@echo "sram-reach-bad: PASS"
 
+# Filled notches of the routed block, and the bad case
+# route-check checks every notch that the ECO and trunk stages filled, on
+# the final database. route-check-bad makes a same-net notch of the shape
+# that the router left at an SRAM pin (tests/cases/notch_made.tcl): the
+# check must fail on it, and pass once notch_fill has filled it.
+.PHONY: route-check route-check-bad
+NOTCH_LISTS = $(foreach stage,5_4_eco_repaired 5_4_eco $(if $(filter 1,$(ZFFT_TRUNK_ROUTE)),5_5_trunk_clear 5_6_trunk_mend),$(CHECK_REPORTS)/$(stage)_notches.txt)
+route-check: $(STAMPS)/gds.done
+	@mkdir -p build/flow-scratch
+	cat $(NOTCH_LISTS) > build/flow-scratch/notches.txt
+	DATABASE=$(CHECK_RESULTS)/6_final.odb BOXES=build/flow-scratch/notches.txt REPORT=$(CHECK_REPORTS)/6_final_route_check.rpt \
+	  $(OPENROAD) flow/route_check.tcl
+
+route-check-bad: $(STAMPS)/gds.done
+	@mkdir -p build/flow-scratch
+	@echo "route-check-bad: a same-net notch at u_fft.u_f64_ram's din0[27] must fail, and pass once filled"
+	DATABASE=$(CHECK_RESULTS)/6_final.odb BAD=build/flow-scratch/notch_bad.odb BOXES=build/flow-scratch/notch_bad.txt \
+	  $(OPENROAD) tests/cases/notch_made.tcl
+	@if DATABASE=build/flow-scratch/notch_bad.odb BOXES=build/flow-scratch/notch_bad.txt REPORT=build/flow-scratch/notch_bad.rpt \
+	    $(OPENROAD) flow/route_check.tcl > build/flow-scratch/notch_bad.log 2>&1; then \
+	  cat build/flow-scratch/notch_bad.log; echo "route-check-bad: FAIL, the notch passed"; exit 1; fi
+	@grep -E "route_check: FAIL, [0-9]+ router markers" build/flow-scratch/notch_bad.log || \
+	  { tail -20 build/flow-scratch/notch_bad.log; echo "route-check-bad: FAIL, not failed on router markers"; exit 1; }
+	@grep -A2 "violation type: Metal Spacing" build/flow-scratch/notch_bad.rpt | grep "on Layer met4" || \
+	  { echo "route-check-bad: FAIL, no met4 spacing marker at the notch"; exit 1; }
+	DATABASE=build/flow-scratch/notch_bad.odb REPORT=build/flow-scratch/notch_bad.rpt MENDED=build/flow-scratch/notch_mended.odb \
+	  BOXES=build/flow-scratch/notch_mended.txt $(OPENROAD) tests/cases/notch_mend.tcl
+	DATABASE=build/flow-scratch/notch_mended.odb BOXES=build/flow-scratch/notch_mended.txt REPORT=build/flow-scratch/notch_mended.rpt \
+	  $(OPENROAD) flow/route_check.tcl
+	@echo "route-check-bad: PASS"
+
 # Hand-off views
 .PHONY: signoff
 include mk/views.mk
@@ -317,7 +362,7 @@ ir-sources-bad: ir-sources
 # when it ends, with the slew and capacitance count of the last routed
 # stage. Every check runs even when an earlier one fails, and the target
 # fails if any did, or if the count is not zero.
-SIGNOFF_OWN_CHECKS := views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
+SIGNOFF_OWN_CHECKS := route-check route-check-bad views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
 ECO_ELECTRICAL := $(REPORTS)/$(ROUTED)_electrical.rpt
 signoff: $(STAMPS)/gds.done

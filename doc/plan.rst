@@ -551,6 +551,24 @@ outer channels carry soft placement blockages, so that global placement puts
 no logic there and they hold only the read registers, their clock taps and
 repair buffers.
 
+The kit SRAMs' met4 pins are not centred on met4 tracks. The detailed
+router leaves such a pin at its centre and turns onto the track just
+beyond it, and where the turn stands under the met4 spacing from the pin's
+edge and reaches past the pin's side, the pin, the wire and the turn
+enclose a notch of one net's metal (at F64's ``din0[28]``: 0.25 um high,
+0.04 um wide), which the router marks as a spacing fault and cannot clear,
+since every route it tries leaves the pin the same way. After each
+detailed route, the ECO and the trunk route stage fill every metal spacing
+marker whose only source is one net, whose narrow side is under the
+layer's spacing and whose long side is at most the layer's pitch, with the
+marker's rectangle as a patch of that net's wire (``flow/notch_fill.tcl``);
+the ECO's repair pass also fills the routing stage's notches before it
+routes. Metal over such a notch joins shapes of one net and changes no
+connection. Every other marker still stops the stage, and a session of its
+own checks each filled place with the router's checker
+(``flow/route_check.tcl``; ``make route-check``, with its bad case
+``make route-check-bad``).
+
 Every macro has a channel of at least 60 um on each side, and none abuts the
 core edge. A row is 2,326 um of macros plus five channels, which fits the
 core width. The trigger logic sits at the north end of the spine, under the

@@ -179,6 +179,19 @@ if {$step eq "count"} {
     exit
 }
 
+# Fill the same-net notches that the routing stage left
+# The router keeps working on such a notch through all of its iterations in
+# every later route of the block, so the repair pass fills the routing
+# stage's notches before it routes. The pass's notch list collects these
+# and the ones that its own route leaves (flow/notch_fill.tcl).
+source [file join [file dirname [info script]] notch_fill.tcl]
+set notch_list $::env(REPORTS_DIR)/${result}_notches.txt
+close [open $notch_list w]
+if {$step eq "repair"} {
+    lassign [fill_same_net_notches $::env(REPORTS_DIR)/5_route_drc.rpt $notch_list] filled markers
+    puts "eco: $filled of the routing stage's router markers filled as same-net notches, $markers others"
+}
+
 # Take the fillers out and check the placement
 # insert_buffer can have the legalizer place its new cell, which crashed
 # (SIGFPE) before a placement check had set the legalizer up.
@@ -607,6 +620,7 @@ puts "eco: routed globally ([elapsed])"
 
 # Route the changed nets
 set drc_report $::env(REPORTS_DIR)/${result}_drc.rpt
+file delete -force $drc_report
 set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 puts "eco: routed ([elapsed])"
@@ -634,16 +648,15 @@ for {set round 1} {$round <= 3 && [llength [new_antenna_nets $antenna_report]] >
     puts "eco: antenna round $round routed ([elapsed])"
 }
 
-# Refuse new antenna violations and router markers
+# Fill the same-net notches that the pass's route left
+# The notch list goes to the make step that checks each filled place in a
+# session of its own (flow/route_check.tcl).
+lassign [fill_same_net_notches $drc_report $notch_list] filled markers
+
+# Refuse new antenna violations and the other router markers
 set new_antennas [new_antenna_nets $antenna_report]
 set antennas_after [antenna_nets $antenna_report]
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "eco: [llength $antennas_after] antenna nets after the $step pass, [llength $new_antennas] of them new; $markers router markers"
+puts "eco: [llength $antennas_after] antenna nets after the $step pass, [llength $new_antennas] of them new; $filled router markers filled as same-net notches, $markers others"
 if {[llength $new_antennas] > 0} { error "eco: new antenna violations on $new_antennas" }
 if {$markers > 0} { error "eco: $markers router markers in $drc_report" }
 

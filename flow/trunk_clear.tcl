@@ -161,6 +161,7 @@ global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/5_5_trunk_clear_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_clear_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
+file delete -force $drc_report
 detailed_route {*}$route_args
 puts "trunk_clear: [llength $crossing] nets routed around the trunk pins ([elapsed])"
 
@@ -169,8 +170,13 @@ puts "trunk_clear: [llength $crossing] nets routed around the trunk pins ([elaps
 # finds is on a net routed again here: 16 and 17 in two trials on route run
 # 8, and 1 after one round in the second.
 set antennas [antenna_rounds trunk_clear $::env(REPORTS_DIR)/5_5_trunk_clear_antennas.log $route_args]
-set markers [router_markers $drc_report]
-puts "trunk_clear: [llength $antennas] antenna nets, $markers router markers ([elapsed])"
+
+# Fill the same-net notches that the router left (flow/notch_fill.tcl)
+source [file join [file dirname [info script]] notch_fill.tcl]
+set notch_list $::env(REPORTS_DIR)/5_5_trunk_clear_notches.txt
+close [open $notch_list w]
+lassign [fill_same_net_notches $drc_report $notch_list] filled markers
+puts "trunk_clear: [llength $antennas] antenna nets, $filled router markers filled as same-net notches, $markers others ([elapsed])"
 if {[llength $antennas] > 0} { error "trunk_clear: antenna violations on $antennas" }
 if {$markers > 0} { error "trunk_clear: $markers router markers in $drc_report" }
 

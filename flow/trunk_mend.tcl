@@ -52,17 +52,24 @@ puts "trunk_mend: [llength $blockages] blockages over the trunk wires"
 
 # Route them and repair their antennas
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_mend_drc.rpt
+file delete -force $drc_report
 if {[llength $mended]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -congestion_iterations 30 -verbose
     set route_args [list -output_drc $drc_report -verbose 1]
     detailed_route {*}$route_args
     set antennas [antenna_rounds trunk_mend $::env(REPORTS_DIR)/5_5_trunk_mend_antennas.log $route_args]
-    set markers [router_markers $drc_report]
 } else {
     set antennas {}
-    set markers 0
 }
+
+# Fill the same-net notches that the router left (flow/notch_fill.tcl)
+# The trunks are still special here, so a notch on a trunk is left as a
+# marker.
+source [file join [file dirname [info script]] notch_fill.tcl]
+set notch_list $::env(REPORTS_DIR)/5_6_trunk_mend_notches.txt
+close [open $notch_list w]
+lassign [fill_same_net_notches $drc_report $notch_list] filled markers
 
 # Count the trunk route's markers that lie between a trunk and a supply net
 # or another trunk, which this session does not route again
@@ -93,7 +100,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_6_trunk_mend.sdc
 
 # Refuse markers, any antenna violation and trunk wire off the rule
 set flagged [trunk_off_rule $trunk_nets]
-puts "trunk_mend: $flagged trunk segments off the rule, $markers router markers ($kept of them left from the trunk route), [llength $antennas] antenna nets ([elapsed])"
+puts "trunk_mend: $flagged trunk segments off the rule, $filled router markers filled as same-net notches, $markers others ($kept of them left from the trunk route), [llength $antennas] antenna nets ([elapsed])"
 if {$markers > 0} { error "trunk_mend: $markers router markers, $kept of them from the trunk route, the rest in $drc_report" }
 if {[llength $antennas] > 0} { error "trunk_mend: antenna violations on $antennas" }
 if {$flagged > 0} { error "trunk_mend: $flagged trunk segments off met3 and met4 at twice the default width" }

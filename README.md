@@ -213,7 +213,8 @@ the placed database.
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `make layout-picture` | the placement picture (`runs/placement.png`), and a KLayout drawing of the routed block in the report folder; `runs/layout.png` is the flow's own routing picture (`final_routing.webp.png`, written by `make gds`) |
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
-| `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction with the kit's rules, SRAM output buffers, port-register clocks, splits of long and detoured nets, repair, SRAM input reach, a new route of only the nets it changed, and a recheck pass on the first pass's extraction; its slew and capacitance count at ss goes to `5_4_eco_electrical.rpt` (`ECO_STEP=count` counts any later result the same way) |
+| `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction with the kit's rules, SRAM output buffers, port-register clocks, splits of long and detoured nets, repair, SRAM input reach, a new route of only the nets it changed, the same-net notches that routing leaves filled, and a recheck pass on the first pass's extraction; its slew and capacitance count at ss goes to `5_4_eco_electrical.rpt` (`ECO_STEP=count` counts any later result the same way) |
+| `make route-check`, `make route-check-bad` | every same-net notch that the ECO and the trunk route stage filled after detailed routing (`flow/notch_fill.tcl`), checked on the final database with the router's checker in a session of its own (`flow/route_check.tcl`); the bad case makes a notch of the same shape at F64's `din0[27]`, which must fail the check and pass once filled |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
 | `make delay-line-bad` | the delay-line checks failing the bench on three planted port faults |
