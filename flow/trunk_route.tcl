@@ -60,6 +60,26 @@ puts "trunk_route: routed ([elapsed])"
 set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
 set antenna_nets [antenna_nets $antenna_report]
 
+# Repair the trunks' antennas with diodes
+# Held to met3 and met4 with met3 horizontal, a trunk that leaves its
+# driver on met4 reaches a buffer's input on met3, and that met3 sees only
+# the input's gate until met4 joins it to the driver: on the release 1.4
+# layout two such runs, 252 and 270 um long, read 476 and 978 against the
+# met3 side-area ratio of 400. The router cannot turn them, and the global
+# router's jumpers need a horizontal layer above met3, which the block does
+# not route on. A diode beside the input is joined, like the buffers' own
+# pins, by a via stack under the trunk's met3, since the router here uses
+# met3 and met4 alone; the trunk rule check below judges its wire. Other
+# nets' diodes come with the same rounds.
+set trunk_antennas {}
+foreach net $trunk_nets {
+    if {[$net getName] in $antenna_nets} { lappend trunk_antennas [$net getName] }
+}
+if {[llength $trunk_antennas] > 0} {
+    puts "trunk_route: diodes for the trunk antenna nets $trunk_antennas"
+    set antenna_nets [antenna_rounds trunk_route $antenna_report $route_args]
+}
+
 # Write the result before the checks, so that a refused route can be read
 orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc

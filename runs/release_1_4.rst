@@ -139,6 +139,68 @@ first attempt's routed database and ran the detailed router over it. The
 router took every net again (1,746 markers after three iterations), so the
 trial was stopped and tells nothing about the patch.
 
+The notch fill
+--------------
+
+The route wire of ``sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out`` on
+the first attempt's routed database, decoded from the database: met4 from
+(1714.55, 476.77) inside the pin up to y = 477.70, a met4 turn west to
+x = 1714.42 at y = 477.70, then met4 on the track up to 478.38 and a via to
+met3. At 0.3 um width the vertical wire spans x = 1714.40 to 1714.70 and
+the turn y = 477.55 to 477.85 and x = 1714.27 to 1714.70. Between the
+pin's top edge (477.30) and the turn's lower edge (477.55) the strip
+x = 1714.36 to 1714.40 is open: a notch 0.25 um high and 0.04 um wide,
+under the met4 spacing of 0.3 um, which the router marks twice (boxes to
+x = 1714.57 and to x = 1714.70).
+
+Metal over the marker's rectangle closes the notch. Since the router
+cannot avoid it, the flow now fills such markers after routing
+(``flow/notch_fill.tcl``, commit 2df1297): each metal spacing marker whose
+only source is one signal net, with a narrow side under the layer's
+spacing and a long side at most the layer's pitch, becomes a patch
+rectangle of that net's wire. The filled places are checked with the
+router's checker in a session of their own (``flow/route_check.tcl``),
+because a second ``check_drc`` in one session, after adding the patch,
+still reported both markers; in a new session on the written database it
+reported none.
+
+The same inputs before and after the fill, on the first attempt's
+``5_3_fillcell.odb`` (commit c5ae4e5), with the rectangles that
+``fill_same_net_notches`` took from that route's report (6 markers, 2
+rectangles):
+
+.. code-block:: text
+
+   before the fill:
+   route_check: sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out on met4 at (1714.360, 477.300) - (1714.570, 477.550): 2 router markers
+   route_check: sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out on met4 at (1714.360, 477.300) - (1714.700, 477.550): 2 router markers
+   route_check: 5_3_fillcell.odb: 2 filled notches checked, 4 router markers
+   Error: route_check.tcl, 51 route_check: FAIL, 4 router markers in rc_5_3_fillcell.odb.rpt
+   after the fill:
+   route_check: sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out on met4 at (1714.360, 477.300) - (1714.570, 477.550): 0 router markers
+   route_check: sram_pin_buffer_u_fft_u_f64_ram_u_macro_28_out on met4 at (1714.360, 477.300) - (1714.700, 477.550): 0 router markers
+   route_check: demo_filled.odb: 2 filled notches checked, 0 router markers
+   route_check: PASS
+
+``make route-check-bad`` makes a notch of the same shape at ``din0[27]`` of
+the same macro on any routed database: on the same database the check
+found 1 marker (Metal Spacing on met4, (1708.92, 477.30) to
+(1709.26, 477.55)), the fill took it, and the check then passed.
+
+The checker over the whole block is no gate: on the same database it
+reported 73 markers that neither the routing stage nor sign-off reports,
+59 on li1 inside standard cells and 12 on met3 of the clock trunks, whose
+double-width wires it reads at the default width. So ``route_check``
+checks only the filled places, widened by 1 um; the router's own report
+after each route and sign-off's routing and DRC checks judge the rest.
+
+An ECO trial on that database (repair pass, 4 threads) filled the routing
+stage's notch before routing: the router then took its 596 nets to 0
+violations in 4 iterations (758 s), against 64 iterations and 2 markers
+left (1,567 s) without the fill, and the pass's route check passed. The
+release run's routing stage gave a ``5_3_fillcell.odb`` byte for byte equal
+to that database (MD5 771a9c8c6e34c49e026526a419e9954d).
+
 CI (``.ci/run`` in a clean clone of 23b7d1f with an empty home folder)
 passed: ``ci: 16 passed, 0 failed``, the stage check after global placement
 included (setup -0.388 ns, hold +0.090 ns, clocks ideal).
