@@ -80,6 +80,55 @@ if {[llength $trunk_antennas] > 0} {
     set antenna_nets [antenna_rounds trunk_route $antenna_report $route_args]
 }
 
+# Route again the trunks of markers that no other net shares
+# The mending session routes again only the other nets of a marker, so a
+# marker between a trunk and a supply net, another trunk or a fixed shape
+# stays there. With the iterations cut at index 4, the release 1.4 run left
+# one such marker (a trunk 0.28 um from a VPWR stripe on met4). The trunks
+# of such markers lose their wires and are routed again, in up to two
+# rounds, and their antennas are checked again after.
+proc trunk_only_marker_nets {report trunk_nets} {
+    set block [ord::get_db_block]
+    set found {}
+    if {![file exists $report]} { return $found }
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        set trunks {}
+        set other 0
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "trunk_route: no net $name in $report" }
+            if {$net in $trunk_nets} {
+                lappend trunks $net
+            } elseif {[$net getSigType] ni {POWER GROUND}} {
+                set other 1
+            }
+        }
+        if {$other} continue
+        foreach net $trunks {
+            if {$net ni $found} { lappend found $net }
+        }
+    }
+    close $handle
+    return $found
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set again [trunk_only_marker_nets $drc_report $trunk_nets]
+    if {![llength $again]} break
+    set names {}
+    foreach net $again {
+        lappend names [$net getName]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "trunk_route: round $round routes again the trunks of markers without another net: $names"
+    global_route -congestion_iterations 30 -verbose
+    detailed_route {*}$route_args
+    puts "trunk_route: round $round routed ([elapsed])"
+}
+set antenna_nets [antenna_nets $antenna_report]
+
 # Write the result before the checks, so that a refused route can be read
 orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc
