@@ -8,22 +8,25 @@ Release 1.4 mends three faults of release 1.3 against the interface
 specification: a window write taken by the core survives a ring reset, an
 acquisition's first record waits for an empty queue, and the ring side sees
 the core's reset through a two-flop synchronizer without a clear. Release
-1.3's readout order is taken into the RTL, and the block is laid out with
-one run of the whole flow. The views carry version 1.4. The changes at the
+1.3's readout order is taken into the RTL, and the block is to be laid
+out with one run of the whole flow, whose views carry version 1.4. The changes at the
 ports are listed in the integration notes, section Changes at the ports.
 
 The release run
 ~~~~~~~~~~~~~~~
 
-Release 1.4's layout is to come from one ``make signoff NUM_CORES=8`` in a
-clean clone of its release commit with an empty ``build/`` folder. It is not
-signed off yet (run record "Release 1.4", section Release run attempts): the
-first attempt, at commit c5ae4e5, stopped at the ECO on router markers at
-one SRAM pin, and the second, at commit 23b7d1f, was still in detailed
-routing at the landing. Its databases through the tree step carry the same
-checksums as the first attempt's, and its global route gave the same slack.
-Its first detailed routing pass ended on the same 2 markers, and the landing
-stopped it.
+Release 1.4's layout is to come from release run 1.4 (run record "Release
+1.4"): in one clone with an empty ``build/`` folder at its start,
+``make route NUM_CORES=8`` at commit e66b149, then ``make signoff
+NUM_CORES=8`` at 2df1297, which stopped in the trunk route stage on two
+trunk antennas, then ``make signoff NUM_CORES=8`` at 6122f92, whose trunk
+route session ran the script of fa14daf. Make redoes a stage only when the
+content of its inputs changes; no input of the stages up to the ECO
+changed between those commits, so each of them ran once on its inputs at
+fa14daf.
+The run had passed the ECO and was in the trunk route stage at the
+landing, so release 1.4 is not signed off and has no views yet. The last
+signed-off block is release 1.3's.
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -36,8 +39,13 @@ What changed from 1.3
   ``clk_ring``. The crossing list names the synchronizer.
 - Bench and model: four directed runs and the model of the mended rules;
   ``make mend-bad``; sign-off's bench takes 12 of the 16 runs.
+- Flow: after each detailed route the ECO and the trunk route stage fill
+  same-net notches, and a session of its own checks each filled place
+  (plan, section Floorplan; ``make route-check``, ``make route-check-bad``);
+  the trunk route session repairs trunk antennas with diodes and routes
+  again the trunks of markers that no other net shares.
 - ``make signoff`` signs off the one layout; release 1.3's ECO targets stay
-  in the tree outside the build and CI.
+  in the tree outside the build and CI, and run at commit 84d3115.
 
 What is closed
 ~~~~~~~~~~~~~~
@@ -45,6 +53,12 @@ What is closed
 - The three mends, each with directed runs that fail on the RTL before the
   mend and pass after (run record "Release 1.4", section Directed runs),
   and ``make mend-bad``.
+- The router markers at F64's ``din0[28]``: filled and checked in the ECO
+  (run record "Release 1.4", section The notch fill).
+- Release run 1.4 up to the ECO: global route with 0 overflow (setup
+  -0.073 ns, hold +0.056 ns), the ECO with 0 router markers and, with the
+  kit's rules, setup +0.328 ns, hold +0.055 ns, 0 slew and 0 capacitance
+  pins at ss.
 - Function on the mended RTL: sign-off's lock, design, bench, coverage and
   mutants checks pass at commit 075063b (lines 99.6%, branches 99.1%,
   mutants 28 of 30); all 16 bench runs pass; ``clocks_per_spectrum`` 512
@@ -62,11 +76,10 @@ What is open, with its reason
    * - Item
      - Figure and reason
    * - Layout and sign-off
-     - Not signed off. The first attempt's routing left 6 markers, and its
-       ECO 4, all on the net of F64's ``din0[28]``, a met4 notch at the pin
-       (run record "Release 1.4"). The second attempt's first detailed routing pass ended on the same 2 markers at the same place. The next step is a patch of such same-net notches after routing, or a pin access that keeps the jog further from the pin.
-   * - Crossing report on the mended netlist
-     - Needs the layout.
+     - Release run 1.4 was in the trunk route stage at the landing
+       (run record "Release 1.4", section Release run 1.4): the trunk
+       route, the GDS, SIGNOFF PASS, the own checks, the clock report and
+       sign-off's crossing report on the mended netlist are open.
    * - Views of version 1.4
      - Need the layout; release 1.3's views stand, with its three faults.
    * - Sign-off's bench

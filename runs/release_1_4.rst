@@ -183,7 +183,9 @@ rectangles):
    route_check: PASS
 
 ``make route-check-bad`` makes a notch of the same shape at ``din0[27]`` of
-the same macro on any routed database: on the same database the check
+the same macro on the final database. Its commands, run by hand on the
+same database (``tests/cases/notch_made.tcl``, ``flow/route_check.tcl``,
+``tests/cases/notch_mend.tcl``, ``flow/route_check.tcl``): the check
 found 1 marker (Metal Spacing on met4, (1708.92, 477.30) to
 (1709.26, 477.55)), the fill took it, and the check then passed.
 
@@ -204,3 +206,72 @@ to that database (MD5 771a9c8c6e34c49e026526a419e9954d).
 CI (``.ci/run`` in a clean clone of 23b7d1f with an empty home folder)
 passed: ``ci: 16 passed, 0 failed``, the stage check after global placement
 included (setup -0.388 ns, hold +0.090 ns, clocks ideal).
+
+Release run 1.4
+---------------
+
+One clone of main with an empty ``build/`` folder (a link to a folder of
+its own), on 8 threads throughout:
+
+1. ``make route NUM_CORES=8`` at commit e66b149, from 23:57 UTC on
+   2026-12-23 to 01:17. The clone's ``build/`` held a copy of the second
+   attempt's build folder (commit 23b7d1f, whose stage inputs up to routing
+   are those of e66b149), with its stages through the tree step, so make
+   redid global and detailed routing. Global route: 0 overflow (met1
+   34.3%, met2 30.3%, met3 8.6%, met4 5.7%), setup -0.073 ns, total
+   -0.145 ns, hold +0.056 ns. Detailed routing (1:00:23) left the 6
+   markers of the first attempt at F64's ``din0[28]``; its
+   ``5_3_fillcell.odb`` is byte for byte the first attempt's.
+2. ``make signoff NUM_CORES=8`` at commit 2df1297, from 01:17. The ECO
+   (01:17 to 01:52) filled the routing stage's notch (6 markers, 2
+   rectangles) and routed its 596 nets to 0 violations; both passes ended
+   with 0 markers, 0 new antenna nets, and route checks that passed
+   (repair pass: 2 filled places, 0 markers). After it, with the kit's
+   rules: setup +0.328 ns at slow, hold +0.055 ns at fast, 0 slew and 0
+   capacitance pins at ss, 0 SRAM inputs from over 50 um. The trunk
+   clearing session passed; the trunk route then stopped on two trunk
+   antennas (``clock_trunk_clk_core_branch_5_4_out`` and
+   ``_0_0_out``, met3 side-area ratios 978 and 476 against 400, runs of
+   270 and 252 um of met3 into a tap's input) and left one marker between
+   ``clock_trunk_clk_core_branch_2_7_out`` and a VPWR stripe on met4.
+3. ``make signoff NUM_CORES=8`` at commit 6122f92 (diodes for trunk
+   antennas), from 03:05. Make redid the trunk route stage only. Its
+   clearing session gave the same result (0 antenna nets and 0 markers
+   after one antenna round on 20 nets, 2,909 s). Commit fa14daf (the trunk
+   route session routes again the trunks of markers that no other net
+   shares) was pulled into the clone while the clearing session ran and
+   before the trunk route session started, so that session ran
+   ``flow/trunk_route.tcl`` of fa14daf; the stage stamp was rewritten by
+   hand to that file's hash, which is what make computes at fa14daf, so
+   that the own checks' make calls, which run at fa14daf, do not redo the
+   stage. Every other file that the trunk stage reads is the same at
+   6122f92 and fa14daf.
+
+State at the landing
+~~~~~~~~~~~~~~~~~~~~
+
+At 05:08 UTC, when this record was written, the trunk route session of
+step 3 had routed the trunks (337 s), repaired the two trunk antennas by
+one antenna round of diodes on 2 nets, and found one marker that no other
+net shares, between ``clock_trunk_clk_core_branch_2_7_out`` and a VPWR
+stripe on met4, as in step 2. It was routing that trunk again: the
+router's last iteration (index 4, on stubborn tiles) had 11 violations
+and was at 70% after 18 minutes. The landing stops the run there.
+
+A trial of that session's script on the first pass's trunk clearing
+result (``5_5_trunk_clear.odb``, the same inputs; 6 threads, so not the
+same routes as the run's 8) repaired the two trunk antennas with diodes
+(0 antenna nets, 0 trunk segments off the rule, 6 markers), then routed
+``clock_trunk_clk_core_branch_2_7_out`` again, after which no marker was
+left between trunks and supply nets, but a trunk that the router had
+moved, ``clock_trunk_clk_core_branch_5_5_out``, and one other net were
+over an antenna ratio. The session checks trunk antennas after the
+second route and refuses them, so the run may stop there; repairing the
+antennas after the second route, not before it, is the next change.
+
+So release 1.4 has no signed-off layout at the landing. Open: the trunk
+route stage's result, the GDS, ``signoff run`` with SIGNOFF PASS, the own
+checks on the routed block with their bad cases (``route-check-bad``
+among them), the clock report, the views of version 1.4, sign-off's
+crossing report on the mended netlist, and the figures before and after
+against release 1.3.

@@ -11,18 +11,19 @@ from release 1.3 on. It is one flat level on
 sky130hd with eight kit SRAMs, clocked at 83.3 MHz, and is signed off at a
 long-life aging grade.
 
-Version: 1.4 (`doc/release.rst`), in progress: three functional faults of
-release 1.3 mended in the RTL and the constraints, with release 1.3's
-readout order taken into the RTL. The RTL, bench and constraints of 1.4 are
-done; its layout, one run of the whole flow, is not yet signed off (section
-Status of release 1.4). The last signed-off block is release 1.3's, which
-has the three faults.
+Version: 1.4 (`doc/release.rst`): three functional faults of release 1.3
+mended in the RTL and the constraints, with release 1.3's readout order
+taken into the RTL, and the block laid out anew. Release 1.4's layout, release run 1.4, is not
+signed off: it had passed the ECO and was in the trunk route stage at the
+landing (section Status of release 1.4). The last signed-off block is
+release 1.3's, which has the three faults.
 
 ![Routed layout](runs/layout.png)
 
 The picture is release 1.3's routed block, the ECO's result of "ECO run
 1.3" (`runs/release_1_3.rst`) at commit cf2bba2, as the flow's finishing
-step draws it. The placement picture is in `runs/placement.png`.
+step draws it; release 1.4's layout has not reached its GDS (section
+Status of release 1.4). The placement picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -76,6 +77,16 @@ are no longer needed: the readout order is in the RTL and the block is laid
 out anew. They stay in the tree outside the build and CI, and run at commit
 84d3115.
 
+The layout of release 1.4 needed two changes to the flow. Detailed routing
+leaves a notch of one net's metal at a kit SRAM's met4 pin, where the route
+turns onto the track just above the pin (F64's `din0[28]`), and cannot
+clear it; the ECO and the trunk route stage now fill such same-net notches
+and check each filled place (`flow/notch_fill.tcl`,
+`flow/route_check.tcl`, commit 2df1297; plan, section Floorplan). The trunk
+route session repairs a trunk's antenna with a diode beside the buffer's
+input (commit 6122f92) and routes again the trunks of markers that no
+other net shares (commit fa14daf).
+
 ## Targets and results
 
 Each figure names the run and commit it comes from. Runs are recorded in
@@ -85,77 +96,89 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The table gives release 1.2's base block, the last full release run, with
-release 1.2's RTL; release 1.3 patched it by an ECO (`runs/release_1_3.rst`:
-SIGNOFF PASS at `zfft-eco`, setup +0.305 ns, hold +0.083 ns, the same clock
-figures and trunk segments, 132.18 mW and 0.06% IR drop as estimates).
-Release 1.4 has no signed-off layout yet, so none of these figures is
-release 1.4's; its own figures so far are in section Status of release 1.4.
-The release run of the table is release run 1.2 (`runs/release_1_2.rst`): one
-`make signoff NUM_CORES=8` in a clean clone of commit 3d0bbad with an empty
-`build/`, every flow stage from synthesis to GDS with the ECO and the trunk
-route stage in the chain, the hand-off views, the project's own checks and
-the whole `signoff run --record`. The clone was not moved, so every stage
-ran once on the inputs of 3d0bbad. Its sign-off record is
-`runs/signoff.csv`. The placement figures were read from the same run's
-placed database with `flow/check_stage.tcl`, after the run.
+The release run of the table is release run 1.4 (`runs/release_1_4.rst`),
+in one clone with an empty `build/` at the start: `make route NUM_CORES=8`
+at commit e66b149, then `make signoff NUM_CORES=8` at 2df1297, which
+stopped in the trunk route stage, then `make signoff NUM_CORES=8` at
+6122f92, whose trunk route session ran the script of fa14daf. Make redoes
+a stage only when the content of its inputs changes, and no stage input
+up to the ECO changed between those commits, so each of those stages ran
+once on its inputs at fa14daf. The stages up to the tree gave the same
+databases as the two earlier release attempts. The run had not finished
+at the landing, so the figures that need the routed block or sign-off
+are marked open; `runs/signoff.csv` is still release run 1.2's record.
+The placement figures were read from the same run's placed databases
+with `flow/check_stage.tcl`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.501 ns worst setup in `func`, clocks ideal (one fan-out in `u_rotator128`) | release run 1.2, 3d0bbad |
-| Hold after placement | at `ff_n40C_1v95` | +0.100 ns, clocks ideal | release run 1.2 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 | sign-off `goals`, release run 1.2 |
-| Bench | every run passes | 14 of 14 sign-off bench items, with the SRAM port assertion and the delay-line checks | sign-off `bench`, release run 1.2 |
-| Coverage | 90% of lines and branches | pass | sign-off `coverage`, release run 1.2 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule) | sign-off `mutants`, release run 1.2 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,390 mapped; 671,404 um² of cells | release run 1.2 |
-| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,786.68 x 1,857.76 um, 46.00%; die 5,227,932 um² | release run 1.2 |
-| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.2 |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.2 |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -0.131 ns, hold +0.052 ns (global-route parasitics) | release run 1.2 |
-| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.304 ns, hold +0.083 ns (worst of both modes and every corner) | sign-off `slack`, release run 1.2 |
-| Routing | no router marker | 0 markers | sign-off `routing`, release run 1.2 |
-| DRC | clean | 0 markers of the kit deck (density not checked) | sign-off `drc`, release run 1.2 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run 1.2 |
-| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run 1.2 |
-| Power, IR drop | IR drop 2% per rail | 132.19 mW on the workload at tt; 0.06% (1.06 mV) drop on each rail; estimates | sign-off `power`, `ir`, release run 1.2 |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over at any corner (release 1.0: 88 at ss); the trunk route stage's own kit-rule count 0 slew and 0 capacitance pins | sign-off `electrical`, release run 1.2 |
-| Clock-pin transition | 150 ps at tt | met (route run 8: 11 pins up to 150.29 ps) | sign-off `clocks`, release run 1.2 |
-| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met | sign-off `clocks`, release run 1.2 |
-| Antennas | none | none | sign-off `antenna`, release run 1.2 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.826 ns, skew 0.541 ns; `clk_ring` 1.862 ns, 0.250 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 0 of 1,537 trunk segments off met3 and met4 at double width (release 1.1: 645 of 4,802 on met1/met2) | `make clock-report`, release run 1.2 (`runs/clock_report.rst`) |
-| Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports | `make check-views-liberty`, release run 1.2 |
+| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.388 ns worst setup after global placement, +0.569 ns after resizing and detailed placement; clocks ideal | release run 1.4, 6122f92 |
+| Hold after placement | at `ff_n40C_1v95` | +0.090 ns after global placement, +0.089 ns after detailed placement; clocks ideal | release run 1.4 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 on the mended RTL (`tests/run_bench.sh`, all 16 runs; sign-off `goals` on the layout sign-off of release run 1.4 had not run at the landing) | sign-off `goals`, release run 1.4 |
+| Bench | every run passes | 16 of 16 runs in `tests/run_bench.sh`; sign-off's 12 in `make function` at 075063b | sign-off `bench`, release run 1.4 |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.1% (`make function`, 075063b) | sign-off `coverage`, release run 1.4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (`make function`, 075063b) | sign-off `mutants`, release run 1.4 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,819 cells mapped | release run 1.4 |
+| Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,787.60 x 1,857.76 um, 46.01%; die 2,798.64 x 1,868.64 um, 5,229,651 um² | release run 1.4 |
+| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | after the ECO: 0 SRAM inputs from over 50 um (the ECO's count); `make sram-reach` sign-off of release run 1.4 had not run at the landing | `make sram-reach`, release run 1.4 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | open: sign-off of release run 1.4 had not run at the landing | sign-off, release run 1.4 |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -0.073 ns, hold +0.056 ns (global-route parasitics) | release run 1.4 |
+| Timing after routing | setup and hold met in both modes at every corner | after the ECO, kit-rule extraction in the flow: setup +0.328 ns, hold +0.055 ns (not sign-off's); open: sign-off of release run 1.4 had not run at the landing | sign-off `slack`, release run 1.4 |
+| Routing | no router marker | 0 router markers after the ECO, with the notch at F64's `din0[28]` filled; open: sign-off of release run 1.4 had not run at the landing | sign-off `routing`, release run 1.4 |
+| Filled notches | each filled place clean in the router's checker | 2 filled rectangles at F64's `din0[28]`, 0 markers in the ECO's route check; the bad case's commands, run by hand on the first attempt's database, fail and pass as they must; `make route-check` on the final database not run | `make route-check`, release run 1.4 |
+| DRC | clean | open: sign-off of release run 1.4 had not run at the landing | sign-off `drc`, release run 1.4 |
+| LVS | clean | open: sign-off of release run 1.4 had not run at the landing | sign-off `lvs`, release run 1.4 |
+| Function of the netlist | rtl, equiv, gatesim, crossings | open: sign-off of release run 1.4 had not run at the landing | sign-off, release run 1.4 |
+| Crossings | `rst_core_n` into `clk_ring` through a synchronizer | open: sign-off of release run 1.4 had not run at the landing | sign-off `crossings`, release run 1.4 |
+| Power, IR drop | IR drop 2% per rail | open: sign-off of release run 1.4 had not run at the landing | sign-off `power`, `ir`, release run 1.4 |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | after the ECO: 0 slew and 0 capacitance pins at ss (the flow's kit-rule count); open: sign-off of release run 1.4 had not run at the landing | sign-off `electrical`, release run 1.4 |
+| Clock-pin transition | 150 ps at tt | open: sign-off of release run 1.4 had not run at the landing | sign-off `clocks`, release run 1.4 |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | open: sign-off of release run 1.4 had not run at the landing | sign-off `clocks`, release run 1.4 |
+| Antennas | none | 0 antenna nets after the ECO and the trunk clearing session; open: sign-off of release run 1.4 had not run at the landing | sign-off `antenna`, release run 1.4 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | open: sign-off of release run 1.4 had not run at the landing | `make clock-report`, release run 1.4 (`runs/clock_report.rst`) |
+| Liberty model | within 20 ps of the block at each corner | open: no views of release 1.4 yet | `make check-views-liberty`, release run 1.4 |
 
 ## Status of release 1.4
 
-Closed at release 1.4 (commits ffa7014 to 23b7d1f):
+Closed at release 1.4 (commits ffa7014 to fa14daf):
 
 - The three mends, each with its directed runs failing on the RTL before
   the mend (ffa7014) and passing after (section Release 1.4), and
   `make mend-bad`.
-- Function on the mended RTL: `signoff run --only
-  lock,design,bench,coverage,mutants` passes at 075063b (12 bench runs,
-  lines 99.6% and branches 99.1%, mutants 28 of 30 with release 1.3's two
-  survivors, 20 of 20 in control); `tests/run_bench.sh` passes all 16 runs,
+- The router markers at F64's `din0[28]`: the ECO fills the routing
+  stage's same-net notch there before it routes, and its route check of
+  the filled place passes (release run 1.4). The commands of
+  `make route-check-bad`, run by hand on the first attempt's routed
+  database, show the check failing on a notch of the same shape at
+  `din0[27]` and passing once it is filled; the target itself needs the
+  final database and has not run.
+- Release run 1.4 up to the ECO: global route with 0 overflow, the ECO's
+  two passes with 0 router markers, 0 new antenna nets and, with the
+  kit's rules, setup +0.328 ns, hold +0.055 ns, 0 slew and 0 capacitance
+  pins at ss; the trunk clearing session with 0 markers and 0 antenna
+  nets.
+- Function on the mended RTL: `tests/run_bench.sh` passes all 16 runs,
   `clocks_per_spectrum` 512 for 512 points.
 - The interface specification, the plan, the integration notes and the
-  reference model state the mended rules; the constraints of every mode
-  bound `rst_core_n`'s path into `u_ring_core_sync` on its own, and the
-  reset exceptions cover only clear pins.
+  reference model state the mended rules.
 
 Open at release 1.4:
 
-- The layout and its sign-off. The first release run attempt (clean clone
-  of c5ae4e5) routed with 0 overflow and -0.073 ns at global route, but
-  detailed routing left 6 markers on one net, a met4 notch where the route
-  jogs onto the track 0.4 um above F64's `din0[28]`. The ECO stopped on 4
-  of them (`runs/release_1_4.rst`). The second attempt, `make signoff` in a
-  clean clone of 23b7d1f, has the first attempt's databases through the
-  tree step and the same slack at global route. Its first detailed routing
-  pass ended on the same 2 markers at the same place, and the landing
-  stopped it. No layout figure of release 1.4 is signed off, and release
-  1.4 has no views yet.
-- Sign-off's crossing report on the mended netlist, which needs the layout.
+- The layout and its sign-off. Release run 1.4 (`runs/release_1_4.rst`)
+  was in the trunk route stage at the landing, in the session that
+  routes again the trunk of the one marker between a trunk and a supply
+  stripe: its detailed route was in its last iteration (index 4, on
+  stubborn tiles) with 11 violations, 18 minutes into it. So these are
+  all open: the trunk route stage's result, the GDS, SIGNOFF PASS, the own checks on the routed block, the clock
+  report, the views of version 1.4 and sign-off's crossing report on the
+  mended netlist. Every figure of the table marked open waits for them;
+  release 1.3's signed-off figures are in `doc/release.rst`.
+- The trunk route session repairs trunk antennas before it routes the
+  trunks of trunk-only markers again (commit fa14daf). In a trial on the
+  same trunk clearing result at 6 threads, the second route put a new
+  trunk, `clock_trunk_clk_core_branch_5_5_out`, over an antenna ratio,
+  which the session then refuses; the order of the two steps is the next
+  change if the release run stops there.
 - Sign-off's bench takes at most 12 runs, so `acq_short`, `holdoff`,
   `readout_reset` and `ring_reset_two_writes` run only in `make bench` and
   CI.
