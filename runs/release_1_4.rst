@@ -256,7 +256,12 @@ one antenna round of diodes on 2 nets, and found one marker that no other
 net shares, between ``clock_trunk_clk_core_branch_2_7_out`` and a VPWR
 stripe on met4, as in step 2. It was routing that trunk again: the
 router's last iteration (index 4, on stubborn tiles) had 11 violations
-and was at 70% after 18 minutes. The landing stops the run there.
+and was at 70% after 18 minutes. That route ended at 05:30 (5,643 s into
+the session) with the same trunk still in a marker that no other net
+shares, and the session began its second and last round on it, which
+the landing stops. Routing the trunk again does not clear this marker:
+the next step is to find the cause at the stripe, (874.80, 1310.40) to
+(875.08, 1311.00) on met4, rather than to route again.
 
 A trial of that session's script on the first pass's trunk clearing
 result (``5_5_trunk_clear.odb``, the same inputs; 6 threads, so not the

@@ -168,8 +168,10 @@ Open at release 1.4:
   was in the trunk route stage at the landing, in the session that
   routes again the trunk of the one marker between a trunk and a supply
   stripe: its detailed route was in its last iteration (index 4, on
-  stubborn tiles) with 11 violations, 18 minutes into it. So these are
-  all open: the trunk route stage's result, the GDS, SIGNOFF PASS, the own checks on the routed block, the clock
+  stubborn tiles) with 11 violations, 18 minutes into it. That route
+  ended 94 minutes into the session with the same trunk still in a
+  marker against the stripe, and the second and last round had begun:
+  routing the trunk again does not clear it. So these are all open: the trunk route stage's result, the GDS, SIGNOFF PASS, the own checks on the routed block, the clock
   report, the views of version 1.4 and sign-off's crossing report on the
   mended netlist. Every figure of the table marked open waits for them;
   release 1.3's signed-off figures are in `doc/release.rst`.
