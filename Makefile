@@ -222,13 +222,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # the ECO's result, as in release 1.1, whose trunk wire left met1 and met2
 # stubs at the pins. make trunk-route runs the stage alone.
 ZFFT_TRUNK_ROUTE ?= 1
-TRUNK_ROUTE_FILES := flow/trunk_clear.tcl flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_common.tcl flow/eco.tcl $(ROUTE_CHECK_FILES)
-$(STAMPS)/trunk.inputs: FORCE $(STAMPS)/eco.done
-	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_ROUTE_FILES),)
+# The clearing session has a stamp of its own, so that a change to the
+# later sessions starts from its result.
+TRUNK_CLEAR_FILES := flow/trunk_clear.tcl flow/trunk_common.tcl $(ROUTE_CHECK_FILES)
+TRUNK_ROUTE_FILES := flow/trunk_route.tcl flow/trunk_mend.tcl flow/eco.tcl
+$(STAMPS)/trunk_clear.inputs: FORCE $(STAMPS)/eco.done
+	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_CLEAR_FILES),)
 
-$(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
+$(STAMPS)/trunk_clear.done: $(STAMPS)/trunk_clear.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=5_5_trunk_clear
 	$(call route_check,5_5_trunk_clear)
+	@touch $@
+
+$(STAMPS)/trunk.inputs: FORCE $(STAMPS)/trunk_clear.done
+	$(call hash_inputs,$(STAMPS)/trunk_clear.inputs $(TRUNK_ROUTE_FILES),)
+
+$(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_5_trunk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_6_trunk_mend
 	$(call route_check,5_6_trunk_mend)
@@ -306,6 +315,31 @@ sram-reach-bad: $(STAMPS)/place.done
 	  { tail -20 build/flow-scratch/sram_reach_bad.log; echo "sram-reach-bad: FAIL, not failed on the dout1 load"; exit 1; }
 	@echo "sram-reach-bad: PASS"
 
+# Trunk spacing from the supply wires on the routed block, and the bad case
+# trunk-supply-check lists each place of the final database where a trunk's
+# met3 or met4, at the width it was routed at, lies under the layer's
+# spacing from a supply wire, and fails on any. trunk-supply-check-bad adds
+# a trunk met4 end 0.28 um from a VPWR stripe
+# (tests/cases/trunk_near_stripe.tcl): the check must fail on it.
+.PHONY: trunk-supply-check trunk-supply-check-bad
+trunk-supply-check: $(STAMPS)/gds.done
+	DATABASE=$(CHECK_RESULTS)/6_final.odb REPORT=$(CHECK_REPORTS)/6_final_trunk_supply_gaps.txt \
+	  $(OPENROAD) flow/trunk_supply_check.tcl
+
+trunk-supply-check-bad: $(STAMPS)/gds.done
+	@mkdir -p build/flow-scratch
+	@echo "trunk-supply-check-bad: a trunk's met4 end 0.28 um from a VPWR stripe must fail"
+	DATABASE=$(CHECK_RESULTS)/6_final.odb BAD=build/flow-scratch/trunk_near_stripe.odb \
+	  $(OPENROAD) tests/cases/trunk_near_stripe.tcl
+	@if DATABASE=build/flow-scratch/trunk_near_stripe.odb REPORT=build/flow-scratch/trunk_near_stripe.txt \
+	    $(OPENROAD) flow/trunk_supply_check.tcl > build/flow-scratch/trunk_near_stripe.log 2>&1; then \
+	  cat build/flow-scratch/trunk_near_stripe.log; echo "trunk-supply-check-bad: FAIL, the trunk end passed"; exit 1; fi
+	@grep -E "trunk_supply_check: FAIL, 1 trunk places" build/flow-scratch/trunk_near_stripe.log || \
+	  { tail -20 build/flow-scratch/trunk_near_stripe.log; echo "trunk-supply-check-bad: FAIL, not failed on the one place"; exit 1; }
+	@grep -E "^clock_trunk_clk_core_branch_2_7_out met4 0.280 " build/flow-scratch/trunk_near_stripe.txt || \
+	  { echo "trunk-supply-check-bad: FAIL, the place is not listed"; exit 1; }
+	@echo "trunk-supply-check-bad: PASS"
+
 # Filled notches of the routed block, and the bad case
 # route-check checks every notch that the ECO and trunk stages filled, on
 # the final database. route-check-bad makes a same-net notch of the shape
@@ -362,7 +396,7 @@ ir-sources-bad: ir-sources
 # when it ends, with the slew and capacitance count of the last routed
 # stage. Every check runs even when an earlier one fails, and the target
 # fails if any did, or if the count is not zero.
-SIGNOFF_OWN_CHECKS := route-check route-check-bad views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
+SIGNOFF_OWN_CHECKS := route-check route-check-bad trunk-supply-check trunk-supply-check-bad views check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-sdc check-views-sdc-bad check-views-liberty check-views-liberty-bad clock-report clock-report-bad sram-reach sram-reach-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad ir-sources ir-sources-bad
 SIGNOFF_LOG := build/signoff-run.log
 ECO_ELECTRICAL := $(REPORTS)/$(ROUTED)_electrical.rpt
 signoff: $(STAMPS)/gds.done

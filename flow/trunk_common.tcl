@@ -51,11 +51,17 @@ proc antenna_rounds {tag report route_args} {
         detailed_route {*}$route_args
         set antennas [antenna_nets $report]
     }
+    place_fillers
+    return $antennas
+}
+
+# Fill without padding, as the flow's fill step does, connect the supplies
+# and check the placement
+proc place_fillers {} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-    return $antennas
 }
 
 # Return the nets named in a router report's markers, supply nets left out
@@ -79,8 +85,9 @@ proc marker_nets {report} {
     return $nets
 }
 
-# Return the shapes of a net's wire as {is_via layers x0 y0 x1 y1}, where
-# layers holds a wire's layer, or a via's bottom and top layers
+# Return the shapes of a net's wire as {is_via layers x0 y0 x1 y1 via},
+# where layers holds a wire's layer, or a via's bottom and top layers, and
+# via is the via, or empty for a wire
 proc wire_shapes {net} {
     set shapes {}
     if {[$net getWire] eq "NULL"} { return $shapes }
@@ -95,9 +102,10 @@ proc wire_shapes {net} {
                 set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
                 set layers [list [$via getBottomLayer] [$via getTopLayer]]
             } else {
+                set via {}
                 set layers [list [odb::dbWirePathShape_layer_get $path_shape]]
             }
-            lappend shapes [list [$shape isVia] $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend shapes [list [$shape isVia] $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via]
         }
     }
     return $shapes
@@ -116,4 +124,96 @@ proc trunk_off_rule {trunk_nets} {
         }
     }
     return $flagged
+}
+
+# Count the places where a trunk's wire on met3 or met4 lies within the
+# layer's spacing of a supply net's special wire on that layer, and write
+# each place to the report as "trunk layer gap x0 y0 x1 y1" (um, the trunk
+# shape's box)
+# The router's path search reads a trunk wire at the default width near a
+# fixed shape, and its own check reads it at the rule's width, so such a
+# place is found here by query of the database, over the whole block. A via
+# counts with its own box on each metal layer. The spacing asked is the layer's for the wider of the two shapes and their
+# parallel run; shapes that overlap count too.
+proc trunk_supply_gaps {trunk_nets report} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set column [expr {round(20 * $dbu)}]
+    set supply {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set boxes [via_layer_boxes $via [$box xMin] [$box yMin]]
+                } else {
+                    set boxes [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+                foreach layer_box $boxes {
+                    lassign $layer_box layer
+                    if {$layer ni {met3 met4}} continue
+                    set shape [lrange $layer_box 1 end]
+                    for {set c [expr {[$box xMin] / $column}]} {$c <= [$box xMax] / $column} {incr c} {
+                        dict lappend supply $layer,$c $shape
+                    }
+                }
+            }
+        }
+    }
+    if {![dict size $supply]} { error "trunk_supply_gaps: no supply wire on met3 or met4" }
+    set handle [open $report w]
+    set places 0
+    foreach net $trunk_nets {
+        foreach shape [wire_shapes $net] {
+            lassign $shape is_via layers x0 y0 x1 y1 via
+            if {$is_via} {
+                set boxes [via_layer_boxes $via $x0 $y0]
+            } else {
+                set boxes [list [list [[lindex $layers 0] getName] $x0 $y0 $x1 $y1]]
+            }
+            foreach layer_box $boxes {
+                lassign $layer_box name x0 y0 x1 y1
+                if {$name ni {met3 met4}} continue
+                set layer [[[ord::get_db] getTech] findLayer $name]
+                set worst {}
+                for {set c [expr {($x0 - 1000) / $column}]} {$c <= ($x1 + 1000) / $column} {incr c} {
+                    if {![dict exists $supply $name,$c]} continue
+                    foreach other [dict get $supply $name,$c] {
+                        lassign $other a0 b0 a1 b1
+                        set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
+                        set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
+                        if {$dx > 1000 || $dy > 1000} continue
+                        set gap [expr {$dx > 0 && $dy > 0 ? sqrt($dx * $dx + $dy * $dy) : max($dx, $dy)}]
+                        set width [expr {max(min($x1 - $x0, $y1 - $y0), min($a1 - $a0, $b1 - $b0))}]
+                        set run [expr {$dx > 0 ? max(0, min($y1, $b1) - max($y0, $b0)) : max(0, min($x1, $a1) - max($x0, $a0))}]
+                        set spacing [$layer getSpacing $width $run]
+                        if {$gap < $spacing && ($worst eq {} || $gap < $worst)} { set worst $gap }
+                    }
+                }
+                if {$worst eq {}} continue
+                incr places
+                puts $handle [format "%s %s %.3f %.3f %.3f %.3f %.3f" [$net getName] $name \
+                    [expr {$worst / $dbu}] [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+            }
+        }
+    }
+    close $handle
+    return $places
+}
+
+# Return a via's metal shapes as {layer x0 y0 x1 y1}, for the via placed
+# with the lower left corner of its box at (x, y)
+proc via_layer_boxes {via x y} {
+    set bbox [$via getBBox]
+    set dx [expr {$x - [$bbox xMin]}]
+    set dy [expr {$y - [$bbox yMin]}]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$layer getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $boxes
 }

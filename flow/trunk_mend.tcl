@@ -98,10 +98,14 @@ foreach net $trunk_nets {
 orfs_write_db $::env(RESULTS_DIR)/5_6_trunk_mend.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_6_trunk_mend.sdc
 
-# Refuse markers, any antenna violation and trunk wire off the rule
+# Refuse markers, any antenna violation, trunk wire off the rule and trunks
+# under the spacing from a supply wire (listed in
+# 5_6_trunk_mend_supply_gaps.txt)
 set flagged [trunk_off_rule $trunk_nets]
-puts "trunk_mend: $flagged trunk segments off the rule, $filled router markers filled as same-net notches, $markers others ($kept of them left from the trunk route), [llength $antennas] antenna nets ([elapsed])"
+set gaps [trunk_supply_gaps $trunk_nets $::env(REPORTS_DIR)/5_6_trunk_mend_supply_gaps.txt]
+puts "trunk_mend: $flagged trunk segments off the rule, $filled router markers filled as same-net notches, $markers others ($kept of them left from the trunk route), [llength $antennas] antenna nets, $gaps trunk places under the spacing from a supply wire ([elapsed])"
 if {$markers > 0} { error "trunk_mend: $markers router markers, $kept of them from the trunk route, the rest in $drc_report" }
 if {[llength $antennas] > 0} { error "trunk_mend: antenna violations on $antennas" }
 if {$flagged > 0} { error "trunk_mend: $flagged trunk segments off met3 and met4 at twice the default width" }
+if {$gaps > 0} { error "trunk_mend: $gaps trunk places under the spacing from a supply wire, in 5_6_trunk_mend_supply_gaps.txt" }
 if {![design_is_routed]} { error "trunk_mend: the design has unrouted nets" }

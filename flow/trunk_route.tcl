@@ -11,22 +11,42 @@ proc elapsed {} { return "[expr {[clock seconds] - $::started}] s" }
 set trunk_nets [trunk_nets $block]
 puts "trunk_route: [llength $trunk_nets] trunk nets"
 
-# Route the trunks at the default spacing
+# Set the trunk rule's spacing
 # The requirements ask for twice the default width only. At twice the
 # spacing as well, the trunk routed alone from met3 up could not pass between
 # the via stacks of the buffers that stand together at a quarter's centre,
 # nor beside the supply grid's met3 pads, and left 17 of its 25 markers
-# there on route run 8.
+# there on route run 8. At the default spacing on both layers, release run
+# 1.4 left a trunk's met4 0.28 um from a VPWR stripe: the trunk climbed from
+# met3 to met4 on the first met4 track past the stripe, whose centre lies
+# 0.58 um from the stripe's edge, and its met4 wire, extended past the via
+# by half its width (0.3 um), ended 0.28 um from the stripe. The router's
+# check marked it, but routing that trunk again for 94 minutes put it back
+# in the same place: the path search keeps the spacing there as for a wire
+# end of the default half width (0.15 um). So the rule's spacing on met4 is
+# the layer's spacing plus the difference between the two half widths,
+# 0.45 um. On the same inputs at 8 threads the route then left no marker and
+# no trunk under the spacing from a supply wire; 0.45 um on met3 as well
+# shorted trunks to the supply vias' met3 pads (runs/release_1_4.rst).
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} { error "trunk_route: no rule clock_trunk" }
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach layer_name {met3 met4} {
     set layer [$tech findLayer $layer_name]
     set layer_rule [$rule getLayerRule $layer]
-    $layer_rule setSpacing [$layer getSpacing]
+    set spacing [$layer getSpacing]
+    if {$layer_name eq "met4"} {
+        incr spacing [expr {([$layer_rule getWidth] - [$layer getWidth]) / 2}]
+    }
+    $layer_rule setSpacing $spacing
     puts [format "trunk_route: rule clock_trunk on %s, %.2f um wide, %.2f um apart" \
         $layer_name [expr {[$layer_rule getWidth] / $dbu}] [expr {[$layer_rule getSpacing] / $dbu}]]
 }
+
+# Take the fillers out
+# They go back in after the last route: taken out after a detailed route,
+# they took 15 to 25 minutes in the router's callbacks.
+remove_fillers
 
 # Take the trunk wires away and route them globally
 foreach net $trunk_nets {
@@ -49,18 +69,12 @@ set_routing_layers -signal met3-met4 -clock met3-met4
 # index 4, and the markers, if any, go to the mending session.
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 4]
+file delete -force $drc_report
 detailed_route {*}$route_args
 puts "trunk_route: routed ([elapsed])"
 
-# Check the antennas
-# A trunk net over a ratio stops the stage, since a diode's connection would
-# be routed on met1 and met2 in the mending session. Other nets over a ratio
-# (the router here routes again a few nets in a trunk's way) are routed
-# again in that session.
-set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
-set antenna_nets [antenna_nets $antenna_report]
-
-# Repair the trunks' antennas with diodes
+# Repair the trunks' antennas with diodes, after the last route of the
+# trunks
 # Held to met3 and met4 with met3 horizontal, a trunk that leaves its
 # driver on met4 reaches a buffer's input on met3, and that met3 sees only
 # the input's gate until met4 joins it to the driver: on the release 1.4
@@ -69,8 +83,11 @@ set antenna_nets [antenna_nets $antenna_report]
 # router's jumpers need a horizontal layer above met3, which the block does
 # not route on. A diode beside the input is joined, like the buffers' own
 # pins, by a via stack under the trunk's met3, since the router here uses
-# met3 and met4 alone; the trunk rule check below judges its wire. Other
-# nets' diodes come with the same rounds.
+# met3 and met4 alone. Other nets' diodes come with the same rounds; without
+# a trunk antenna, the other nets over a ratio (the router here routes again
+# a few nets in a trunk's way) are routed again in the mending session.
+set antenna_report $::env(REPORTS_DIR)/5_5_trunk_antennas.log
+set antenna_nets [antenna_nets $antenna_report]
 set trunk_antennas {}
 foreach net $trunk_nets {
     if {[$net getName] in $antenna_nets} { lappend trunk_antennas [$net getName] }
@@ -78,73 +95,29 @@ foreach net $trunk_nets {
 if {[llength $trunk_antennas] > 0} {
     puts "trunk_route: diodes for the trunk antenna nets $trunk_antennas"
     set antenna_nets [antenna_rounds trunk_route $antenna_report $route_args]
+} else {
+    place_fillers
 }
-
-# Route again the trunks of markers that no other net shares
-# The mending session routes again only the other nets of a marker, so a
-# marker between a trunk and a supply net, another trunk or a fixed shape
-# stays there. With the iterations cut at index 4, the release 1.4 run left
-# one such marker (a trunk 0.28 um from a VPWR stripe on met4). The trunks
-# of such markers lose their wires and are routed again, in up to two
-# rounds, and their antennas are checked again after.
-proc trunk_only_marker_nets {report trunk_nets} {
-    set block [ord::get_db_block]
-    set found {}
-    if {![file exists $report]} { return $found }
-    set handle [open $report]
-    foreach line [split [read $handle] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        set trunks {}
-        set other 0
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-            if {$net eq "NULL"} { error "trunk_route: no net $name in $report" }
-            if {$net in $trunk_nets} {
-                lappend trunks $net
-            } elseif {[$net getSigType] ni {POWER GROUND}} {
-                set other 1
-            }
-        }
-        if {$other} continue
-        foreach net $trunks {
-            if {$net ni $found} { lappend found $net }
-        }
-    }
-    close $handle
-    return $found
-}
-for {set round 1} {$round <= 2} {incr round} {
-    set again [trunk_only_marker_nets $drc_report $trunk_nets]
-    if {![llength $again]} break
-    set names {}
-    foreach net $again {
-        lappend names [$net getName]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "trunk_route: round $round routes again the trunks of markers without another net: $names"
-    global_route -congestion_iterations 30 -verbose
-    detailed_route {*}$route_args
-    puts "trunk_route: round $round routed ([elapsed])"
-}
-set antenna_nets [antenna_nets $antenna_report]
 
 # Write the result before the checks, so that a refused route can be read
 orfs_write_db $::env(RESULTS_DIR)/5_5_trunk.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_trunk.sdc
 
-puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
-
-# Count the router markers and the trunk wire off the rule
+# Count the router markers, the trunk wire off the rule, the trunks' antenna
+# violations and the places where a trunk lies under the spacing from a
+# supply wire (listed in 5_5_trunk_supply_gaps.txt)
 set markers [router_markers $drc_report]
 set flagged [trunk_off_rule $trunk_nets]
 set trunk_antennas {}
 foreach net $trunk_nets {
     if {[$net getName] in $antenna_nets} { lappend trunk_antennas [$net getName] }
 }
-puts "trunk_route: $flagged trunk segments off the rule, $markers router markers, [llength $trunk_antennas] trunk antenna nets ([elapsed])"
+set gaps [trunk_supply_gaps $trunk_nets $::env(REPORTS_DIR)/5_5_trunk_supply_gaps.txt]
+puts "trunk_route: [llength $antenna_nets] antenna nets: $antenna_nets"
+puts "trunk_route: $flagged trunk segments off the rule, $markers router markers, [llength $trunk_antennas] trunk antenna nets, $gaps trunk places under the spacing from a supply wire ([elapsed])"
 
-# Refuse trunk antennas and trunk wire off the rule
+# Refuse trunk antennas, trunk wire off the rule and trunks too near a
+# supply wire
 # Markers and the other nets' antenna violations are left to the mending
 # session (flow/trunk_mend.tcl), which routes the other nets in them again
 # on every layer. On the release 1.2 attempt's first start this session left 10
@@ -154,3 +127,4 @@ puts "trunk_route: $flagged trunk segments off the rule, $markers router markers
 # another net, too, is routed on met3 and met4 alone.
 if {[llength $trunk_antennas] > 0} { error "trunk_route: antenna violations on the trunk nets $trunk_antennas" }
 if {$flagged > 0} { error "trunk_route: $flagged trunk segments off met3 and met4 at twice the default width" }
+if {$gaps > 0} { error "trunk_route: $gaps trunk places under the spacing from a supply wire, in 5_5_trunk_supply_gaps.txt" }
