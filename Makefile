@@ -225,7 +225,7 @@ ZFFT_TRUNK_ROUTE ?= 1
 # The clearing session has a stamp of its own, so that a change to the
 # later sessions starts from its result.
 TRUNK_CLEAR_FILES := flow/trunk_clear.tcl flow/trunk_common.tcl $(ROUTE_CHECK_FILES)
-TRUNK_ROUTE_FILES := flow/trunk_route.tcl flow/trunk_mend.tcl flow/eco.tcl
+TRUNK_ROUTE_FILES := flow/trunk_route.tcl flow/trunk_mend.tcl flow/trunk_hold.tcl flow/eco.tcl
 $(STAMPS)/trunk_clear.inputs: FORCE $(STAMPS)/eco.done
 	$(call hash_inputs,$(STAMPS)/eco.inputs $(TRUNK_CLEAR_FILES),)
 

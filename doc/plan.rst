@@ -746,15 +746,26 @@ met4 between the buffers at the spine's centre, and global routing
 overflowed there. Then it
 routes the trunk nets alone with met3 as the lowest layer, so that the vias
 stack over each pin. That route uses twice the default width and the
-default spacing: at twice the spacing too, the via stacks of the buffers
-that stood together at a quarter's centre and the supply grid's met3 pads
-left no legal path. In that session every net
+default spacing on met3: at twice the spacing too, the via stacks of the
+buffers that stood together at a quarter's centre and the supply grid's
+met3 pads left no legal path. On met4 its spacing is 0.45 um, the layer's
+0.3 um and the difference between the trunk's and the default half width.
+A trunk wire ends half its width (0.3 um) past its last via, and the
+router's path search keeps the spacing at such an end as for a
+default-width wire (0.15 um): at the default spacing, a trunk that climbed
+to met4 on the first met4 track past a stripe, 0.58 um from the stripe's
+edge, ended 0.28 um from it, and routing that trunk again put it back.
+The trunk's antennas are repaired by diodes after the trunks' last route,
+and the session refuses any trunk met3 or met4 that lies under the
+layer's spacing from a supply wire anywhere in the block, found by query
+of the database (``make trunk-supply-check`` checks the final database).
+In that session every net
 is held to met3 and met4, so the router cannot move another net out of a
 trunk's way. A third session therefore keeps the trunks as they are,
 hidden from the router behind blockages of their own shapes, and routes
 the other nets of the remaining markers and antenna violations again on
-every layer. Any router marker, antenna violation or trunk wire off met3
-and met4 stops the stage, and its result is extracted and counted for slew
+every layer. Any router marker, antenna violation, trunk wire off met3
+and met4 or trunk under the spacing from a supply wire stops the stage, and its result is extracted and counted for slew
 and capacitance as the ECO's is.
 
 Trunk buffer sites. A pin under a met4 supply stripe has no via stack to

@@ -42,8 +42,11 @@ What changed from 1.3
 - Flow: after each detailed route the ECO and the trunk route stage fill
   same-net notches, and a session of its own checks each filled place
   (plan, section Floorplan; ``make route-check``, ``make route-check-bad``);
-  the trunk route session repairs trunk antennas with diodes and routes
-  again the trunks of markers that no other net shares.
+  the trunk route keeps its met4 0.45 um from other metal, so that no
+  trunk ends under the spacing from a supply stripe, repairs trunk
+  antennas with diodes after its last route, and refuses any trunk under
+  the spacing from a supply wire (``make trunk-supply-check``,
+  ``make trunk-supply-check-bad``).
 - ``make signoff`` signs off the one layout; release 1.3's ECO targets stay
   in the tree outside the build and CI, and run at commit 84d3115.
 

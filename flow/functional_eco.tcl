@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_common.tcl]
+source [file join [file dirname [info script]] trunk_hold.tcl]
 set step $::env(FUNCTIONAL_ECO_STEP)
 if {$step ni {patch finish}} { error "functional_eco: unknown step $step" }
 set started [clock seconds]
@@ -22,56 +23,6 @@ proc find_net {name} {
     if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
     if {$net eq "NULL"} { error "functional_eco: no net $name" }
     return $net
-}
-
-# Hold the trunks' wires aside behind blockages of their own shapes
-# The router reads a stored double-width trunk wire as a narrow one with
-# faults and routes it again (see the ECO's route step). Made special, a
-# trunk net is left alone by both routers, but the detailed router then
-# deleted its wire. So each trunk wire is detached from its net while the
-# router runs, every shape of it stands as a blockage on its layer, and the
-# wire is attached again afterwards.
-proc hide_trunks {trunk_nets} {
-    set blockages {}
-    set held {}
-    foreach net $trunk_nets {
-        foreach shape [wire_shapes $net] {
-            lassign $shape is_via layers x0 y0 x1 y1
-            foreach layer $layers {
-                if {[$layer getType] ne "ROUTING"} continue
-                lappend blockages [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
-            }
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { error "functional_eco: trunk net [$net getName] has no wire" }
-        $wire detach
-        lappend held $net $wire
-        $net clearGuides
-        $net setSpecial
-    }
-    puts "functional_eco: [llength $blockages] blockages over the trunk wires"
-    return [list $blockages $held]
-}
-
-proc show_trunks {hidden} {
-    lassign $hidden blockages held
-    foreach blockage $blockages {
-        odb::dbObstruction_destroy $blockage
-    }
-    foreach {net wire} $held {
-        if {[$net getWire] ne "NULL"} { error "functional_eco: the router wired trunk net [$net getName]" }
-        $wire attach $net
-        $net clearSpecial
-    }
-}
-
-# Return every trunk wire's shapes, to compare before and after
-proc trunk_shapes {trunk_nets} {
-    set shapes {}
-    foreach net $trunk_nets {
-        lappend shapes [$net getName] [wire_shapes $net]
-    }
-    return $shapes
 }
 
 # Give each pin of an antenna violation a diode beside its cell
@@ -125,14 +76,14 @@ proc legalize_added {} {
 
 # Route the given nets again, with the trunks held
 proc route_nets {nets drc_report} {
-    set hidden [hide_trunks $::trunk_nets]
+    set hidden [hide_trunks functional_eco $::trunk_nets]
     foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -congestion_iterations 30 -verbose
     detailed_route -output_drc $drc_report -verbose 1
-    show_trunks $hidden
+    show_trunks functional_eco $hidden
     return [router_markers $drc_report]
 }
 

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_common.tcl]
+source [file join [file dirname [info script]] trunk_hold.tcl]
 load_design 5_5_trunk.odb 5_5_trunk.sdc
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -28,39 +29,29 @@ foreach net $mended {
 }
 puts "trunk_mend: [llength $mended] other nets routed again: $names"
 
-# Hide the trunks behind blockages of their own shapes
-# Read back from the database, a trunk wire is taken by the router for a
-# violation and routed again on met1 and met2: 302 trunk segments came off
-# the rule in a trial. So the trunks are marked special, which the router
-# neither routes nor rips up, and every shape of their wires becomes a
-# blockage on its layer (a via's on both of its metal layers), so that the
-# other nets keep their distance. With their guides left, the router
-# stopped on them (DRT-0218), as in the clearing session.
-set blockages {}
-foreach net $trunk_nets {
-    foreach shape [wire_shapes $net] {
-        lassign $shape is_via layers x0 y0 x1 y1
-        foreach layer $layers {
-            if {[$layer getType] ne "ROUTING"} continue
-            lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-        }
-    }
-    $net clearGuides
-    $net setSpecial
-}
-puts "trunk_mend: [llength $blockages] blockages over the trunk wires"
+# Hold the trunks aside behind blockages of their own shapes
+# (flow/trunk_hold.tcl)
+set trunks_before [trunk_shapes $trunk_nets]
+set hidden [hide_trunks trunk_mend $trunk_nets]
 
 # Route them and repair their antennas
+# The fillers come out before the route and go back after the last one, as
+# in the trunk route session.
 set drc_report $::env(REPORTS_DIR)/5_5_trunk_mend_drc.rpt
 file delete -force $drc_report
+set antennas {}
 if {[llength $mended]} {
+    remove_fillers
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -congestion_iterations 30 -verbose
     set route_args [list -output_drc $drc_report -verbose 1]
     detailed_route {*}$route_args
-    set antennas [antenna_rounds trunk_mend $::env(REPORTS_DIR)/5_5_trunk_mend_antennas.log $route_args]
-} else {
-    set antennas {}
+    set antenna_report $::env(REPORTS_DIR)/5_5_trunk_mend_antennas.log
+    if {[llength [antenna_nets $antenna_report]]} {
+        set antennas [antenna_rounds trunk_mend $antenna_report $route_args]
+    } else {
+        place_fillers
+    }
 }
 
 # Fill the same-net notches that the router left (flow/notch_fill.tcl)
@@ -88,13 +79,9 @@ foreach line [split [read $handle] \n] {
 close $handle
 incr markers $kept
 
-# Lift the blockages and show the trunks again
-foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-}
-foreach net $trunk_nets {
-    $net clearSpecial
-}
+# Lift the blockages and attach the trunk wires again, unchanged
+show_trunks trunk_mend $hidden
+if {[trunk_shapes $trunk_nets] ne $trunks_before} { error "trunk_mend: the trunk wires changed" }
 orfs_write_db $::env(RESULTS_DIR)/5_6_trunk_mend.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_6_trunk_mend.sdc
 

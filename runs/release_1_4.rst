@@ -280,3 +280,57 @@ checks on the routed block with their bad cases (``route-check-bad``
 among them), the clock report, the views of version 1.4, sign-off's
 crossing report on the mended netlist, and the figures before and after
 against release 1.3.
+
+The trunk and the stripe
+------------------------
+
+The marker of step 2 and 3, read from that run's ``5_5_trunk.odb`` (step
+2, MD5 98e1400aed6fd7fa20219f6775a41020): trunk
+``clock_trunk_clk_core_branch_2_7_out`` comes from the west on met3 at
+y = 1310.40 to 1311.00, crosses the VPWR stripe (met4, x = 873.20 to
+874.80) on met3, climbs to met4 by a via at x = 875.38, which is the first
+met4 track past the stripe (tracks at 0.46 + 0.92k um), and turns on met4
+to its vertical run on the next track, x = 876.30. Its met4 wire
+(0.6 um wide) runs from the via to that track and is extended past the
+via by half its width, so it ends at x = 875.08, 0.28 um from the stripe,
+under met4's spacing of 0.3 um. A via on the next track would have served;
+nothing else holds met3 or met4 there. The router's check marks the
+place, and routing that trunk alone again in step 3 put the via back on
+the same track: the path search keeps the spacing at the wire's end as for a
+default-width wire, whose end would lie 0.15 um past the via, at
+x = 875.23, 0.43 um from the stripe.
+
+So the trunk route now sets the trunk rule's met4 spacing to 0.45 um, the
+layer's 0.3 um and the difference of the two half widths, and keeps met3 at
+0.3 um (commit 389f1cf). Trials of the trunk route alone on the same
+inputs, the release run's ``5_5_trunk_clear.odb`` (MD5
+6ac6042ad75b49eea7183abd074f2d59, the same in both of its clearing
+sessions), checked by ``trunk_supply_gaps`` over the whole block:
+
+.. code-block:: text
+
+   rule spacing met3/met4  threads  route   router markers  trunk places under the supply spacing
+   0.30 / 0.30 (step 2)    8        337 s   1               1 (branch_2_7_out, met4, 0.280 um)
+   0.30 / 0.45             8        542 s   0               0
+   0.45 / 0.45             6        536 s   4               3 (met3 shorts to the supply vias' pads)
+
+Both routes with 0.45 um on met4 left the same two trunk antennas as
+step 2, which the session repairs with diodes after its route.
+
+The check alone (``flow/trunk_supply_check.tcl``) on the route before and
+after the change, same inputs:
+
+.. code-block:: text
+
+   before (step 2's 5_5_trunk.odb):
+   clock_trunk_clk_core_branch_2_7_out met4 0.280 875.080 1310.400 876.600 1311.000
+   Error: trunk_supply_check.tcl, 23 trunk_supply_check: FAIL, 1 trunk places under the spacing from a supply wire
+   after (0.30 / 0.45 trial's 5_5_trunk.odb):
+   trunk_supply_check: PASS, 107 trunk nets, no place under the spacing from a supply wire
+
+Its bad case (``tests/cases/trunk_near_stripe.tcl``) adds a met4 segment
+of the trunk rule's width to the same trunk, ending 0.28 um east of the
+VPWR stripe nearest its driver. On the ECO's result of step 2 the check
+then failed with that one place (``met4 0.280 1037.920 1271.290 1039.420
+1271.890``); ``make trunk-supply-check-bad`` runs it on the final
+database.
