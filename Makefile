@@ -216,11 +216,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # antennas, and stops on any marker, antenna violation or trunk wire off the
 # rule; its result is 5_6_trunk_mend.odb. That result is extracted with the
 # kit's rules in a session of its own and its slew and capacitance pins at
-# ss are counted into 5_6_trunk_mend_electrical.rpt, which make signoff then
-# reads in place of the ECO's count. ZFFT_TRUNK_ROUTE=1, the default since
+# ss are counted into 5_6_trunk_mend_electrical.rpt; the slew repair below
+# starts from them, and make signoff reads its count,
+# 5_6_trunk_repaired_electrical.rpt, in place of the ECO's. ZFFT_TRUNK_ROUTE=1, the default since
 # release 1.2, puts the stage in the chain to the GDS; 0 makes the GDS from
 # the ECO's result, as in release 1.1, whose trunk wire left met1 and met2
-# stubs at the pins. make trunk-route runs the stage alone.
+# stubs at the pins. make trunk-route runs the stage and the slew repair.
 ZFFT_TRUNK_ROUTE ?= 1
 # The clearing session has a stamp of its own, so that a change to the
 # later sessions starts from its result.
@@ -245,13 +246,30 @@ $(STAMPS)/trunk.done: $(STAMPS)/trunk.inputs
 	ECO_STEP=count ECO_DATABASE=5_6_trunk_mend.odb ECO_PARASITICS=5_6_trunk_mend $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_count
 	@touch $@
 
-trunk-route: $(STAMPS)/trunk.done
+trunk-route: $(STAMPS)/trunk_repair.done
+
+# Slew repair after the trunk route stage
+# The session reads the mending session's result and extraction, upsizes
+# the driver of each net with a pin over its slew or capacitance limit at
+# ss, legalizes those cells alone and routes their nets again with the
+# trunks held aside (flow/trunk_repair.tcl); with nothing to repair its
+# result is the mending session's. That result is checked, extracted and
+# counted as the ECO's is.
+$(STAMPS)/trunk_repair.inputs: FORCE $(STAMPS)/trunk.done
+	$(call hash_inputs,$(STAMPS)/trunk.inputs flow/trunk_repair.tcl,)
+
+$(STAMPS)/trunk_repair.done: $(STAMPS)/trunk_repair.inputs
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl RUN_LOG_NAME_STEM=5_6_trunk_repair
+	$(call route_check,5_6_trunk_repaired)
+	ECO_STEP=extract ECO_DATABASE=5_6_trunk_repaired.odb ECO_PARASITICS=5_6_trunk_repaired $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_repaired_extract
+	ECO_STEP=count ECO_DATABASE=5_6_trunk_repaired.odb ECO_PARASITICS=5_6_trunk_repaired $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_trunk_repaired_count
+	@touch $@
 
 # The finishing steps read 5_route.odb and 5_route.sdc, which the route stage
 # copies from the filled route, so the last routed result takes their place.
 ifeq ($(ZFFT_TRUNK_ROUTE),1)
-ROUTED_STAGE := trunk
-ROUTED := 5_6_trunk_mend
+ROUTED_STAGE := trunk_repair
+ROUTED := 5_6_trunk_repaired
 else
 ROUTED_STAGE := eco
 ROUTED := 5_4_eco
@@ -346,7 +364,7 @@ trunk-supply-check-bad: $(STAMPS)/gds.done
 # that the router left at an SRAM pin (tests/cases/notch_made.tcl): the
 # check must fail on it, and pass once notch_fill has filled it.
 .PHONY: route-check route-check-bad
-NOTCH_LISTS = $(foreach stage,5_4_eco_repaired 5_4_eco $(if $(filter 1,$(ZFFT_TRUNK_ROUTE)),5_5_trunk_clear 5_6_trunk_mend),$(CHECK_REPORTS)/$(stage)_notches.txt)
+NOTCH_LISTS = $(foreach stage,5_4_eco_repaired 5_4_eco $(if $(filter 1,$(ZFFT_TRUNK_ROUTE)),5_5_trunk_clear 5_6_trunk_mend 5_6_trunk_repaired),$(CHECK_REPORTS)/$(stage)_notches.txt)
 route-check: $(STAMPS)/gds.done
 	@mkdir -p build/flow-scratch
 	cat $(NOTCH_LISTS) > build/flow-scratch/notches.txt

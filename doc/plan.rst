@@ -762,7 +762,8 @@ of the database (``make trunk-supply-check`` checks the final database).
 In that session every net
 is held to met3 and met4, so the router cannot move another net out of a
 trunk's way. A third session therefore keeps the trunks as they are,
-hidden from the router behind blockages of their own shapes, and routes
+their wires detached from their nets while the routers run and hidden
+behind blockages of their own shapes, and routes
 the other nets of the remaining markers and antenna violations again on
 every layer. Any router marker, antenna violation, trunk wire off met3
 and met4 or trunk under the spacing from a supply wire stops the stage, and its result is extracted and counted for slew

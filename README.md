@@ -240,13 +240,14 @@ the placed database.
 | `make cts`, `make route`, `make gds` | the later flow stages with the own clock trunks |
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), in the chain to the GDS: extraction with the kit's rules, SRAM output buffers, port-register clocks, splits of long and detoured nets, repair, SRAM input reach, a new route of only the nets it changed, the same-net notches that routing leaves filled, and a recheck pass on the first pass's extraction; its slew and capacitance count at ss goes to `5_4_eco_electrical.rpt` (`ECO_STEP=count` counts any later result the same way) |
 | `make route-check`, `make route-check-bad` | every same-net notch that the ECO and the trunk route stage filled after detailed routing (`flow/notch_fill.tcl`), checked on the final database with the router's checker in a session of its own (`flow/route_check.tcl`); the bad case makes a notch of the same shape at F64's `din0[27]`, which must fail the check and pass once filled |
+| `make trunk-supply-check`, `make trunk-supply-check-bad` | every clock-trunk met3 and met4 shape of the final database held to the layer's spacing from the supply wires, found by query over the whole block (`flow/trunk_supply_check.tcl`); the bad case adds a trunk met4 end 0.28 um from a VPWR stripe, which must fail |
 | `make sram-reach-place`, `make sram-reach` | SRAM input reach, `dout1` load and the outer channels' cells at placement and after routing, with a `-bad` case |
 | `make sram-collision-bad` | the SRAM wrappers' same-address assertion failing the bench on a planted collision |
 | `make delay-line-bad` | the delay-line checks failing the bench on three planted port faults |
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
-| `make trunk-route` | the trunk route stage, in the chain to the GDS by default (`ZFFT_TRUNK_ROUTE=1`; 0 makes the GDS from the ECO's result): the other nets moved off the clock trunks' pins, out of met3 corridors along the trunk cells' rows and off met4 over them, with their antennas repaired, the trunks routed again from met3 up into `5_5_trunk.odb` (stopping on a trunk antenna violation or trunk wire off the rule), the other nets of its markers and antenna violations routed again around the hidden trunks into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation or trunk wire off the rule), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
+| `make trunk-route` | the trunk route stage, in the chain to the GDS by default (`ZFFT_TRUNK_ROUTE=1`; 0 makes the GDS from the ECO's result): the other nets moved off the clock trunks' pins, out of met3 corridors along the trunk cells' rows and off met4 over them, with their antennas repaired, the trunks routed again from met3 up, their met4 0.45 um from other metal, with their antennas repaired by diodes after that route, into `5_5_trunk.odb` (stopping on a trunk antenna violation, trunk wire off the rule or trunk under the spacing from a supply wire), the other nets of its markers and antenna violations routed again around the trunks, whose wires are held aside, into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation, trunk wire off the rule, trunk under the spacing from a supply wire or changed trunk shape), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
