@@ -553,11 +553,11 @@ window-rounding-bad:
 	@echo "window-rounding-bad: PASS"
 
 # Continuous integration: the test command
-ci: check-grade bench sram-collision-bad delay-line-bad readout-armed-bad mend-bad test-aligner function reset-xcheck reset-xcheck-bad \
+ci: check-grade bench sram-collision-bad delay-line-bad readout-armed-bad mend-bad reset-bad test-aligner function reset-xcheck reset-xcheck-bad \
 	gp check-place-bad check-floorplan check-floorplan-bad scan-flush-placed early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 FORCE:
 
-include mk/mend_bad.mk
+include mk/bench_bad.mk
 

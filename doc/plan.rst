@@ -958,6 +958,12 @@ of bin 255. Further runs cover the readout and the three rules that release
      - Ring updates at the first to fourth ``clk_ring`` edges after
        ``rst_core_n`` falls, status 1, 1, 0 and 0; the first two applied
        when the core leaves reset
+   * - ``core_reset_boundary``
+     - Core resets on 32 successive clocks from the earliest start of the
+       second of two queued records, so that its first sample is at every
+       place between the ring and the FFT when ``rst_core_n`` falls; after
+       each, a trigger refused on the first edge and one record read out
+       whole (DR-6)
 
 Runs other than ``ring_reset`` and ``workload`` clock the ring at 20 ns to save
 simulated time, which the ring's asynchronous design allows. ``workload`` keeps
@@ -970,7 +976,9 @@ synchronizer of the core's reset is covered only through the edges at which
 updates are refused. The fault that it mends, three ``clk_ring`` endpoints
 sampling an asynchronous level through separate paths, needs real delays,
 which a zero-delay simulation does not have; sign-off's crossing check
-covers the structure instead.
+covers the structure instead. ``make reset-bad`` leaves the window
+multiplier's product valid flags out of the core reset in a copy of the RTL,
+and ``core_reset_boundary`` must fail first on a spectrum bin.
 
 Size
 ----

@@ -38,7 +38,9 @@ What changed from 1.3
   ``u_ring_core_sync`` has its own bound, started by a zero input delay on
   ``clk_ring``. The crossing list names the synchronizer.
 - Bench and model: four directed runs and the model of the mended rules;
-  ``make mend-bad``; sign-off's bench takes 12 of the 16 runs.
+  ``make mend-bad``; ``core_reset_boundary``, core resets on 32 successive
+  clocks across the boundary of two queued records, with ``make
+  reset-bad``; sign-off's bench takes 12 of the 17 runs.
 - Flow: after each detailed route the ECO and the trunk route stage fill
   same-net notches, and a session of its own checks each filled place
   (plan, section Floorplan; ``make route-check``, ``make route-check-bad``);
@@ -64,7 +66,7 @@ What is closed
   pins at ss.
 - Function on the mended RTL: sign-off's lock, design, bench, coverage and
   mutants checks pass at commit 075063b (lines 99.6%, branches 99.1%,
-  mutants 28 of 30); all 16 bench runs pass; ``clocks_per_spectrum`` 512
+  mutants 28 of 30); all 17 bench runs pass; ``clocks_per_spectrum`` 512
   for 512 points.
 - The interface specification, the plan, the integration notes and the
   reference model state the mended rules.

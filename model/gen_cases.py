@@ -43,6 +43,10 @@ EIGHT_PATTERNS = [
 # full-scale corners through the rotator of that block length
 CORNER_SEEDS = [(32, 17), (128, 0), (512, 0)]
 MAX_RATE_CLOCKS = 512
+
+# Clocks after the earliest start of a queued record at which core_reset_boundary
+# resets the core, one step each
+BOUNDARY_STEPS = 32
 WAIT_LIMIT = 8000
 
 
@@ -140,6 +144,20 @@ def configure(case, enable=1, holdoff=256, depth=0, records=1, wait=True, **extr
 def run_until_samples(case, count):
     while case.taken < count:
         case.idle(1)
+
+
+def release_core(case, frac):
+    """End a core reset after one clock without samples.
+
+    On the first edge after the release come sample 0 and a trigger that
+    enable 0 refuses."""
+    case.set_samples(SAMPLES_OFF)
+    case.idle(1)
+    case.core_reset_off()
+    case.set_samples(SAMPLES_FULL)
+    case.idle(2)
+    case.trigger(count=1, frac=frac)
+    case.idle(2)
 
 
 def max_rate(case, triggers, lateness=None, offset=-1, frac=None):
@@ -420,15 +438,7 @@ def run_core_reset(samples):
     case.idle(10)
     case.trigger(count=5, frac=93)
     case.idle(7)
-    case.set_samples(SAMPLES_OFF)
-    case.idle(1)
-    case.core_reset_off()
-    case.set_samples(SAMPLES_FULL)
-    case.idle(2)
-
-    # First edge after the reset: sample 0 and a trigger that enable 0 refuses
-    case.trigger(count=1, frac=94)
-    case.idle(2)
+    release_core(case, frac=94)
     case.check_armed()
     configure(case, holdoff=300, depth=200, records=2)
     run_until_samples(case, 500)
@@ -797,15 +807,9 @@ def run_readout_reset(samples):
         case.idle(6)
         case.trigger(offset=-1, frac=61 + 4 * number)
         case.idle(4)
-        case.set_samples(SAMPLES_OFF)
-        case.idle(1)
-        case.core_reset_off()
-        case.set_samples(SAMPLES_FULL)
-        case.idle(2)
 
-        # First edge after the reset: sample 0, spec_ready high, a trigger that enable 0 refuses
-        case.trigger(count=1, frac=62 + 4 * number)
-        case.idle(2)
+        # spec_ready stays high on the first edge after the reset
+        release_core(case, frac=62 + 4 * number)
         case.check_armed()
         configure(case, holdoff=256, depth=100, records=1)
         case.check_armed()
@@ -946,6 +950,53 @@ def run_core_reset_update(samples):
     return case
 
 
+def run_core_reset_boundary(samples):
+    """Reset the core on each clock across the boundary of two queued records.
+
+    The second record's first sample is then somewhere between the ring and the
+    FFT when rst_core_n falls. After each release one record is taken and read
+    out whole, so whatever the reset left in the pipeline shows in its bins or
+    as a readout that is not due."""
+    case = Case("core_reset_boundary", samples, seed=0x6B0D)
+    bring_up(case, tapered_window(), holdoff=256, depth=100, records=2)
+    case.set_samples(SAMPLES_FULL)
+    case.set_ready(READY_HIGH)
+    for step in range(BOUNDARY_STEPS):
+        frac = 2 * step
+        run_until_samples(case, case.taken + 1300)
+
+        # Queue two records back to back, both in the ring already
+        first = case.trigger(lateness=1000, frac=frac)
+        case.idle(1)
+        second = case.trigger(count=(first["args"] & model.COUNT_MASK) + 256, frac=frac + 1)
+        case.idle(2)
+        accepted_check(case, first)
+        accepted_check(case, second)
+        boundary = case.records[-1]
+        while boundary.start_lo is None:
+            case.idle(1)
+
+        # Reset the core `step` clocks after the earliest start of the second record
+        case.idle(boundary.start_lo + step - case.cycle)
+        case.core_reset_on()
+        case.idle(4)
+        release_core(case, frac=frac)
+        case.check_armed()
+
+        # One record, read out whole
+        configure(case, holdoff=256, depth=100, records=1)
+        case.check_armed()
+        run_until_samples(case, 400)
+        readout_record(case, frac=frac + 1)
+        case.idle(1200)
+        case.wait_readout()
+        case.set_samples(SAMPLES_FULL)
+        configure(case, holdoff=256, depth=100, records=2)
+        case.check_armed()
+    case.end()
+    return case
+
+
 def update_before_fall(case, edge, **fields):
     """Take rst_core_n low so that a ring update falls on the given ring edge after its fall."""
     end = case.ring_go([{"bits": RING_BITS, "word": ring_word(1, **fields), "update": 1, "gap": 2}])
@@ -983,6 +1034,7 @@ RUNS = {
     "ring_reset_two_writes": run_ring_reset_two_writes,
     "abort_queue": run_abort_queue,
     "core_reset_update": run_core_reset_update,
+    "core_reset_boundary": run_core_reset_boundary,
 }
 
 

@@ -9,7 +9,8 @@ PYTHON=${PYTHON:-python3}
 sram_models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 runs=(single average holdoff late_triggers acq_short long_depth core_reset ring_reset window_write workload
-      readout_order readout_reset ring_reset_write ring_reset_two_writes abort_queue core_reset_update)
+      readout_order readout_reset ring_reset_write ring_reset_two_writes abort_queue core_reset_update
+      core_reset_boundary)
 patch_file=""
 
 # Exit 2 when the bench cannot run, 1 when a run fails

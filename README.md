@@ -68,7 +68,21 @@ Changes at the ports):
 | `rst_core_n` reached three `clk_ring` endpoints of the update decision asynchronously, through separate paths | A two-flop synchronizer without a clear (`u_ring_core_sync`); the reset exceptions cover only clear pins, and the port's path into the synchronizer has its own bound | `core_reset_update`, `core_reset` (the changed refusal edges): fail, pass; the fault itself needs real delays, and sign-off's crossing check shows the synchronizer |
 
 `make mend-bad` undoes each mend alone and requires its runs to fail first
-on the fault's error. All 16 bench runs pass on the mended RTL.
+on the fault's error. All 17 bench runs pass on the mended RTL.
+
+The run `core_reset_boundary` resets the core on each of 32 successive
+clocks from the earliest start of the second of two queued records, so that
+the record's first sample is somewhere between the ring and the FFT when
+`rst_core_n` falls, and reads one record out whole after each reset. A
+window multiplier whose product valid flags keep their value through a core
+reset passed every other run. In this one, after the reset 12 clocks into
+the record, the next readout ends 512 clocks earlier than the RTL's with
+other values in all 512 bins, and the next acquisition's readout starts
+with the same values before its records are through (one run of the
+planted fault with the bench's limit of eight errors raised); the bench
+sees both at `spec_bin`. `make reset-bad` plants that fault
+(`tests/cases/window_product_valid_unreset.patch`) and requires the run to
+fail first on that spectrum.
 
 Release 1.3's ECO scripts and patches (`eco/`, `flow/eco_patch.py`,
 `flow/functional_eco.tcl`, `scripts/eco_sources.sh`, `mk/eco.mk`,
@@ -114,8 +128,8 @@ with `flow/check_stage.tcl`.
 |---|---|---|---|
 | Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.388 ns worst setup after global placement, +0.569 ns after resizing and detailed placement; clocks ideal | release run 1.4, 6122f92 |
 | Hold after placement | at `ff_n40C_1v95` | +0.090 ns after global placement, +0.089 ns after detailed placement; clocks ideal | release run 1.4 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 on the mended RTL (`tests/run_bench.sh`, all 16 runs; sign-off `goals` on the layout sign-off of release run 1.4 had not run at the landing) | sign-off `goals`, release run 1.4 |
-| Bench | every run passes | 16 of 16 runs in `tests/run_bench.sh`; sign-off's 12 in `make function` at 075063b | sign-off `bench`, release run 1.4 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 on the mended RTL (`tests/run_bench.sh`, the `workload` run; sign-off `goals` on the layout sign-off of release run 1.4 had not run at the landing) | sign-off `goals`, release run 1.4 |
+| Bench | every run passes | 17 of 17 runs in `tests/run_bench.sh`; sign-off's 12 in `make function` at 075063b | sign-off `bench`, release run 1.4 |
 | Coverage | 90% of lines and branches | lines 99.6%, branches 99.1% (`make function`, 075063b) | sign-off `coverage`, release run 1.4 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (`make function`, 075063b) | sign-off `mutants`, release run 1.4 |
 | Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,819 cells mapped | release run 1.4 |
@@ -157,7 +171,7 @@ Closed at release 1.4 (commits ffa7014 to fa14daf):
   kit's rules, setup +0.328 ns, hold +0.055 ns, 0 slew and 0 capacitance
   pins at ss; the trunk clearing session with 0 markers and 0 antenna
   nets.
-- Function on the mended RTL: `tests/run_bench.sh` passes all 16 runs,
+- Function on the mended RTL: `tests/run_bench.sh` passes all 17 runs,
   `clocks_per_spectrum` 512 for 512 points.
 - The interface specification, the plan, the integration notes and the
   reference model state the mended rules.
@@ -218,8 +232,8 @@ Test command (run by CI):
 
 It runs the grade script's checks, the model checks and every bench run
 (`tests/run_bench.sh`), the bad cases of the SRAM collision assertion, of
-the delay-line checks, of `trig_armed` at the readout's end and of the three
-mends of release 1.4, the reduced-counter unit test of the trigger aligner,
+the delay-line checks, of `trig_armed` at the readout's end, of the three
+mends of release 1.4 and of a flag left out of the core reset, the reduced-counter unit test of the trigger aligner,
 `signoff run signoff/zfft.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check with its bad case, the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
@@ -253,6 +267,7 @@ the placed database.
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
 | `make check-views-lef`, `-gds`, `-sdc`, `-liberty` | each view held to the routed block, each with a `-bad` case |
 | `make mend-bad` | each of release 1.4's three mends undone alone in a copy of the RTL; its directed runs must fail first on the fault's error |
+| `make reset-bad` | the window multiplier's product valid flags left out of the core reset in a copy of the RTL; `core_reset_boundary` must fail first on a spectrum bin |
 | `make readout-armed-bad` | three planted `trig_armed` faults at the readout's end, each of which must fail every bench run |
 | `make signoff` | every stage to GDS, the views, the project's own checks and, beside them, the whole `signoff run --record` on `signoff/zfft.toml` (output in `build/signoff-run.log`); it prints the slew and capacitance count of the last routed stage and fails while it is not zero |
 
