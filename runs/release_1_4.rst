@@ -207,8 +207,8 @@ CI (``.ci/run`` in a clean clone of 23b7d1f with an empty home folder)
 passed: ``ci: 16 passed, 0 failed``, the stage check after global placement
 included (setup -0.388 ns, hold +0.090 ns, clocks ideal).
 
-Release run 1.4
----------------
+First build clone
+-----------------
 
 One clone of main with an empty ``build/`` folder (a link to a folder of
 its own), on 8 threads throughout:
@@ -247,8 +247,8 @@ its own), on 8 threads throughout:
    stage. Every other file that the trunk stage reads is the same at
    6122f92 and fa14daf.
 
-State at the landing
-~~~~~~~~~~~~~~~~~~~~
+The first clone at the landing of commit c99d363
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 05:08 UTC, when this record was written, the trunk route session of
 step 3 had routed the trunks (337 s), repaired the two trunk antennas by
@@ -284,7 +284,7 @@ against release 1.3.
 The trunk and the stripe
 ------------------------
 
-The marker of step 2 and 3, read from that run's ``5_5_trunk.odb`` (step
+The marker of the first clone's steps 2 and 3, read from its ``5_5_trunk.odb`` (step
 2, MD5 98e1400aed6fd7fa20219f6775a41020): trunk
 ``clock_trunk_clk_core_branch_2_7_out`` comes from the west on met3 at
 y = 1310.40 to 1311.00, crosses the VPWR stripe (met4, x = 873.20 to
@@ -334,3 +334,46 @@ VPWR stripe nearest its driver. On the ECO's result of step 2 the check
 then failed with that one place (``met4 0.280 1037.920 1271.290 1039.420
 1271.890``); ``make trunk-supply-check-bad`` runs it on the final
 database.
+
+Second build clone
+------------------
+
+A clone of main whose ``build/`` folder (a link to a folder of its own)
+held a copy of the first clone's build folder, with the trunk stage's stamp
+and its results taken out, so that no hand-written stamp was left. Make
+redoes a stage only when the content of its inputs changes. Three starts of
+``make signoff`` (8 threads), each ended by its own stop or failure:
+
+1. At commit 389f1cf, from 07:01 UTC. Make found every stage up to the ECO
+   current (their inputs are the same at 389f1cf as at e66b149 and
+   2df1297) and ran the trunk clearing session, now a stage of its own
+   (3,390 s, 0 markers, 0 antenna nets, route check passed). Its result
+   is byte for byte the first clone's (MD5
+   6ac6042ad75b49eea7183abd074f2d59). A trial of the mending session had
+   meanwhile shown every trunk wire deleted by its router (commit
+   f43a601), so make was stopped as the trunk route session started.
+2. At commit f43a601, from 07:58. Make found the clearing stage current
+   and ran the trunk stage. Trunk route: the trunks' first route went
+   from 382 violations to 0 at its fourth iteration (336 s), with 0
+   trunk places under the spacing from a supply wire; one antenna round
+   put diodes on the two trunk antennas of the first clone's step 2, and its route
+   left 4 markers between three other nets at the tap
+   ``clock_tap_clk_core_5_4_0`` (``5_5_trunk_drc.rpt``), 0 antenna nets
+   and 0 trunk segments off the rule (808 s). Mending: those three nets
+   routed again with the trunks held aside, 0 markers, 0 antenna nets, 0
+   trunk places under the supply spacing, trunk shapes unchanged (311 s).
+   Kit-rule count: setup +0.273 ns, hold +0.053 ns, 7 slew pins. The GDS
+   and sign-off followed; every own check passed with its bad case, and
+   sign-off passed every check but electrical: 7 pins on two nets up to
+   0.649 ns at ss against 0.6 ns, the same pins as the flow's count.
+3. At commit 12f82b4 (the slew repair stage), from 09:36. Make found every
+   stage through the trunk stage current and ran the slew repair:
+   ``_095546_`` nand3_1 to nand3_2 and ``_095558_`` o21ai_1 to o21ai_2,
+   7 nets routed again, 0 markers, 0 antenna nets, trunk shapes unchanged
+   (457 s). Kit-rule count: setup +0.273 ns, hold +0.053 ns, 0 slew and
+   0 capacitance pins at ss, 0 SRAM inputs from over 50 um.
+   ``signoff run signoff/zfft.toml`` on that build then gave SIGNOFF PASS
+   (28 passed; setup +0.308 ns, hold +0.083 ns). That session stopped
+   before its record, report and build folder could be kept, so the
+   result counts for nothing; the first clone's trunk stamp had also been
+   written by hand. The release run below rebuilds every stage.

@@ -314,7 +314,7 @@ derate, so every slack that involves a macro is an estimate.
      - 0
      - 2 markers after the first detailed routing pass, the first attempt's net and place
      - stopped by the landing
-   * - Release run 1.4 (:doc:`release_1_4`), ``make route`` at e66b149, then ``make signoff`` at 2df1297 and 6122f92 in the same clone
+   * - Release 1.4, first build clone (:doc:`release_1_4`), ``make route`` at e66b149, then ``make signoff`` at 2df1297 and 6122f92 in the same clone
      - The ECO passed; the trunk route stage was running at the landing
      - -0.073 at global route; +0.328 after the ECO (kit-rule extraction)
      - -0.145 at global route; 0.000 after the ECO

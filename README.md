@@ -91,15 +91,27 @@ are no longer needed: the readout order is in the RTL and the block is laid
 out anew. They stay in the tree outside the build and CI, and run at commit
 84d3115.
 
-The layout of release 1.4 needed two changes to the flow. Detailed routing
-leaves a notch of one net's metal at a kit SRAM's met4 pin, where the route
-turns onto the track just above the pin (F64's `din0[28]`), and cannot
-clear it; the ECO and the trunk route stage now fill such same-net notches
-and check each filled place (`flow/notch_fill.tcl`,
-`flow/route_check.tcl`, commit 2df1297; plan, section Floorplan). The trunk
-route session repairs a trunk's antenna with a diode beside the buffer's
-input (commit 6122f92) and routes again the trunks of markers that no
-other net shares (commit fa14daf).
+The layout of release 1.4 needed these changes to the flow:
+
+- Detailed routing leaves a notch of one net's metal at a kit SRAM's met4
+  pin, where the route turns onto the track just above the pin (F64's
+  `din0[28]`), and cannot clear it. The ECO and the trunk route stage fill
+  such same-net notches and check each filled place (`flow/notch_fill.tcl`,
+  `flow/route_check.tcl`, commit 2df1297; plan, section Floorplan).
+- The trunk route keeps the trunks' met4 0.45 um from other metal, so that
+  no double-width trunk end lies under the spacing from a supply stripe,
+  repairs the trunks' antennas with diodes beside the buffers' inputs after
+  its route, and refuses any trunk under the spacing from a supply wire
+  over the whole block (commits 6122f92 and 389f1cf).
+- The mending session holds the trunk wires detached from their nets while
+  the routers run, instead of hiding them as special nets, whose wires the
+  detailed router deleted, and refuses any changed trunk shape (commit
+  f43a601).
+- A slew repair stage after the trunk route upsizes the driver of each net
+  with a pin over its slew or capacitance limit at ss and routes its nets
+  again around the held trunks (`flow/trunk_repair.tcl`, commit 12f82b4):
+  the clearing session's detours had lengthened two nets near a repaired
+  trunk antenna to 0.649 ns at ss.
 
 ## Targets and results
 
@@ -261,7 +273,7 @@ the placed database.
 | `make window-rounding`, `make window-rounding-bad` | the window product unchanged with the surviving mutant's bit forced, over every input, and changed with another bit |
 | `make clock-report` | every clock-trunk segment's layer and width, insertion delay and skew at every corner, and every sink's stage count against the plan |
 | `make clock-budget` | the plan's clock stage budget (`doc/clock_budget.rst`) from the kit's Liberty |
-| `make trunk-route` | the trunk route stage, in the chain to the GDS by default (`ZFFT_TRUNK_ROUTE=1`; 0 makes the GDS from the ECO's result): the other nets moved off the clock trunks' pins, out of met3 corridors along the trunk cells' rows and off met4 over them, with their antennas repaired, the trunks routed again from met3 up, their met4 0.45 um from other metal, with their antennas repaired by diodes after that route, into `5_5_trunk.odb` (stopping on a trunk antenna violation, trunk wire off the rule or trunk under the spacing from a supply wire), the other nets of its markers and antenna violations routed again around the trunks, whose wires are held aside, into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation, trunk wire off the rule, trunk under the spacing from a supply wire or changed trunk shape), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt` |
+| `make trunk-route` | the trunk route stage, in the chain to the GDS by default (`ZFFT_TRUNK_ROUTE=1`; 0 makes the GDS from the ECO's result): the other nets moved off the clock trunks' pins, out of met3 corridors along the trunk cells' rows and off met4 over them, with their antennas repaired, the trunks routed again from met3 up, their met4 0.45 um from other metal, with their antennas repaired by diodes after that route, into `5_5_trunk.odb` (stopping on a trunk antenna violation, trunk wire off the rule or trunk under the spacing from a supply wire), the other nets of its markers and antenna violations routed again around the trunks, whose wires are held aside, into `5_6_trunk_mend.odb` (stopping on any marker, antenna violation, trunk wire off the rule, trunk under the spacing from a supply wire or changed trunk shape), then the kit-rule extraction and the slew and capacitance count at ss in `5_6_trunk_mend_electrical.rpt`; then the slew repair stage (`flow/trunk_repair.tcl`), which upsizes the driver of each net with a pin over its slew or capacitance limit at ss, legalizes those cells alone and routes their nets again around the held trunks, with the notch fill and antenna repair, into `5_6_trunk_repaired.odb` (stopping on any marker, antenna violation, unrouted net, changed trunk shape or net still over a limit), with its route check, kit-rule extraction and count in `5_6_trunk_repaired_electrical.rpt`, the result that the GDS and `make signoff` take |
 | `make scan-flush`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation, each with a `-bad` case that must fail |
 | `make ir-sources` | the IR drop feed points held to the routed block, with a `-bad` case |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode) |
