@@ -7,8 +7,8 @@ for every accepted trigger, resamples, windows and transforms the record, and
 adds the spectra of an acquisition before it hands them bin by bin to the
 trace detector. You receive it as a hard macro with one flat level of sky130hd
 cells and eight kit SRAMs, clocked at 83.3 MHz and timed at the long-life
-grade. At the frozen RTL and the committed flow settings its die is
-2,797.72 x 1,868.64 um (README, section RTL). Signals, clocks and the block's
+grade. Release 1.4's die is 2,798.64 x 1,868.64 um (README, section
+RTL). Signals, clocks and the block's
 own grid use met1 to met4, and met5 belongs to your grid.
 
 What the block does at its ports is given in the interface specification, and
@@ -109,13 +109,14 @@ database for the sign-off configuration (``signoff/ir_sources.toml``), and
 ``make ir-sources`` fails when the committed list differs from the routed
 block. The list holds 7,038 ``VPWR`` points (4,377 on met4, 2,661 on met5)
 and 7,004 ``VGND`` points (4,379 and 2,625); it matched route run 5's block
-and release runs 1.0's, 1.1's and 1.2's (``make ir-sources``).
+and release runs 1.0's, 1.1's, 1.2's and 1.4's (``make ir-sources``).
 
 The drop inside the block is judged against 2% of each rail at
 ``tt_025C_1v80`` on the workload's activity, with each SRAM charged 6 mW on top
-of its Liberty power. Release run 1.2 gave 0.06% (1.06 mV) on 132.19 mW
-(release run 1.1: 0.06% on 132.16 mW; release run 1.0: 0.059% on 132.5 mW,
-of which the SRAMs drew 79.4 mW). These figures are estimates, because the SRAMs' power
+of its Liberty power. Release run 1.4 gave 0.06% (1.06 mV) on 132.66 mW,
+of which the SRAMs drew 79.4 mW (release run 1.2: 0.06% on 132.19 mW;
+release run 1.1: 0.06% on 132.16 mW; release run 1.0: 0.059% on
+132.5 mW). These figures are estimates, because the SRAMs' power
 rests on their typical-only view. The drops of the block and of your grid
 add, so the drop of your grid from the supply pads to the feed points must
 stay within the 2% less the block's own drop.
@@ -144,21 +145,21 @@ early and late insertion delay at each corner with the grade applied
 balances to these. The release run's clock report gives the delays without
 derates. Take both from the release run that the README names.
 
-The figures below are release run 1.2's clock report (run record "Clock
+The figures below are release run 1.4's clock report (run record "Clock
 report of the release run"), extracted with the kit's rules and without
 derates; the SRAM clock pins are included.
 
-.. table:: Clock arrival at the registers and SRAM clock pins, release run 1.2
+.. table:: Clock arrival at the registers and SRAM clock pins, release run 1.4
 
    ============  ============  ============  ==========  =========
    Clock         Corner        Earliest, ns  Latest, ns  Skew, ns
    ============  ============  ============  ==========  =========
-   ``clk_core``  ss_100C_1v60  2.285         2.826       0.541
-   ``clk_core``  tt_025C_1v80  1.294         1.619       0.326
-   ``clk_core``  ff_n40C_1v95  0.867         1.084       0.218
-   ``clk_ring``  ss_100C_1v60  1.612         1.862       0.250
-   ``clk_ring``  tt_025C_1v80  0.895         1.033       0.137
-   ``clk_ring``  ff_n40C_1v95  0.601         0.692       0.091
+   ``clk_core``  ss_100C_1v60  2.251         2.762       0.511
+   ``clk_core``  tt_025C_1v80  1.267         1.571       0.304
+   ``clk_core``  ff_n40C_1v95  0.848         1.057       0.209
+   ``clk_ring``  ss_100C_1v60  1.611         1.762       0.151
+   ``clk_ring``  tt_025C_1v80  0.892         0.987       0.095
+   ``clk_ring``  ff_n40C_1v95  0.596         0.663       0.067
    ============  ============  ============  ==========  =========
 
 The block is timed with a clock uncertainty of 0.36 ns for setup and 0.05 ns
@@ -366,10 +367,11 @@ output slack and each clock's insertion delay must agree within 20 ps.
    ff_n40C_1v95  below 0.05 ps         up to 0.341 ns  34 ps, ``iq_valid`` setup
    ============  ====================  ==============  ==============================
 
-Release 1.1's and 1.2's own views, each from its release run, have the
-correction: with driven ports the model is within 0.05 ps of the block at
-every corner, and with ideal inputs up to 111 ps at release 1.1 and 106 ps
-at release 1.2 (``iq_valid`` setup at ss, listed and not judged). The views delivered with release 1.0 were made before this
+Release 1.1's, 1.2's and 1.4's own views, each from its release run, have
+the correction: with driven ports the model is within 0.05 ps of the block
+at every corner, and with ideal inputs up to 111 ps at release 1.1 and
+106 ps at release 1.2 (``iq_valid`` setup at ss) and 92 ps at release 1.4
+(``trig_count[42]`` setup at ss), listed and not judged. The views delivered with release 1.0 were made before this
 correction. They
 kept the port nets' wire delay as an ideal port sees it, and left the grade
 off the driver's delay, so at ss their ``trig_frac[1]`` hold arc is 22.3 ps
@@ -477,11 +479,14 @@ pending list (``signoff/pending``) are the authority on what is open, each
 item with its figure and the run that gave it. The run records under
 ``runs/`` give the detail.
 
-At release 1.4 the RTL, bench and constraints are done, and the layout is
-open: release 1.4 has no signed-off block or views yet (README, section
-Status of release 1.4). Until it has, the figures in these notes are release
-1.2's block, or release 1.3's where marked, which have the three faults that
-release 1.4 mends.
+At release 1.4 sign-off passes at every corner in both modes with the
+grade applied (release run 1.4 at commit 4cfd86e: SIGNOFF PASS at
+``zfft``), every trunk segment lies on met3 or met4 at twice the default
+width (0 of 1,628 off the rule), and the views carry version 1.4. The
+figures in these notes are release run 1.4's where they name it; the
+others name the earlier run that gave them. Beside sign-off's count of two
+surviving mutants and the bench runs that sign-off's bench cannot take
+(README, section Status of release 1.4), no item is open.
 
 At release 1.3 the ECO's result passes sign-off (ECO run 1.3: SIGNOFF PASS
 at ``zfft-eco``, setup +0.305 ns and hold +0.083 ns, the clock figures below

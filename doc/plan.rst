@@ -1057,7 +1057,9 @@ handshake against a ring reset, rule 4 for an acquisition's first record, and
 the ring side's synchronizer of the core's reset (interface specification,
 sections Resets, Triggers and Configuration ring). It also takes release
 1.3's readout order into the RTL. Release 1.4 is a new run of the whole flow
-on this RTL.
+on this RTL: it maps 84,819 cells, and 46% starting utilization gives a core
+of 2,787.60 x 1,857.76 um and a die of 2,798.64 x 1,868.64 um (release run
+1.4).
 
 Release 1.3 ECO
 ---------------

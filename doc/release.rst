@@ -8,25 +8,32 @@ Release 1.4 mends three faults of release 1.3 against the interface
 specification: a window write taken by the core survives a ring reset, an
 acquisition's first record waits for an empty queue, and the ring side sees
 the core's reset through a two-flop synchronizer without a clear. Release
-1.3's readout order is taken into the RTL, and the block is to be laid
-out with one run of the whole flow, whose views carry version 1.4. The changes at the
-ports are listed in the integration notes, section Changes at the ports.
+1.3's readout order is taken into the RTL, and the block is laid out anew
+with one run of the whole flow; its views carry version 1.4. The changes at
+the ports are listed in the integration notes, section Changes at the
+ports. Sign-off passes: SIGNOFF PASS at ``zfft`` in ``func`` and ``shift``
+with the long-life grade applied, and every own check passes, the clock
+report with its trunk layer rule included.
 
 The release run
 ~~~~~~~~~~~~~~~
 
-Release 1.4's layout is to come from release run 1.4 (run record "Release
-1.4"): in one clone with an empty ``build/`` folder at its start,
-``make route NUM_CORES=8`` at commit e66b149, then ``make signoff
-NUM_CORES=8`` at 2df1297, which stopped in the trunk route stage on two
-trunk antennas, then ``make signoff NUM_CORES=8`` at 6122f92, whose trunk
-route session ran the script of fa14daf. Make redoes a stage only when the
-content of its inputs changes; no input of the stages up to the ECO
-changed between those commits, so each of them ran once on its inputs at
-fa14daf.
-The run had passed the ECO and was in the trunk route stage at the
-landing, so release 1.4 is not signed off and has no views yet. The last
-signed-off block is release 1.3's.
+Release 1.4 comes from one ``make signoff NUM_CORES=8`` in a clean clone
+of commit 4cfd86e, the release commit, with an empty ``build/`` folder
+(run record "Release 1.4", section Release run 1.4). The clone was not
+moved, so make decided every stage on the release commit's inputs and each
+ran once. The README's target table and status, ``runs/layout.png``,
+``runs/clock_report.rst``, ``runs/crossings.rst`` and ``runs/signoff.csv``
+come from that run. The commits after 4cfd86e change documents and run
+records only.
+
+Sign-off's verdict: SIGNOFF PASS, 28 checks passed; lock, frozen, rebuilt, levels, faults and
+record had nothing to judge (record wrote the ``zfft`` rows of
+``runs/signoff.csv``). ``make signoff`` ended with
+``signoff: every check passed``: every own check and every bad case
+passed (``route-check-bad`` and ``trunk-supply-check-bad`` on the final
+database among them), and the slew repair stage's slew and capacitance
+count was zero.
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -41,14 +48,17 @@ What changed from 1.3
   ``make mend-bad``; ``core_reset_boundary``, core resets on 32 successive
   clocks across the boundary of two queued records, with ``make
   reset-bad``; sign-off's bench takes 12 of the 17 runs.
-- Flow: after each detailed route the ECO and the trunk route stage fill
+- Flow: after each detailed route the ECO and the trunk sessions fill
   same-net notches, and a session of its own checks each filled place
   (plan, section Floorplan; ``make route-check``, ``make route-check-bad``);
   the trunk route keeps its met4 0.45 um from other metal, so that no
   trunk ends under the spacing from a supply stripe, repairs trunk
-  antennas with diodes after its last route, and refuses any trunk under
-  the spacing from a supply wire (``make trunk-supply-check``,
-  ``make trunk-supply-check-bad``).
+  antennas with diodes after its route, and refuses any trunk under the
+  spacing from a supply wire (``make trunk-supply-check``,
+  ``make trunk-supply-check-bad``); the mending session holds the trunk
+  wires detached while the routers run; a slew repair stage after the
+  trunk route upsizes the drivers of nets over their slew or capacitance
+  limit at ss and routes them again around the held trunks.
 - ``make signoff`` signs off the one layout; release 1.3's ECO targets stay
   in the tree outside the build and CI, and run at commit 84d3115.
 
@@ -58,18 +68,27 @@ What is closed
 - The three mends, each with directed runs that fail on the RTL before the
   mend and pass after (run record "Release 1.4", section Directed runs),
   and ``make mend-bad``.
-- The router markers at F64's ``din0[28]``: filled and checked in the ECO
-  (run record "Release 1.4", section The notch fill).
-- Release run 1.4 up to the ECO: global route with 0 overflow (setup
-  -0.073 ns, hold +0.056 ns), the ECO with 0 router markers and, with the
-  kit's rules, setup +0.328 ns, hold +0.055 ns, 0 slew and 0 capacitance
-  pins at ss.
-- Function on the mended RTL: sign-off's lock, design, bench, coverage and
-  mutants checks pass at commit 075063b (lines 99.6%, branches 99.1%,
-  mutants 28 of 30); all 17 bench runs pass; ``clocks_per_spectrum`` 512
-  for 512 points.
-- The interface specification, the plan, the integration notes and the
-  reference model state the mended rules.
+- The layout: sign-off in both modes at every corner with the grade
+  applied (setup +0.308 ns, hold +0.083 ns; no slew or capacitance pin
+  over its limit; no clock pin over 150 ps at tt; 0 router markers, 0 DRC
+  markers of the kit deck with density not checked, LVS clean with the
+  SRAMs as black boxes, no antenna violation; 0.06% IR drop and
+  132.66 mW, estimates).
+- The plan's clock targets: ``clk_core`` 2.762 ns insertion and 0.511 ns
+  skew at ss on extracted parasitics without derates, SRAM clock pins
+  included; ``clk_ring`` 1.762 and 0.151 ns; every sink at the plan's
+  stage count.
+- The trunk layer rule: 0 of 1,628 trunk segments off met3 and met4 at
+  twice the default width, and no trunk met3 or met4 under the spacing
+  from a supply wire.
+- The crossing of ``rst_core_n`` into ``clk_ring``: in ``func`` sign-off's
+  crossing check takes it as a synchronizer through ``u_ring_core_sync``
+  (``runs/crossings.rst``).
+- The views of version 1.4 and every own check with every bad case.
+- Function on the mended RTL: sign-off's bench (16 items), coverage
+  (lines 99.6%, branches 99.1%), equivalence, gate simulation and
+  ``goals`` (``clocks_per_spectrum`` 512 for 512 points); all 17 bench
+  runs pass in ``make bench``.
 
 What is open, with its reason
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,17 +99,30 @@ What is open, with its reason
 
    * - Item
      - Figure and reason
-   * - Layout and sign-off
-     - Release run 1.4 was in the trunk route stage at the landing
-       (run record "Release 1.4", section Release run 1.4): the trunk
-       route, the GDS, SIGNOFF PASS, the own checks, the clock report and
-       sign-off's crossing report on the mended netlist are open.
-   * - Views of version 1.4
-     - Need the layout; release 1.3's views stand, with its three faults.
    * - Sign-off's bench
-     - Takes at most 12 runs; four of the 16 run in ``make bench`` only.
+     - Takes at most 12 runs; five of the 17 (``acq_short``, ``holdoff``,
+       ``readout_reset``, ``ring_reset_two_writes`` and
+       ``core_reset_boundary``) run in ``make bench`` and CI only.
    * - Mutants in sign-off's count
-     - 28 of 30, the same two survivors as release 1.2.
+     - 28 of 30, the same two survivors as release 1.2, because sign-off's
+       mutant runs use a netlist without the wrappers and their
+       assertions.
+   * - Trunk stages at other thread counts
+     - Judged at 8 threads only, the release run's count. Runs repeat
+       exactly at a fixed count; at another count the routers may route
+       otherwise, and the stages then stop on what they refuse.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's target table holds every figure with its check. In short:
+84,811 cells in sign-off's count; die 2,798.64 x 1,868.64 um;
+673,641 um\ :sup:`2` of cells; 0 global-route overflow; 0 router markers;
+setup +0.308 ns, hold +0.083 ns; 0 slew pins; 132.66 mW; ``clk_core``
+insertion 2.762 ns and skew 0.511 ns at ss without derates; 0 trunk
+segments off met3 and met4. The SRAM timing and power rest on their
+typical-only views, so those figures are estimates. The run record
+(section Release run 1.4) compares them with release 1.3's.
 
 Release 1.3
 -----------

@@ -1,6 +1,58 @@
 Clock report of the release run
 ===============================
 
+``scripts/clock_report.tcl`` read the routed block of release run 1.4
+(:doc:`release_1_4`, commit 4cfd86e), the slew repair stage's result after
+finishing, extracted it at each corner with the kit's rules and judged it
+against the plan's targets at ``ss_100C_1v60``. It passes: every trunk
+segment lies on met3 or met4 at twice the default width, and insertion
+delay, skew and stage counts are within the plan's targets.
+``make clock-report-bad``, which takes the rule off a trunk net and adds a
+stage in a copy, fails as it must (same run).
+
+.. code-block:: text
+
+   1628 trunk segments, 0 flagged, 1573 vias
+
+   Clock insertion delay and skew (extracted parasitics, no derates)
+   clock      corner         earliest_ns  latest_ns    skew_ns  latest sink
+   clk_core   ss_100C_1v60        2.251      2.762      0.511  u_aligner.trigger_frac[3]$_DFF_P_/CLK
+   clk_core   tt_025C_1v80        1.267      1.571      0.304  u_averager.u_ai_ram.rd_data[24]$_DFFE_PP_/CLK
+   clk_core   ff_n40C_1v95        0.848      1.057      0.209  u_averager.u_ai_ram.rd_data[24]$_DFFE_PP_/CLK
+   clk_ring   ss_100C_1v60        1.611      1.762      0.151  u_config.held[64]$_DFF_P_/CLK
+   clk_ring   tt_025C_1v80        0.892      0.987      0.095  u_config.held[64]$_DFF_P_/CLK
+   clk_ring   ff_n40C_1v95        0.596      0.663      0.067  u_config.held[64]$_DFF_P_/CLK
+
+   Clock stages from the port
+   clk_core    6 to  6 stages (plan 6), deepest u_fft.u_rotator32.ahead\[0\]$_DFF_PN0_/CLK, 1 port-register delay buffers
+   clk_ring    4 to  4 stages (plan 4), deepest u_config.request$_DFFE_PN0P_/CLK, 0 port-register delay buffers
+   clock_report: PASS
+
+Trunk segments by layer (summed from the report's segment list; every
+segment carries the ``clock_trunk`` rule):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Segments
+     - Length (um)
+     - Width (um)
+   * - met3
+     - 1,315
+     - 28,914.8
+     - 0.60
+   * - met4
+     - 313
+     - 14,195.5
+     - 0.60
+
+Release 1.2
+-----------
+
+The report of release run 1.2 (:doc:`release_1_2`), kept for comparison; it
+is also release 1.3's, whose ECO kept the trunk.
+
 ``scripts/clock_report.tcl`` read the routed block of release run 1.2
 (:doc:`release_1_2`), the trunk route stage's result, extracted it at each
 corner with the kit's rules and judged it against the plan's targets at

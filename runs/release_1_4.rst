@@ -377,3 +377,262 @@ redoes a stage only when the content of its inputs changes. Three starts of
    before its record, report and build folder could be kept, so the
    result counts for nothing; the first clone's trunk stamp had also been
    written by hand. The release run below rebuilds every stage.
+
+Release run 1.4
+---------------
+
+The release run is one ``make signoff NUM_CORES=8`` in a clean clone of
+commit 4cfd86e, the release commit, with an empty ``build/`` folder (a
+link to a folder of its own), started at 13:18 UTC on 2026-12-25 and
+ended at 17:56 UTC: every flow stage from synthesis to GDS with the ECO,
+the trunk route stage and the slew repair stage in the chain, the hand-off
+views, the project's own checks with their bad cases, and beside them the
+whole ``signoff run --record``. The clone was not moved and no stamp or
+database was touched, so make decided every stage on the inputs of
+4cfd86e and each ran once. From 15:02 to 15:54 CI ran in another clone on
+the machine; otherwise it was idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 2:03
+     - 84,819 cells mapped
+   * - Floorplan, macros, taps, grid
+     - 1:05
+     -
+   * - Global placement (pin-free, then timing-driven)
+     - 32:11
+     - with ``flow/check_stage.tcl`` on its database after the run, clocks
+       ideal: setup -0.388 ns (total -0.609 ns), hold +0.090 ns
+   * - Resizing and detailed placement
+     - 2:23
+     - setup +0.569 ns, hold +0.089 ns (the same check)
+   * - Tree step with its repair
+     - 6:59
+     - after size balance, at placement parasitics without derates:
+       ``clk_core`` 2.514 to 3.129 ns (skew 0.615 ns), ``clk_ring`` 1.818
+       to 1.944 ns; 9 sinks over 0.21 ns; worst clock net transition
+       0.394 ns on ``clock_trunk_clk_core_centre_1_1_out``; setup
+       +0.051 ns, hold +0.049 ns
+   * - Global route with its repair and antenna rounds
+     - 11:25
+     - 0 overflow (met1 34.3%, met2 30.3%, met3 8.6%, met4 5.7%); setup
+       -0.073 ns, hold +0.056 ns, total -0.145 ns
+   * - Detailed routing and fill
+     - 46:19
+     - 6 markers at F64's ``din0[28]`` after 64 iterations, the same net
+       and place as every earlier run; ``5_3_fillcell.odb`` MD5
+       771a9c8c6e34c49e026526a419e9954d, the same as the first attempt's
+   * - ECO (extraction, repair pass, extraction, recheck pass)
+     - 26:23
+     - the 6 markers filled as same-net notches; repair pass: 9 slew
+       violators before it, 169 cells added, resized or moved, 491 nets
+       changed, 596 nets routed again, 1 antenna round, 0 markers; recheck
+       pass: 131 nets routed again, 0 markers; route checks passed; after
+       it, with the kit's rules: setup +0.328 ns, hold +0.055 ns, 0 slew and
+       0 capacitance pins at ss, 0 SRAM inputs driven from over 50 um
+   * - Trunk route stage: clearing session
+     - 43:50
+     - 381 pin windows and 276 cell corridors; 1,175 other nets routed
+       again, one antenna round on 20 nets, 0 antenna nets, 0 markers;
+       ``5_5_trunk_clear.odb`` MD5 6ac6042ad75b49eea7183abd074f2d59, the
+       same as both earlier clones'
+   * - Trunk route stage: trunk route
+     - 15:12
+     - 107 trunk nets at 0.60 um, met3 0.30 um and met4 0.45 um apart;
+       diodes on the two trunk antennas (``branch_5_4_out`` and
+       ``branch_0_0_out``) in one antenna round; 0 trunk segments off the
+       rule, 0 trunk antenna nets, 0 trunk places under the spacing from a
+       supply wire, 4 markers between other nets
+   * - Trunk route stage: mending session
+     - 6:15
+     - 3 other nets routed again around 4,774 blockages over the held
+       trunk wires; 0 markers, 0 antenna nets, 0 trunk places under the
+       supply spacing, trunk shapes unchanged
+   * - Trunk route stage: extraction and count
+     - 3:07
+     - with the kit's rules: setup +0.273 ns, hold +0.053 ns (one session
+       with both corners); 7 slew pins at ss, worst ``_095557_/C``
+       0.649 ns
+   * - Slew repair stage with its check, extraction and count
+     - 10:23
+     - ``_095546_`` nand3_1 to nand3_2 and ``_095558_`` o21ai_1 to
+       o21ai_2, 7 nets routed again, 0 markers, 0 antenna nets, trunk
+       shapes unchanged; then setup +0.273 ns, hold +0.053 ns, 0 slew and
+       0 capacitance pins at ss, 0 SRAM inputs from over 50 um
+   * - Finishing and GDS
+     - 7:27
+     -
+   * - Views, own checks, ``signoff run``
+     - 63:05 (sign-off's DRC the longest, 61 min)
+     -
+
+Every stage gave the figures of the same stage in the earlier clones and
+attempts, whose inputs to it were the same: the placed and tree databases
+carry the second attempt's checksums (SHA-1 ``3_3_place_gp``
+3c422b0e4a40755ba700, ``4_1_cts`` a22bf4150b53497a8612), and the routed,
+ECO, clearing, trunk and repair figures are those of the second build
+clone.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/zfft.toml -j 8 --record`` on the release run's
+results, beside the own checks on 4 threads (the ``lock`` check's line is
+left out: in a clean clone it has no locked limits to compare with and
+reads N/A):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 76 s
+   PASS  crossings    10 of 10 items passed, 234 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  grid         7 of 7 items passed, 367 s
+   PASS  antenna      1 of 1 items passed, 664 s
+   PASS  parasitics   3 of 3 items passed, 798 s
+   PASS  electrical   19 of 19 items passed, 799 s
+   PASS  slack        48 of 48 items passed, 806 s
+   PASS  corners      12 of 12 items passed, 817 s
+   PASS  power        4 of 4 items passed, 970 s
+   PASS  placement    4 of 4 items passed, 999 s
+   PASS  clocks       16 of 16 items passed, 1122 s
+   PASS  exceptions   3 of 3 items passed, 1122 s
+   PASS  macros       11 of 11 items passed, 1123 s
+   PASS  sdc          23 of 23 items passed, 1124 s
+   PASS  constrained  19 of 19 items passed, 1143 s
+   PASS  gatesim      24 of 24 items passed, 1286 s
+   PASS  mutants      2 of 2 items passed, 1322 s
+   PASS  routing      6 of 6 items passed, 1345 s
+   PASS  rtl          7 of 7 items passed, 1505 s
+   PASS  ir           2 of 2 items passed, 2132 s
+   PASS  lvs          11 of 11 items passed, 2208 s
+   PASS  drc          3 of 3 items passed, 3689 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zfft: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its notes name what it left out: DRC and LVS take the SRAMs as black boxes
+and DRC does not check density; timing and power through the SRAMs rest on
+their typical-only views, so those figures are estimates; the ``rtl``
+check rests 15 of 19,376 compare points on random cycles; the mutant check
+lists the two survivors (7 and 16) of release 1.2; the crossing check lists
+the entry for the raw resets in ``shift`` (scheme ``other``) as "listed
+with a reason, and not verified". Its crossing table is in
+:doc:`crossings`.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ended with ``signoff: every check passed``: the hand-off
+views of version 1.4, and ``route-check``, ``trunk-supply-check``, the four
+views checks, ``clock-report``, ``sram-reach``, ``scan-flush``,
+``reset-xcheck`` and ``ir-sources``, each with its bad case, on the final
+database, and the slew repair stage's count. Excerpts:
+
+.. code-block:: text
+
+   route_check: 6_final.odb: 2 filled notches checked, 0 router markers
+   route_check: PASS
+   Error: route_check.tcl, 51 route_check: FAIL, 1 router markers in build/flow-scratch/notch_bad.rpt
+   route_check: notch_mended.odb: 1 filled notches checked, 0 router markers
+   route-check-bad: PASS
+   trunk_supply_check: PASS, 107 trunk nets, no place under the spacing from a supply wire
+   Error: trunk_supply_check.tcl, 23 trunk_supply_check: FAIL, 1 trunk places under the spacing from a supply wire, listed in build/flow-scratch/trunk_near_stripe.txt
+   trunk-supply-check-bad: PASS
+   check_views_liberty: PASS at ss_100C_1v60, tolerance 0.020 ns
+   check_views_liberty: PASS at tt_025C_1v80, tolerance 0.020 ns
+   check_views_liberty: PASS at ff_n40C_1v95, tolerance 0.020 ns
+   check-views-liberty-bad: PASS
+   1628 trunk segments, 0 flagged, 1573 vias
+   clock_report: PASS
+   sram_reach: 0 of 448 SRAM inputs driven from over 50 um (target 0), worst 0.0 um at
+   sram_reach: PASS
+   SCAN FLUSH PASS
+   ir-sources: PASS
+   eco: 0 slew and 0 capacitance pins over their limits at ss_100C_1v60, kit maximum rules
+   signoff: every check passed
+
+The clock report is in :doc:`clock_report`.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is ECO run 1.3 (:doc:`release_1_3`), signed off on release run
+1.2's base with the three faults; release 1.4 is this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Target
+     - Release 1.3 (ECO run 1.3)
+     - Release 1.4 (release run 1.4)
+   * - Cells (sign-off's count), cell area
+     - ceiling 120,000
+     - 84,418; 671,424 um\ :sup:`2`
+     - 84,811; 673,641 um\ :sup:`2`
+   * - Die
+     - at most 5,280,000 um\ :sup:`2`
+     - 5,227,932 um\ :sup:`2`
+     - 5,229,651 um\ :sup:`2`
+   * - Setup, hold (sign-off)
+     - met
+     - +0.305, +0.083 ns
+     - +0.308, +0.083 ns
+   * - Slew and capacitance pins at ss (kit rules)
+     - 0
+     - 0
+     - 0 (7 before the slew repair stage)
+   * - Trunk segments off the rule
+     - 0
+     - 0 of 1,537
+     - 0 of 1,628
+   * - ``clk_core`` insertion, skew at ss
+     - 3.5, 0.6 ns
+     - 2.826, 0.541 ns
+     - 2.762, 0.511 ns
+   * - ``clk_ring`` insertion, skew at ss
+     - 3.5, 0.6 ns
+     - 1.862, 0.250 ns
+     - 1.762, 0.151 ns
+   * - Power, IR drop (estimates)
+     - IR drop 2%
+     - 132.18 mW, 0.06%
+     - 132.66 mW, 0.06%
+   * - ``clocks_per_spectrum`` for 512 points
+     - at most 512
+     - 512
+     - 512
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean
+     - clean
+   * - ``rst_core_n`` into ``clk_ring``
+     - through a synchronizer
+     - through a reset synchronizer whose output asserts asynchronously
+       (the third fault)
+     - ``u_ring_core_sync``, a two-flop synchronizer without a clear
+
+Not checked
+~~~~~~~~~~~
+
+- The trunk route and slew repair stages were run at 8 threads only.
+- The hold figure of the flow's count session after the trunk stages
+  (+0.053 ns) loads both corners in one session; sign-off's +0.083 ns is
+  the figure that counts.
+- Sign-off's bench takes 12 of the 17 bench runs; CI runs all 17.
+

@@ -322,3 +322,19 @@ derate, so every slack that involves a macro is an estimate.
      - 0
      - 6 markers after detailed routing at F64's ``din0[28]``, filled by the ECO; 0 after each ECO pass and the trunk clearing session
      - 84,819 cells after synthesis; not signed off
+   * - Release 1.4, second build clone (:doc:`release_1_4`), ``make signoff`` at 389f1cf, f43a601 and 12f82b4 on a copy of the first clone's build
+     - Trunk route stage and slew repair; its sign-off (SIGNOFF PASS at 12f82b4) was lost with its build and counts for nothing
+     - +0.273 after the trunk stages (kit-rule count)
+     - 0.000
+     - +0.053 (count session)
+     - 0
+     - 0 markers after the trunk stages
+     - not kept
+   * - Release run 1.4 (:doc:`release_1_4`), ``make signoff NUM_CORES=8`` in a clean clone of 4cfd86e
+     - GDS, the views of version 1.4, every own check with its bad case, and the whole ``signoff run --record``
+     - +0.308 (sign-off); -0.073 at global route
+     - 0.000 (sign-off); -0.145 at global route
+     - +0.083 (sign-off, ff)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 84,811 cells, 673,641 um² of cells; 0 of 1,628 trunk segments off met3 and met4; SIGNOFF PASS at ``zfft``, every own check passing

@@ -2,20 +2,20 @@ name,figure,value
 zfft,bench_clocks_per_spectrum,512
 zfft,bench_cycles,112800
 zfft,bench_fft_points,512
-zfft,cell_area_um2,671404
-zfft,core_area_um2,5.17698e+06
-zfft,die_area_um2,5.22793e+06
-zfft,excepted_endpoints,17278
-zfft,exceptions,16
-zfft,hold_slack_ns,0.082838
+zfft,cell_area_um2,673641
+zfft,core_area_um2,5.17869e+06
+zfft,die_area_um2,5.22965e+06
+zfft,excepted_endpoints,18218
+zfft,exceptions,24
+zfft,hold_slack_ns,0.082857
 zfft,max_delays_ns,12
 zfft,period_ns,12
-zfft,power_mw,132.187
-zfft,setup_slack_ns,0.304429
+zfft,power_mw,132.656
+zfft,setup_slack_ns,0.308399
 zfft,spectrum_interval_ratio,1
-zfft,synth_cells,84390
-zfft,timed_endpoints,36406
-zfft,wire_length_um,3.51212e+06
+zfft,synth_cells,84811
+zfft,timed_endpoints,36452
+zfft,wire_length_um,3.56448e+06
 zfft-eco,bench_clocks_per_spectrum,512
 zfft-eco,bench_cycles,112800
 zfft-eco,bench_fft_points,512

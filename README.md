@@ -13,17 +13,17 @@ long-life aging grade.
 
 Version: 1.4 (`doc/release.rst`): three functional faults of release 1.3
 mended in the RTL and the constraints, with release 1.3's readout order
-taken into the RTL, and the block laid out anew. Release 1.4's layout, release run 1.4, is not
-signed off: it had passed the ECO and was in the trunk route stage at the
-landing (section Status of release 1.4). The last signed-off block is
-release 1.3's, which has the three faults.
+taken into the RTL, and the block laid out anew. Release run 1.4, one
+`make signoff NUM_CORES=8` in a clean clone of commit 4cfd86e, gives
+SIGNOFF PASS at `zfft` in `func` and `shift` with the long-life grade
+applied, and every own check passes with its bad case, the clock report's
+trunk layer rule included (section Status of release 1.4).
 
 ![Routed layout](runs/layout.png)
 
-The picture is release 1.3's routed block, the ECO's result of "ECO run
-1.3" (`runs/release_1_3.rst`) at commit cf2bba2, as the flow's finishing
-step draws it; release 1.4's layout has not reached its GDS (section
-Status of release 1.4). The placement picture is in `runs/placement.png`.
+The picture is release 1.4's routed block from release run 1.4
+(`runs/release_1_4.rst`) at commit 4cfd86e, as the flow's finishing step
+draws it. The placement picture is in `runs/placement.png`.
 
 ## RTL
 
@@ -39,7 +39,9 @@ commit.
 
 Release 1.4 changes the RTL for failing directed tests and for the crossing
 of `rst_core_n` into the ring side (commit c5ae4e5, section Release 1.4),
-after taking release 1.3's readout order in (commit ffa7014).
+after taking release 1.3's readout order in (commit ffa7014). At release 1.4's RTL
+the flow maps 84,819 cells, and the core is 2,787.60 x 1,857.76 um and the
+die 2,798.64 x 1,868.64 um (release run 1.4).
 
 The two SRAM wrappers then gained an assertion (`ports_apart`) that stops a
 simulation when a macro is read and written at one address at one edge,
@@ -122,108 +124,88 @@ on its typical-only Liberty, scaled to the corner by the kit cells' delay
 ratio (2.202 late at ss), and the SRAMs' power rests on the same view and
 the specification's 6 mW each, so those figures are estimates.
 
-The release run of the table is release run 1.4 (`runs/release_1_4.rst`),
-in one clone with an empty `build/` at the start: `make route NUM_CORES=8`
-at commit e66b149, then `make signoff NUM_CORES=8` at 2df1297, which
-stopped in the trunk route stage, then `make signoff NUM_CORES=8` at
-6122f92, whose trunk route session ran the script of fa14daf. Make redoes
-a stage only when the content of its inputs changes, and no stage input
-up to the ECO changed between those commits, so each of those stages ran
-once on its inputs at fa14daf. The stages up to the tree gave the same
-databases as the two earlier release attempts. The run had not finished
-at the landing, so the figures that need the routed block or sign-off
-are marked open; `runs/signoff.csv` is still release run 1.2's record.
-The placement figures were read from the same run's placed databases
-with `flow/check_stage.tcl`.
+The release run is release run 1.4 (`runs/release_1_4.rst`): one
+`make signoff NUM_CORES=8` in a clean clone of commit 4cfd86e with an
+empty `build/`, every flow stage from synthesis to GDS with the ECO, the
+trunk route stage and the slew repair stage in the chain, the hand-off
+views, the project's own checks and the whole `signoff run --record`. The
+clone was not moved, so make decided every stage on the inputs of 4cfd86e
+and each ran once. Its sign-off record is the `zfft` rows of `runs/signoff.csv`; the `zfft-eco` rows are release 1.3's. The
+placement figures were read from the same run's placed databases with
+`flow/check_stage.tcl`, after the run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.388 ns worst setup after global placement, +0.569 ns after resizing and detailed placement; clocks ideal | release run 1.4, 6122f92 |
+| Clock after placement | 12.0 ns (83.3 MHz) at ss, grade applied, no worse than -0.6 ns | -0.388 ns worst setup after global placement, +0.569 ns after resizing and detailed placement; clocks ideal | release run 1.4, 4cfd86e |
 | Hold after placement | at `ff_n40C_1v95` | +0.090 ns after global placement, +0.089 ns after detailed placement; clocks ideal | release run 1.4 |
-| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000 on the mended RTL (`tests/run_bench.sh`, the `workload` run; sign-off `goals` on the layout sign-off of release run 1.4 had not run at the landing) | sign-off `goals`, release run 1.4 |
-| Bench | every run passes | 17 of 17 runs in `tests/run_bench.sh`; sign-off's 12 in `make function` at 075063b | sign-off `bench`, release run 1.4 |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.1% (`make function`, 075063b) | sign-off `coverage`, release run 1.4 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (`make function`, 075063b) | sign-off `mutants`, release run 1.4 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,819 cells mapped | release run 1.4 |
+| Spectrum interval | `clocks_per_spectrum / fft_points` at most 1.0 | 512 / 512 = 1.000, every sign-off bench run at 512 | sign-off `goals`, release run 1.4 |
+| Bench | every run passes | 16 of 16 sign-off bench items (its 12 runs); 17 of 17 runs in `tests/run_bench.sh` (CI) | sign-off `bench`, release run 1.4 |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.1% | sign-off `coverage`, release run 1.4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule and redrawn) | sign-off `mutants`, release run 1.4 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,811 cells in sign-off's count (84,819 in the flow's synthesis report); 673,641 um² of cells | release run 1.4 |
 | Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,787.60 x 1,857.76 um, 46.01%; die 2,798.64 x 1,868.64 um, 5,229,651 um² | release run 1.4 |
-| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | after the ECO: 0 SRAM inputs from over 50 um (the ECO's count); `make sram-reach` sign-off of release run 1.4 had not run at the landing | `make sram-reach`, release run 1.4 |
-| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | open: sign-off of release run 1.4 had not run at the landing | sign-off, release run 1.4 |
+| SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 of 448 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.4 |
+| Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.4 |
 | Global route | no overflow, timing nearly met | 0 overflow; setup -0.073 ns, hold +0.056 ns (global-route parasitics) | release run 1.4 |
-| Timing after routing | setup and hold met in both modes at every corner | after the ECO, kit-rule extraction in the flow: setup +0.328 ns, hold +0.055 ns (not sign-off's); open: sign-off of release run 1.4 had not run at the landing | sign-off `slack`, release run 1.4 |
-| Routing | no router marker | 0 router markers after the ECO, with the notch at F64's `din0[28]` filled; open: sign-off of release run 1.4 had not run at the landing | sign-off `routing`, release run 1.4 |
-| Filled notches | each filled place clean in the router's checker | 2 filled rectangles at F64's `din0[28]`, 0 markers in the ECO's route check; the bad case's commands, run by hand on the first attempt's database, fail and pass as they must; `make route-check` on the final database not run | `make route-check`, release run 1.4 |
-| DRC | clean | open: sign-off of release run 1.4 had not run at the landing | sign-off `drc`, release run 1.4 |
-| LVS | clean | open: sign-off of release run 1.4 had not run at the landing | sign-off `lvs`, release run 1.4 |
-| Function of the netlist | rtl, equiv, gatesim, crossings | open: sign-off of release run 1.4 had not run at the landing | sign-off, release run 1.4 |
-| Crossings | `rst_core_n` into `clk_ring` through a synchronizer | open: sign-off of release run 1.4 had not run at the landing | sign-off `crossings`, release run 1.4 |
-| Power, IR drop | IR drop 2% per rail | open: sign-off of release run 1.4 had not run at the landing | sign-off `power`, `ir`, release run 1.4 |
-| Transition and load | 0.6 ns on data; Liberty's capacitance | after the ECO: 0 slew and 0 capacitance pins at ss (the flow's kit-rule count); open: sign-off of release run 1.4 had not run at the landing | sign-off `electrical`, release run 1.4 |
-| Clock-pin transition | 150 ps at tt | open: sign-off of release run 1.4 had not run at the landing | sign-off `clocks`, release run 1.4 |
-| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | open: sign-off of release run 1.4 had not run at the landing | sign-off `clocks`, release run 1.4 |
-| Antennas | none | 0 antenna nets after the ECO and the trunk clearing session; open: sign-off of release run 1.4 had not run at the landing | sign-off `antenna`, release run 1.4 |
-| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | open: sign-off of release run 1.4 had not run at the landing | `make clock-report`, release run 1.4 (`runs/clock_report.rst`) |
-| Liberty model | within 20 ps of the block at each corner | open: no views of release 1.4 yet | `make check-views-liberty`, release run 1.4 |
+| Timing after routing | setup and hold met in both modes at every corner | met: setup +0.308 ns, hold +0.083 ns (worst of both modes and every corner) | sign-off `slack`, release run 1.4 |
+| Routing | no router marker | 0 markers | sign-off `routing`, release run 1.4 |
+| Filled notches | each filled place clean in the router's checker | 2 filled rectangles at F64's `din0[28]`, 0 markers on the final database; the bad case's notch at `din0[27]` fails with 1 marker and passes once filled | `make route-check`, `make route-check-bad`, release run 1.4 |
+| Trunks and supply wires | no trunk met3 or met4 under the layer's spacing from a supply wire | 107 trunk nets, no place under the spacing on the final database; the bad case's trunk end 0.28 um from a VPWR stripe fails | `make trunk-supply-check`, `make trunk-supply-check-bad`, release run 1.4 |
+| DRC | clean | 0 markers of the kit deck (density not checked, SRAMs as black boxes) | sign-off `drc`, release run 1.4 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs`, release run 1.4 |
+| Function of the netlist | rtl, equiv, gatesim, crossings | pass | sign-off, release run 1.4 |
+| Crossings | `rst_core_n` into `clk_ring` through a synchronizer | in `func` the path ends at `u_ring_core_sync.first` only and is taken as a synchronizer (`runs/crossings.rst`) | sign-off `crossings`, release run 1.4 |
+| Power, IR drop | IR drop 2% per rail | 132.66 mW on the workload at tt; 0.06% (1.06 mV) drop; estimates | sign-off `power`, `ir`, release run 1.4 |
+| Transition and load | 0.6 ns on data; Liberty's capacitance | no pin over at any corner; the slew repair stage's own kit-rule count 0 slew and 0 capacitance pins (7 pins up to 0.649 ns before it) | sign-off `electrical`, release run 1.4 |
+| Clock-pin transition | 150 ps at tt | met (sign-off's `clock_slew_ps` 130.13) | sign-off `clocks`, release run 1.4 |
+| Port registers' clock | within 0.5 ns of the mean arrival (1.2 ns in `shift`) | met (sign-off's `port_skew_ns` 0.216) | sign-off `clocks`, release run 1.4 |
+| Antennas | none | none | sign-off `antenna`, release run 1.4 |
+| Clock tree (plan) | insertion at most 3.5 ns, skew at most 0.6 ns at ss, trunks on met3/met4 at double width | `clk_core` 2.762 ns, skew 0.511 ns; `clk_ring` 1.762 ns, 0.151 ns (extracted, no derates, SRAM clock pins included); every sink at the plan's 6 and 4 cells; 0 of 1,628 trunk segments off met3 and met4 at double width | `make clock-report`, release run 1.4 (`runs/clock_report.rst`) |
+| Liberty model | within 20 ps of the block at each corner | below 0.05 ps at every corner with driven ports; with ideal inputs up to 92 ps at ss (`trig_count[42]` setup, listed and not judged) | `make check-views-liberty`, release run 1.4 |
 
 ## Status of release 1.4
 
-Closed at release 1.4 (commits ffa7014 to fa14daf):
+Closed at release 1.4 (release commit 4cfd86e, release run 1.4):
 
+- The layout and its sign-off: SIGNOFF PASS at `zfft`, 28 checks passed in `func` and `shift` with the grade applied (setup +0.308 ns, hold +0.083 ns). `make signoff` ended with
+  `signoff: every check passed`: every own check with its bad case on the
+  final database (`route-check-bad` and `trunk-supply-check-bad` among
+  them), and the slew repair stage's count of 0 slew and 0 capacitance
+  pins at ss.
 - The three mends, each with its directed runs failing on the RTL before
-  the mend (ffa7014) and passing after (section Release 1.4), and
-  `make mend-bad`.
-- The router markers at F64's `din0[28]`: the ECO fills the routing
-  stage's same-net notch there before it routes, and its route check of
-  the filled place passes (release run 1.4). The commands of
-  `make route-check-bad`, run by hand on the first attempt's routed
-  database, show the check failing on a notch of the same shape at
-  `din0[27]` and passing once it is filled; the target itself needs the
-  final database and has not run.
-- Release run 1.4 up to the ECO: global route with 0 overflow, the ECO's
-  two passes with 0 router markers, 0 new antenna nets and, with the
-  kit's rules, setup +0.328 ns, hold +0.055 ns, 0 slew and 0 capacitance
-  pins at ss; the trunk clearing session with 0 markers and 0 antenna
-  nets.
-- Function on the mended RTL: `tests/run_bench.sh` passes all 17 runs,
-  `clocks_per_spectrum` 512 for 512 points.
+  the mend (ffa7014) and passing after (section Release 1.4),
+  `make mend-bad`, and the crossing of `rst_core_n` into `clk_ring`,
+  which sign-off takes in `func` as a synchronizer through
+  `u_ring_core_sync` (`runs/crossings.rst`).
+- The trunk layer rule: 0 of 1,628 trunk segments off met3 and met4 at
+  double width, with no trunk under the spacing from a supply wire
+  (`runs/clock_report.rst`).
+- The views of version 1.4 (`make views`) and their four checks with
+  their bad cases.
+- `clocks_per_spectrum` 512 for 512 points, sign-off `goals`.
 - The interface specification, the plan, the integration notes and the
   reference model state the mended rules.
 
 Open at release 1.4:
 
-- The layout and its sign-off. Release run 1.4 (`runs/release_1_4.rst`)
-  was in the trunk route stage at the landing, in the session that
-  routes again the trunk of the one marker between a trunk and a supply
-  stripe: its detailed route was in its last iteration (index 4, on
-  stubborn tiles) with 11 violations, 18 minutes into it. That route
-  ended 94 minutes into the session with the same trunk still in a
-  marker against the stripe, and the second and last round had begun:
-  routing the trunk again does not clear it. So these are all open: the trunk route stage's result, the GDS, SIGNOFF PASS, the own checks on the routed block, the clock
-  report, the views of version 1.4 and sign-off's crossing report on the
-  mended netlist. Every figure of the table marked open waits for them;
-  release 1.3's signed-off figures are in `doc/release.rst`.
-- The trunk route session repairs trunk antennas before it routes the
-  trunks of trunk-only markers again (commit fa14daf). In a trial on the
-  same trunk clearing result at 6 threads, the second route put a new
-  trunk, `clock_trunk_clk_core_branch_5_5_out`, over an antenna ratio,
-  which the session then refuses; the order of the two steps is the next
-  change if the release run stops there.
 - Sign-off's bench takes at most 12 runs, so `acq_short`, `holdoff`,
-  `readout_reset` and `ring_reset_two_writes` run only in `make bench` and
-  CI.
+  `readout_reset`, `ring_reset_two_writes` and `core_reset_boundary` run
+  only in `make bench` and CI.
 - Sign-off's mutant check counts the two survivors, because its runs use a
   netlist without the wrappers and without assertions.
+- In `shift`, sign-off's crossing table matches the path from `rst_core_n`
+  into `u_ring_core_sync` to the list entry for the raw resets under
+  `scan_mode`, whose reason speaks of clear pins, not to the synchronizer
+  entry; the check passes with either (`runs/crossings.rst`).
 
 Known limits of the flow:
 
-- The trunk route stage was judged at 8 threads only. Runs repeat exactly at
-  a fixed count; at another count the routers may route otherwise.
-- The slew and capacitance count after the trunk route loads both corners
-  in one session, and its hold figure is not sign-off's; hold is judged by
-  sign-off alone.
-- Release 1.2's trunk mending session hides the trunks as special nets,
-  and in release 1.3's ECO the detailed router deleted every trunk wire
-  hidden that way (`runs/release_1_3_eco_trials.rst`). The mend had
-  nothing to route in release 1.2.
+- The trunk route and slew repair stages were judged at 8 threads only.
+  Runs repeat exactly at a fixed count; at another count the routers may
+  route otherwise, and the stages then stop on what they refuse.
+- The slew and capacitance count after the trunk stages loads both corners
+  in one session, and its hold figure (+0.053 ns) is not sign-off's; hold
+  is judged by sign-off alone.
 
 Release 1.3 (commit cf2bba2, ECO run 1.3, `runs/release_1_3.rst`), release
 1.2 (commit 3d0bbad, `runs/release_1_2.rst`), release 1.1 (commit 348757f,
