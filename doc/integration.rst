@@ -41,8 +41,8 @@ Release 1.3 introduced the readout in ascending frequency order:
 to 511.
 
 The block of release 1.4 is a new run of the whole flow on the mended RTL,
-and its views carry version 1.4 (section Views). Its layout is open (section
-Open at this release).
+and its views carry version 1.4 (section Views). Its layout is signed off
+(release run 1.4; section Open at this release).
 
 Ports and budgets
 -----------------

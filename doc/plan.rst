@@ -796,7 +796,7 @@ every sink is six cells from the port. A tap drives at most 0.14 pF, so a
 dense grid cell has several taps side by side. Both limits keep the clock
 pins within 150 ps at ``tt_025C_1v80`` with margin: with 0.042 and 0.16 pF,
 route run 8 left 11 of 6,263 clock pins at up to 150.29 ps, and release runs
-1.1 and 1.2, with these limits, none.
+1.1, 1.2 and 1.4, with these limits, none.
 
 Outer channels. The read registers and the ``clk1`` pins beyond the macro
 rows hang from an outer tap in the outer channel of their macro. A buffer
