@@ -142,7 +142,7 @@ placement figures were read from the same run's placed databases with
 | Bench | every run passes | 16 of 16 sign-off bench items (its 12 runs); 17 of 17 runs in `tests/run_bench.sh` (CI) | sign-off `bench`, release run 1.4 |
 | Coverage | 90% of lines and branches | lines 99.6%, branches 99.1% | sign-off `coverage`, release run 1.4 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (1 set aside by the rule and redrawn) | sign-off `mutants`, release run 1.4 |
-| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,811 cells in sign-off's count (84,819 in the flow's synthesis report); 673,641 um² of cells | release run 1.4 |
+| Size | planned 40,000 cells; ceiling 1.5 x 80,000 | 84,811 cells in sign-off's count (the flow's synthesis report counts 84,819 with the eight SRAMs); 673,641 um² of cells | release run 1.4 |
 | Outline | 3:2, 46% starting utilization, die at most 5,280,000 um² | core 2,787.60 x 1,857.76 um, 46.01%; die 2,798.64 x 1,868.64 um, 5,229,651 um² | release run 1.4 |
 | SRAM pin reach (floorplan) | every SRAM input driven from within 50 um, no `dout1` over 27.56 fF, no logic in the outer channels | routed: 0 of 448 inputs over 50 um, 0 of 256 `dout1` pins over, 0 logic cells in the outer channels | `make sram-reach`, release run 1.4 |
 | Constraints | sign-off `sdc`, `constrained`, `exceptions` in both modes | pass | sign-off, release run 1.4 |
